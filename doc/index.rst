@@ -1,0 +1,11 @@
+Luanda-PHE
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   protocol_model
+   design_review
+   integration
