@@ -1,0 +1,34 @@
+# Slice partition sign-off
+include = "signoff/phe_slice.limits.toml"
+design = "designs/phe_slice.json"
+
+[files]
+synth = "build/phe_slice/synth/phe_slice.v"
+def = "build/phe_slice/final/phe_slice.def"
+gds = "build/phe_slice/final/phe_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phe_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phe_slice.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
