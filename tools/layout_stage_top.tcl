@@ -1,0 +1,7 @@
+# Top layout stage
+
+# Let the slices' tied scan enables pass
+# Case analysis holds scan_en at every slice, and each slice view is written with scan_en held the same
+# way, so laypnr's note that a view's tied pins may act unseen (STA-3793) does not stop the stage.
+check_run -allow STA-3793:scan_en
+source $::env(TOP_STAGE_SCRIPT)
