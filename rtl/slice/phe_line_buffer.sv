@@ -2,7 +2,7 @@
 module phe_line_buffer
   import phe_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                     mclk,
   input  logic                     clock_root,

@@ -3,7 +3,7 @@ module phe_match
   import phe_pkg::*;
   import phe_entry_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic [ENTRIES-1:0][STATE_W-1:0]     entry_state,
   input  logic [ENTRIES-1:0][LINE_ADDR_W-1:0] entry_addr,

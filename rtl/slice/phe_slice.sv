@@ -2,7 +2,7 @@
 module phe_slice
   import phe_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                   mclk,
   input  logic                   mrst_n,

@@ -2,7 +2,7 @@
 module phe_slice_return
   import phe_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                          clock_root,
   input  logic                          reset,

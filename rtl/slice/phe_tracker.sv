@@ -3,7 +3,7 @@ module phe_tracker
   import phe_pkg::*;
   import phe_entry_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                                clock_root,
   input  logic                                clock_input,
