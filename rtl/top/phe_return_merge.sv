@@ -46,8 +46,14 @@ module phe_return_merge
   localparam int BEAT_FIELDS_W = LANE_W + DMD_ID_W + 1 + REQUESTER_W + STREAM_W + DIR_W + 1 + 1 + BEAT_W;
   localparam int STORE_DEPTH = 3;
   localparam logic [2:0] QUEUE_DEPTH = 3'd4;
+  localparam logic [SLICES-1:0] EAST_SLICES = SLICES'(8'b0000_1100);
 
+  logic                     first_beat_due;
+  logic                     second_beat_due;
   logic                     beat_valid;
+  logic [BEAT_FIELDS_W-1:0] slice_beat [SLICES];
+  logic [BEAT_FIELDS_W-1:0] west_beat;
+  logic [BEAT_FIELDS_W-1:0] east_beat;
   logic [BEAT_FIELDS_W-1:0] beat;
   logic [BEAT_FIELDS_W-1:0] out_beat;
   logic [BEAT_FIELDS_W-1:0] store [STORE_DEPTH];
@@ -67,23 +73,49 @@ module phe_return_merge
   logic                     out_clock_enable;
   logic                     out_clk;
 
-  // merge the slice buses, one beat a cycle at most
-  always_comb begin
-    beat_valid = 1'b0;
-    beat = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      beat_valid = beat_valid | ret_bus_valid[slice];
-      beat = beat | {ret_bus_lane[slice*LANE_W +: LANE_W],
-                     ret_bus_id[slice*DMD_ID_W +: DMD_ID_W],
-                     ret_bus_last[slice],
-                     ret_bus_requester[slice*REQUESTER_W +: REQUESTER_W],
-                     ret_bus_stream[slice*STREAM_W +: STREAM_W],
-                     ret_bus_dir[slice*DIR_W +: DIR_W],
-                     ret_bus_err[slice],
-                     ret_bus_stale[slice],
-                     ret_bus_data[slice*BEAT_W +: BEAT_W]};
+  // Beats arrive one and two cycles after the grant, so their valid comes
+  // from the grant register here and not from the far slice buses.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_beat_due <= 1'b0;
+      second_beat_due <= 1'b0;
+    end else begin
+      first_beat_due <= |ret_grant;
+      second_beat_due <= first_beat_due;
     end
   end
+
+  assign beat_valid = first_beat_due | second_beat_due;
+
+  // bus valids are implied by the grant
+  logic [SLICES-1:0] unused_ret_bus_valid;
+
+  assign unused_ret_bus_valid = ret_bus_valid;
+
+  // Merge each side's buses first and join the two sides last, at the
+  // output register, so the long wire from the west side ends in one gate.
+  always_comb begin
+    west_beat = '0;
+    east_beat = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_beat[slice] = {ret_bus_lane[slice*LANE_W +: LANE_W],
+                           ret_bus_id[slice*DMD_ID_W +: DMD_ID_W],
+                           ret_bus_last[slice],
+                           ret_bus_requester[slice*REQUESTER_W +: REQUESTER_W],
+                           ret_bus_stream[slice*STREAM_W +: STREAM_W],
+                           ret_bus_dir[slice*DIR_W +: DIR_W],
+                           ret_bus_err[slice],
+                           ret_bus_stale[slice],
+                           ret_bus_data[slice*BEAT_W +: BEAT_W]};
+      if (EAST_SLICES[slice]) begin
+        east_beat = east_beat | slice_beat[slice];
+      end else begin
+        west_beat = west_beat | slice_beat[slice];
+      end
+    end
+  end
+
+  assign beat = west_beat | east_beat;
 
   // queue moves
   assign pop = ret_valid & ret_ready;
@@ -192,7 +224,8 @@ module phe_return_merge
     end
   end
 
-  // route responses to their lanes
+  // Route responses to their lanes, each side's slices merged first as for
+  // the returns.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dmd_rsp_valid <= '0;
@@ -200,22 +233,34 @@ module phe_return_merge
       dmd_rsp_id <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic                valid_sum;
-        logic                hit_sum;
-        logic [DMD_ID_W-1:0] id_sum;
-        valid_sum = 1'b0;
-        hit_sum = 1'b0;
-        id_sum = '0;
+        logic                west_valid;
+        logic                west_hit;
+        logic [DMD_ID_W-1:0] west_id;
+        logic                east_valid;
+        logic                east_hit;
+        logic [DMD_ID_W-1:0] east_id;
+        west_valid = 1'b0;
+        west_hit = 1'b0;
+        west_id = '0;
+        east_valid = 1'b0;
+        east_hit = 1'b0;
+        east_id = '0;
         for (int slice = 0; slice < SLICES; slice++) begin
           logic selected;
           selected = rsp_valid[slice] & (rsp_lane[slice*LANE_W +: LANE_W] == LANE_W'(lane));
-          valid_sum = valid_sum | selected;
-          hit_sum = hit_sum | (selected & rsp_hit[slice]);
-          id_sum = id_sum | ({DMD_ID_W{selected}} & rsp_id[slice*DMD_ID_W +: DMD_ID_W]);
+          if (EAST_SLICES[slice]) begin
+            east_valid = east_valid | selected;
+            east_hit = east_hit | (selected & rsp_hit[slice]);
+            east_id = east_id | ({DMD_ID_W{selected}} & rsp_id[slice*DMD_ID_W +: DMD_ID_W]);
+          end else begin
+            west_valid = west_valid | selected;
+            west_hit = west_hit | (selected & rsp_hit[slice]);
+            west_id = west_id | ({DMD_ID_W{selected}} & rsp_id[slice*DMD_ID_W +: DMD_ID_W]);
+          end
         end
-        dmd_rsp_valid[lane] <= valid_sum;
-        dmd_rsp_hit[lane] <= hit_sum;
-        dmd_rsp_id[lane*DMD_ID_W +: DMD_ID_W] <= id_sum;
+        dmd_rsp_valid[lane] <= west_valid | east_valid;
+        dmd_rsp_hit[lane] <= west_hit | east_hit;
+        dmd_rsp_id[lane*DMD_ID_W +: DMD_ID_W] <= west_id | east_id;
       end
     end
   end

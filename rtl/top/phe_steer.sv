@@ -93,18 +93,72 @@ module phe_steer
   logic [SLOTS-1:0]       dmd_same_slice [LANES];
   logic [SLOTS-1:0]       snp_same_slice [LANES];
 
-  // steering decisions
+  // eligibility of the next lane heads, registered
   logic [LANES-1:0]       snp_free;
   logic [LANES-1:0]       snp_free_next;
-  logic [LANES-1:0]       snp_eligible;
-  logic [LANES-1:0]       dmd_eligible;
+  logic [LANES-1:0]       dmd_clear;
+  logic [LANES-1:0]       dmd_clear_next;
+  logic [LANES-1:0]       dmd_single;
+  logic [LANES-1:0]       dmd_single_next;
+  logic [SLICES-1:0]      snp_any;
+  logic [SLICES-1:0]      snp_any_next;
+  logic [SLICES-1:0]      snp_kept_slice [LANES];
+  logic [2:0]             snp_queued_count [SLICES];
+  logic [1:0]             snp_arriving_count [SLICES];
+  logic [SLICES-1:0]      snp_kept_head;
+  logic [SLICES-1:0]      snp_arriving_head;
+  logic [LANES-1:0]       snp_kept_free;
+  logic [SLICES-1:0]      snp_arriving_free;
+
+  // steering decisions
   logic [LANES-1:0]       hint_request [SLICES];
   logic [LANES-1:0]       dmd_request [SLICES];
   logic [LANES-1:0]       snp_request [SLICES];
   logic [LANES-1:0]       hint_grant [SLICES];
   logic [LANES-1:0]       dmd_grant [SLICES];
   logic [LANES-1:0]       snp_grant [SLICES];
-  logic [SLICES-1:0]      wake_next;
+  logic [SLICES-1:0]      hint_steered;
+  logic [SLICES-1:0]      dmd_steered;
+  logic [SLICES-1:0]      snp_steered;
+  logic [FLIT_W-1:0]      hint_flit_next [SLICES];
+  logic [LINE_ADDR_W-1:0] dmd_addr_next [SLICES];
+  logic [LANE_W-1:0]      dmd_lane_next [SLICES];
+  logic [DMD_ID_W-1:0]    dmd_id_next [SLICES];
+  logic [LINE_ADDR_W-1:0] snp_addr_next [SLICES];
+  logic [SLICES-1:0]      snp_wb_next;
+
+  // Count of the set bits, saturating: at least one, two and three
+  function automatic logic [2:0] count_waits(input logic [SLOTS-1:0] waits);
+    logic [2:0] level [SLOTS];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      level[slot] = {2'b00, waits[slot]};
+    end
+    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        logic [2:0] left;
+        logic [2:0] right;
+        left = level[2*node];
+        right = level[2*node+1];
+        level[node] = {left[2] | right[2] | (left[1] & right[0]) | (left[0] & right[1]),
+                       left[1] | right[1] | (left[0] & right[0]),
+                       left[0] | right[0]};
+      end
+    end
+    return level[0];
+  endfunction
+
+  // Count of the set bits, saturating: at least one and two
+  function automatic logic [1:0] count_requests(input logic [SLOTS-1:0] requests);
+    logic one;
+    logic two;
+    one = 1'b0;
+    two = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      two = two | (one & requests[slot]);
+      one = one | requests[slot];
+    end
+    return {two, one};
+  endfunction
 
   // lane queues with the home slice stored at capture
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -190,6 +244,11 @@ module phe_steer
       .push              (snp_push[lane])
     );
 
+    // Hints keep no order, so their second slots are not read here.
+    logic [HINT_W:0] unused_hint_second;
+
+    assign unused_hint_second = {hint_second_valid[lane], hint_second[lane]};
+
     // slot moves at the next edge, as the queues make them
     assign dmd_head_from_second[lane] = dmd_pop[lane] & dmd_second_valid[lane];
     assign dmd_head_from_input[lane] = dmd_push[lane] & (~dmd_head_valid[lane] | (dmd_pop[lane] & ~dmd_second_valid[lane]));
@@ -242,7 +301,7 @@ module phe_steer
 
   // A demand waits for every snoop to its slice accepted in the same or an
   // earlier cycle, a snoop for every demand to its slice accepted earlier.
-  // Both tables are filled at capture, so steering reads only registers.
+  // Both tables are filled at capture and give the eligibility registers.
   always_comb begin
     for (int demand = 0; demand < SLOTS; demand++) begin
       for (int snoop = 0; snoop < SLOTS; snoop++) begin
@@ -277,10 +336,137 @@ module phe_steer
       logic input_free;
       stay_free = ~(|(snp_waits[2*lane] & dmd_survives));
       shift_free = ~(|(snp_waits[2*lane+1] & dmd_survives));
-      input_free = ~(|snp_same_slice[lane]);
-      snp_free_next[lane] = snp_head_from_input[lane] ? input_free
-                          : snp_head_from_second[lane] ? shift_free
-                          : stay_free;
+      input_free = |(snp_in_slice[lane] & snp_arriving_free);
+      snp_kept_free[lane] = snp_head_from_second[lane] ? shift_free : stay_free;
+      snp_free_next[lane] = snp_head_from_input[lane] ? input_free : snp_kept_free[lane];
+    end
+  end
+
+  // Home slice of each queued snoop that is a head in the next cycle
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (snp_head_from_second[lane]) begin
+        snp_kept_slice[lane] = snp_second[lane][SNP_W-1 -: SLICES];
+      end else if (snp_slot_kept[2*lane]) begin
+        snp_kept_slice[lane] = snp_head[lane][SNP_W-1 -: SLICES];
+      end else begin
+        snp_kept_slice[lane] = '0;
+      end
+    end
+  end
+
+  // Snoops by slice: queued ones counted from registers, arriving ones from
+  // the ports, and which slices will have one of them at a head.
+  always_comb begin
+    snp_kept_head = '0;
+    snp_arriving_head = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      snp_kept_head = snp_kept_head | snp_kept_slice[lane];
+      snp_arriving_head = snp_arriving_head | ({SLICES{snp_head_from_input[lane]}} & snp_in_slice[lane]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [SLOTS-1:0] queued;
+      logic [SLOTS-1:0] arriving;
+      arriving = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        queued[2*lane] = snp_head_valid[lane] & snp_head[lane][SNP_W-1-(SLICES-1-slice)];
+        queued[2*lane+1] = snp_second_valid[lane] & snp_second[lane][SNP_W-1-(SLICES-1-slice)];
+        arriving[lane] = snp_push[lane] & snp_in_slice[lane][slice];
+      end
+      snp_queued_count[slice] = count_waits(queued);
+      snp_arriving_count[slice] = count_requests(arriving);
+    end
+  end
+
+  // A demand head is clear in the next cycle when it waits for no snoop, and
+  // single when it waits for exactly one snoop head. Each candidate head is
+  // counted before the pops, which then only choose: one snoop per slice
+  // leaves in a cycle, and a second slot behind a leaving head moves up.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0]  kept_count;
+      logic [2:0]  shifted_count;
+      logic [2:0]  queued_count;
+      logic [1:0]  arriving_count;
+      logic        kept_leaves;
+      logic        kept_at_head;
+      logic        shifted_leaves;
+      logic        shifted_at_head;
+      logic        queued_leaves;
+      logic        queued_at_head;
+      logic        arriving_at_head;
+      logic        kept_clear;
+      logic        kept_single;
+      logic        shifted_clear;
+      logic        shifted_single;
+      logic        input_queued_clear;
+      logic        input_queued_single;
+      logic        input_clear;
+      logic        input_single;
+
+      kept_count = count_waits(dmd_waits[2*lane]);
+      shifted_count = count_waits(dmd_waits[2*lane+1]);
+      kept_leaves = 1'b0;
+      kept_at_head = 1'b0;
+      shifted_leaves = 1'b0;
+      shifted_at_head = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        kept_leaves = kept_leaves | (dmd_waits[2*lane][2*other] & snp_pop[other]);
+        kept_at_head = kept_at_head | (snp_pop[other] ? dmd_waits[2*lane][2*other+1] : dmd_waits[2*lane][2*other]);
+        shifted_leaves = shifted_leaves | (dmd_waits[2*lane+1][2*other] & snp_pop[other]);
+        shifted_at_head = shifted_at_head | (snp_pop[other] ? dmd_waits[2*lane+1][2*other+1] : dmd_waits[2*lane+1][2*other]);
+      end
+
+      // a new demand waits for every queued or arriving snoop to its slice
+      queued_count = '0;
+      arriving_count = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        queued_count = queued_count | ({3{dmd_in_slice[lane][slice]}} & snp_queued_count[slice]);
+        arriving_count = arriving_count | ({2{dmd_in_slice[lane][slice]}} & snp_arriving_count[slice]);
+      end
+      queued_leaves = |(dmd_in_slice[lane] & snp_steered);
+      queued_at_head = |(dmd_in_slice[lane] & snp_kept_head);
+      arriving_at_head = |(dmd_in_slice[lane] & snp_arriving_head);
+
+      kept_clear = ~kept_count[0] | (~kept_count[1] & kept_leaves);
+      kept_single = ((~kept_count[1] & ~kept_leaves) | (~kept_count[2] & kept_leaves)) & kept_count[0] & kept_at_head;
+      shifted_clear = ~shifted_count[0] | (~shifted_count[1] & shifted_leaves);
+      shifted_single = ((~shifted_count[1] & ~shifted_leaves) | (~shifted_count[2] & shifted_leaves)) & shifted_count[0] & shifted_at_head;
+      input_queued_clear = ~queued_count[0] | (~queued_count[1] & queued_leaves);
+      input_queued_single = ((~queued_count[1] & ~queued_leaves) | (~queued_count[2] & queued_leaves)) & queued_count[0] & queued_at_head;
+      input_clear = input_queued_clear & ~arriving_count[0];
+      input_single = (input_queued_single & ~arriving_count[0])
+                   | (input_queued_clear & arriving_count[0] & ~arriving_count[1] & arriving_at_head);
+
+      dmd_clear_next[lane] = dmd_head_from_input[lane] ? input_clear
+                           : dmd_head_from_second[lane] ? shifted_clear
+                           : kept_clear;
+      dmd_single_next[lane] = dmd_head_from_input[lane] ? input_single
+                            : dmd_head_from_second[lane] ? shifted_single
+                            : kept_single;
+    end
+  end
+
+  // An arriving snoop is free when the queued demands to its slice leave in
+  // this cycle. Counting them by slice keeps the ports off the long path.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [SLOTS-1:0] queued;
+      logic [1:0]       queued_count;
+      for (int lane = 0; lane < LANES; lane++) begin
+        queued[2*lane] = dmd_head_valid[lane] & dmd_head[lane][DMD_W-1-(SLICES-1-slice)];
+        queued[2*lane+1] = dmd_second_valid[lane] & dmd_second[lane][DMD_W-1-(SLICES-1-slice)];
+      end
+      queued_count = count_requests(queued);
+      snp_arriving_free[slice] = ~queued_count[0] | (~queued_count[1] & dmd_steered[slice]);
+    end
+  end
+
+  // slices with a free snoop head in the next cycle
+  always_comb begin
+    snp_any_next = snp_arriving_head & snp_arriving_free;
+    for (int lane = 0; lane < LANES; lane++) begin
+      snp_any_next = snp_any_next | ({SLICES{snp_kept_free[lane]}} & snp_kept_slice[lane]);
     end
   end
 
@@ -291,40 +477,27 @@ module phe_steer
         snp_waits[slot] <= '0;
       end
       snp_free <= '0;
+      dmd_clear <= '0;
+      dmd_single <= '0;
+      snp_any <= '0;
     end else begin
       dmd_waits <= dmd_waits_next;
       snp_waits <= snp_waits_next;
       snp_free <= snp_free_next;
+      dmd_clear <= dmd_clear_next;
+      dmd_single <= dmd_single_next;
+      snp_any <= snp_any_next;
     end
   end
 
-  // A demand goes when it waits for no snoop, or for exactly one free snoop
-  // head, which then goes in the same cycle and is matched first. Every other
-  // free snoop to the slice would be older than the demand and block it too,
-  // so that head is the only one its slice arbiter can choose.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [LANES-1:0] head_waits;
-      logic             second_waits;
-      logic             single;
-      second_waits = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
-        head_waits[other] = dmd_waits[2*lane][2*other];
-        second_waits = second_waits | dmd_waits[2*lane][2*other+1];
-      end
-      single = ~(|(head_waits & (head_waits - LANES'(1))));
-      dmd_eligible[lane] = dmd_head_valid[lane] & ~second_waits & single & ~(|(head_waits & ~snp_free));
-      snp_eligible[lane] = snp_head_valid[lane] & snp_free[lane];
-    end
-  end
-
-  // requests by home slice
+  // requests by home slice, from registers
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         hint_request[slice][lane] = hint_head_valid[lane] & hint_head[lane][HINT_W-1-(SLICES-1-slice)];
-        dmd_request[slice][lane] = dmd_eligible[lane] & dmd_head[lane][DMD_W-1-(SLICES-1-slice)];
-        snp_request[slice][lane] = snp_eligible[lane] & snp_head[lane][SNP_W-1-(SLICES-1-slice)];
+        dmd_request[slice][lane] = dmd_head_valid[lane] & dmd_head[lane][DMD_W-1-(SLICES-1-slice)]
+                                 & (dmd_clear[lane] | (dmd_single[lane] & snp_any[slice]));
+        snp_request[slice][lane] = snp_head_valid[lane] & snp_free[lane] & snp_head[lane][SNP_W-1-(SLICES-1-slice)];
       end
     end
   end
@@ -377,62 +550,103 @@ module phe_steer
   // select the winning heads for each slice
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic [FLIT_W-1:0]      hint_flit_sum;
-      logic [LINE_ADDR_W-1:0] dmd_addr_sum;
-      logic [LANE_W-1:0]      dmd_lane_sum;
-      logic [DMD_ID_W-1:0]    dmd_id_sum;
-      logic [LINE_ADDR_W-1:0] snp_addr_sum;
-      logic                   snp_wb_sum;
-      hint_flit_sum = '0;
-      dmd_addr_sum = '0;
-      dmd_lane_sum = '0;
-      dmd_id_sum = '0;
-      snp_addr_sum = '0;
-      snp_wb_sum = 1'b0;
+      hint_flit_next[slice] = '0;
+      dmd_addr_next[slice] = '0;
+      dmd_lane_next[slice] = '0;
+      dmd_id_next[slice] = '0;
+      snp_addr_next[slice] = '0;
+      snp_wb_next[slice] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        hint_flit_sum = hint_flit_sum | ({FLIT_W{hint_grant[slice][lane]}} & hint_head[lane][FLIT_W-1:0]);
-        dmd_addr_sum = dmd_addr_sum | ({LINE_ADDR_W{dmd_grant[slice][lane]}} & dmd_head[lane][LINE_ADDR_W-1:0]);
-        dmd_id_sum = dmd_id_sum | ({DMD_ID_W{dmd_grant[slice][lane]}} & dmd_head[lane][LINE_ADDR_W +: DMD_ID_W]);
-        dmd_lane_sum = dmd_lane_sum | ({LANE_W{dmd_grant[slice][lane]}} & LANE_W'(lane));
-        snp_addr_sum = snp_addr_sum | ({LINE_ADDR_W{snp_grant[slice][lane]}} & snp_head[lane][LINE_ADDR_W-1:0]);
-        snp_wb_sum = snp_wb_sum | (snp_grant[slice][lane] & snp_head[lane][LINE_ADDR_W]);
+        hint_flit_next[slice] = hint_flit_next[slice] | ({FLIT_W{hint_grant[slice][lane]}} & hint_head[lane][FLIT_W-1:0]);
+        dmd_addr_next[slice] = dmd_addr_next[slice] | ({LINE_ADDR_W{dmd_grant[slice][lane]}} & dmd_head[lane][LINE_ADDR_W-1:0]);
+        dmd_id_next[slice] = dmd_id_next[slice] | ({DMD_ID_W{dmd_grant[slice][lane]}} & dmd_head[lane][LINE_ADDR_W +: DMD_ID_W]);
+        dmd_lane_next[slice] = dmd_lane_next[slice] | ({LANE_W{dmd_grant[slice][lane]}} & LANE_W'(lane));
+        snp_addr_next[slice] = snp_addr_next[slice] | ({LINE_ADDR_W{snp_grant[slice][lane]}} & snp_head[lane][LINE_ADDR_W-1:0]);
+        snp_wb_next[slice] = snp_wb_next[slice] | (snp_grant[slice][lane] & snp_head[lane][LINE_ADDR_W]);
       end
-      slice_hint_valid[slice] = |hint_grant[slice];
-      slice_hint_flit[slice*FLIT_W +: FLIT_W] = hint_flit_sum;
-      slice_dmd_valid[slice] = |dmd_grant[slice];
-      slice_dmd_addr[slice*LINE_ADDR_W +: LINE_ADDR_W] = dmd_addr_sum;
-      slice_dmd_lane[slice*LANE_W +: LANE_W] = dmd_lane_sum;
-      slice_dmd_id[slice*DMD_ID_W +: DMD_ID_W] = dmd_id_sum;
-      slice_snp_valid[slice] = |snp_grant[slice];
-      slice_snp_addr[slice*LINE_ADDR_W +: LINE_ADDR_W] = snp_addr_sum;
-      slice_snp_wb[slice] = snp_wb_sum;
+      hint_steered[slice] = |hint_grant[slice];
+      dmd_steered[slice] = |dmd_grant[slice];
+      snp_steered[slice] = |snp_grant[slice];
     end
   end
 
-  // Wake covers every queued or arriving request, a superset of the next
-  // cycle's steered valids. It is kept off the steering decision for timing.
-  always_comb begin
-    wake_next = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      wake_next = wake_next
-                | ({SLICES{hint_head_valid[lane]}} & hint_head[lane][HINT_W-1 -: SLICES])
-                | ({SLICES{hint_second_valid[lane]}} & hint_second[lane][HINT_W-1 -: SLICES])
-                | ({SLICES{hint_push[lane]}} & hint_in_slice[lane])
-                | ({SLICES{dmd_head_valid[lane]}} & dmd_head[lane][DMD_W-1 -: SLICES])
-                | ({SLICES{dmd_second_valid[lane]}} & dmd_second[lane][DMD_W-1 -: SLICES])
-                | ({SLICES{dmd_push[lane]}} & dmd_in_slice[lane])
-                | ({SLICES{snp_head_valid[lane]}} & snp_head[lane][SNP_W-1 -: SLICES])
-                | ({SLICES{snp_second_valid[lane]}} & snp_second[lane][SNP_W-1 -: SLICES])
-                | ({SLICES{snp_push[lane]}} & snp_in_slice[lane]);
-    end
-  end
-
+  // Valids and wake are registered on the free clock. Wake is the OR of the
+  // same three valids, so it opens the slice input gate with them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slice_hint_valid <= '0;
+      slice_dmd_valid <= '0;
+      slice_snp_valid <= '0;
       wake <= '0;
     end else begin
-      wake <= wake_next;
+      slice_hint_valid <= hint_steered;
+      slice_dmd_valid <= dmd_steered;
+      slice_snp_valid <= snp_steered;
+      wake <= hint_steered | dmd_steered | snp_steered;
     end
+  end
+
+  // steering register payloads, each clocked only when its slice is steered to
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_register
+    logic                   hint_clock_enable;
+    logic                   hint_clk;
+    logic                   dmd_clock_enable;
+    logic                   dmd_clk;
+    logic                   snp_clock_enable;
+    logic                   snp_clk;
+    logic [FLIT_W-1:0]      hint_flit_held;
+    logic [LINE_ADDR_W-1:0] dmd_addr_held;
+    logic [LANE_W-1:0]      dmd_lane_held;
+    logic [DMD_ID_W-1:0]    dmd_id_held;
+    logic [LINE_ADDR_W-1:0] snp_addr_held;
+    logic                   snp_wb_held;
+
+    assign hint_clock_enable = hint_steered[slice] | ~rst_n;
+    assign dmd_clock_enable = dmd_steered[slice] | ~rst_n;
+    assign snp_clock_enable = snp_steered[slice] | ~rst_n;
+
+    phe_clock_gate u_hint_gate (
+      .clk         (clk),
+      .enable      (hint_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (hint_clk)
+    );
+
+    phe_clock_gate u_dmd_gate (
+      .clk         (clk),
+      .enable      (dmd_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (dmd_clk)
+    );
+
+    phe_clock_gate u_snp_gate (
+      .clk         (clk),
+      .enable      (snp_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (snp_clk)
+    );
+
+    always_ff @(posedge hint_clk) begin
+      hint_flit_held <= hint_flit_next[slice];
+    end
+
+    always_ff @(posedge dmd_clk) begin
+      dmd_addr_held <= dmd_addr_next[slice];
+      dmd_lane_held <= dmd_lane_next[slice];
+      dmd_id_held <= dmd_id_next[slice];
+    end
+
+    always_ff @(posedge snp_clk) begin
+      snp_addr_held <= snp_addr_next[slice];
+      snp_wb_held <= snp_wb_next[slice];
+    end
+
+    assign slice_hint_flit[slice*FLIT_W +: FLIT_W] = hint_flit_held;
+    assign slice_dmd_addr[slice*LINE_ADDR_W +: LINE_ADDR_W] = dmd_addr_held;
+    assign slice_dmd_lane[slice*LANE_W +: LANE_W] = dmd_lane_held;
+    assign slice_dmd_id[slice*DMD_ID_W +: DMD_ID_W] = dmd_id_held;
+    assign slice_snp_addr[slice*LINE_ADDR_W +: LINE_ADDR_W] = snp_addr_held;
+    assign slice_snp_wb[slice] = snp_wb_held;
   end
 
 endmodule
