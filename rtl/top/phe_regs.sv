@@ -31,6 +31,8 @@ module phe_regs
 
   localparam int COUNTERS = 15;
   localparam int COUNT_W = 4;
+  localparam int LOW_W = 8;
+  localparam int HIGH_W = 32 - LOW_W;
 
   // counters in register map order from 0x10, with the slice event of each
   localparam int NO_EVENT           = -1;
@@ -61,7 +63,13 @@ module phe_regs
   logic [31:0]            read_value;
   logic                   access;
   logic                   write_access;
-  logic [31:0]            counter [COUNTERS];
+  logic                   read_repeat;
+  logic [LOW_W-1:0]       counter_low [COUNTERS];
+  logic                   counter_carry [COUNTERS];
+  logic [HIGH_W-1:0]      counter_high [COUNTERS];
+  logic [LOW_W-1:0]       selected_low;
+  logic                   selected_carry;
+  logic [HIGH_W-1:0]      selected_high;
   logic [COUNT_W-1:0]     increment [COUNTERS];
   logic [COUNT_W-1:0]     increment_next [COUNTERS];
   logic [COUNTERS-1:0]    counter_clear;
@@ -107,27 +115,35 @@ module phe_regs
   assign write_access = access & request_write;
 
   always_comb begin
-    read_value = '0;
+    selected_low = '0;
+    selected_carry = 1'b0;
+    selected_high = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (request_addr == A_COUNTERS + 8'(4 * index)) begin
+        selected_low = counter_low[index];
+        selected_carry = counter_carry[index];
+        selected_high = counter_high[index];
+      end
+    end
     case (request_addr)
       A_CONTROL: read_value = {31'b0, cfg_hint_enable};
       A_TIMEOUT: read_value = {{(32-TIMEOUT_W){1'b0}}, cfg_timeout};
       A_CREDITS: read_value = {27'b0, credits};
-      default: begin
-        for (int index = 0; index < COUNTERS; index++) begin
-          if (request_addr == A_COUNTERS + 8'(4 * index)) begin
-            read_value = counter[index];
-          end
-        end
-      end
+      default: read_value = {selected_high, selected_low};
     endcase
   end
+
+  // A read that meets a counter with its carry still on the way is repeated
+  // in the next cycle, before the acknowledge rises. The carry is then always
+  // in, so every read is exact and no adder sits in the read path.
+  assign read_repeat = access & ~request_write & selected_carry;
 
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       ack_level <= 1'b0;
       read_data <= '0;
     end else begin
-      ack_level <= request_synced;
+      ack_level <= request_synced & ~read_repeat;
       if (access) begin
         read_data <= request_write ? 32'b0 : read_value;
       end
@@ -199,31 +215,69 @@ module phe_regs
     end
   end
 
+  // The add is split in two: the low part takes the events and the high part
+  // takes the low part's carry one cycle later. Each part has its own gate.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic        counter_clock_enable;
-    logic        counter_clk;
-    logic [31:0] count;
+    logic              low_clock_enable;
+    logic              low_clk;
+    logic              high_clock_enable;
+    logic              high_clk;
+    logic [LOW_W:0]    low_sum;
+    logic [LOW_W-1:0]  low;
+    logic              carry;
+    logic [HIGH_W-1:0] high;
 
-    assign counter_clock_enable = (increment[index] != '0) | counter_clear[index] | ~mrst_n;
+    assign low_sum = {1'b0, low} + (LOW_W+1)'(increment[index]);
 
-    phe_clock_gate u_counter_gate (
+    assign low_clock_enable = (increment[index] != '0) | counter_clear[index] | ~mrst_n;
+
+    phe_clock_gate u_low_gate (
       .clk         (mclk),
-      .enable      (counter_clock_enable),
+      .enable      (low_clock_enable),
       .test_enable (scan_en),
-      .gated_clk   (counter_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge counter_clk) begin
+    always_ff @(posedge low_clk) begin
       if (!mrst_n) begin
-        count <= '0;
+        low <= '0;
       end else if (counter_clear[index]) begin
-        count <= 32'(increment[index]);
+        low <= LOW_W'(increment[index]);
       end else begin
-        count <= count + 32'(increment[index]);
+        low <= low_sum[LOW_W-1:0];
       end
     end
 
-    assign counter[index] = count;
+    always_ff @(posedge mclk) begin
+      if (!mrst_n) begin
+        carry <= 1'b0;
+      end else begin
+        carry <= low_sum[LOW_W] & ~counter_clear[index];
+      end
+    end
+
+    assign high_clock_enable = carry | counter_clear[index] | ~mrst_n;
+
+    phe_clock_gate u_high_gate (
+      .clk         (mclk),
+      .enable      (high_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (!mrst_n) begin
+        high <= '0;
+      end else if (counter_clear[index]) begin
+        high <= '0;
+      end else begin
+        high <= high + HIGH_W'(carry);
+      end
+    end
+
+    assign counter_low[index] = low;
+    assign counter_carry[index] = carry;
+    assign counter_high[index] = high;
   end
 
 endmodule

@@ -54,24 +54,26 @@ module phe_return_merge
   logic [BEAT_FIELDS_W-1:0] slice_beat [SLICES];
   logic [BEAT_FIELDS_W-1:0] west_beat;
   logic [BEAT_FIELDS_W-1:0] east_beat;
-  logic [BEAT_FIELDS_W-1:0] beat;
-  logic [BEAT_FIELDS_W-1:0] out_beat;
+  logic [BEAT_FIELDS_W-1:0] arrival_beat;
+  logic                     arrival_valid;
+  logic                     arrival_clock_enable;
+  logic                     arrival_clk;
   logic [BEAT_FIELDS_W-1:0] store [STORE_DEPTH];
   logic [STORE_DEPTH-1:0]   store_read_pointer;
   logic [STORE_DEPTH-1:0]   store_write_pointer;
   logic [1:0]               store_count;
+  logic [1:0]               store_count_next;
+  logic                     store_valid;
   logic                     pop;
-  logic                     out_free;
-  logic                     out_from_store;
-  logic                     out_from_beat;
+  logic                     arrival_leaves;
+  logic                     arrival_stays;
+  logic                     store_read;
   logic                     store_write;
   logic [BEAT_FIELDS_W-1:0] store_head;
   logic [2:0]               reserved;
   logic                     grant_enable;
   logic [SLICES-1:0]        winner;
   logic [SLICES-1:0]        grant_next;
-  logic                     out_clock_enable;
-  logic                     out_clk;
 
   // Beats arrive one and two cycles after the grant, so their valid comes
   // from the grant register here and not from the far slice buses.
@@ -92,8 +94,9 @@ module phe_return_merge
 
   assign unused_ret_bus_valid = ret_bus_valid;
 
-  // Merge each side's buses first and join the two sides last, at the
-  // output register, so the long wire from the west side ends in one gate.
+  // Merge each side's buses close to its slices and join the two sides at
+  // the arrival register. Nothing else lies on this path, because the far
+  // slices use most of the cycle in wire.
   always_comb begin
     west_beat = '0;
     east_beat = '0;
@@ -115,14 +118,29 @@ module phe_return_merge
     end
   end
 
-  assign beat = west_beat | east_beat;
+  // arrival register, clocked only for a beat
+  assign arrival_clock_enable = beat_valid | ~rst_n;
 
-  // queue moves
+  phe_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (arrival_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_beat <= west_beat | east_beat;
+  end
+
+  // The port shows the oldest beat: the store head while the store holds
+  // one, else the arrival register. A held arrival moves into the store when
+  // the next beat comes.
   assign pop = ret_valid & ret_ready;
-  assign out_free = ~ret_valid | pop;
-  assign out_from_store = out_free & (store_count != 2'd0);
-  assign out_from_beat = out_free & (store_count == 2'd0) & beat_valid;
-  assign store_write = beat_valid & ~out_from_beat;
+  assign store_read = pop & store_valid;
+  assign arrival_leaves = pop & ~store_valid;
+  assign arrival_stays = arrival_valid & ~arrival_leaves;
+  assign store_write = beat_valid & arrival_stays;
+  assign store_count_next = store_count + {1'b0, store_write} - {1'b0, store_read};
 
   always_comb begin
     store_head = '0;
@@ -133,14 +151,18 @@ module phe_return_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ret_valid <= 1'b0;
+      arrival_valid <= 1'b0;
       store_count <= 2'd0;
+      store_valid <= 1'b0;
+      ret_valid <= 1'b0;
       store_read_pointer <= 3'b001;
       store_write_pointer <= 3'b001;
     end else begin
-      ret_valid <= (ret_valid & ~pop) | out_from_store | out_from_beat;
-      store_count <= store_count + {1'b0, store_write} - {1'b0, out_from_store};
-      if (out_from_store) begin
+      arrival_valid <= beat_valid | arrival_stays;
+      store_count <= store_count_next;
+      store_valid <= store_count_next != 2'd0;
+      ret_valid <= beat_valid | arrival_stays | (store_count_next != 2'd0);
+      if (store_read) begin
         store_read_pointer <= {store_read_pointer[STORE_DEPTH-2:0], store_read_pointer[STORE_DEPTH-1]};
       end
       if (store_write) begin
@@ -165,31 +187,15 @@ module phe_return_merge
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_beat <= beat;
+      slot_beat <= arrival_beat;
     end
 
     assign store[slot] = slot_beat;
   end
 
-  // output register
-  assign out_clock_enable = out_from_store | out_from_beat | ~rst_n;
-
-  phe_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (out_from_store) begin
-      out_beat <= store_head;
-    end else begin
-      out_beat <= beat;
-    end
-  end
-
-  assign {ret_lane, ret_id, ret_last, ret_requester, ret_stream, ret_dir, ret_err, ret_stale, ret_data} = out_beat;
+  // port fields
+  assign {ret_lane, ret_id, ret_last, ret_requester, ret_stream, ret_dir, ret_err, ret_stale, ret_data}
+    = store_valid ? store_head : arrival_beat;
 
   // Beats held or granted; a grant reserves room for both beats of its line.
   // The port's pop of this cycle counts, so a steady stream keeps full rate.

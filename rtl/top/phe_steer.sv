@@ -39,14 +39,14 @@ module phe_steer
 );
 
   localparam int SLOTS = 2 * LANES;
-  localparam int HINT_W = SLICES + FLIT_W;
-  localparam int DMD_W = SLICES + DMD_ID_W + LINE_ADDR_W;
-  localparam int SNP_W = SLICES + 1 + LINE_ADDR_W;
+  localparam int HINT_W = SLICE_W + FLIT_W;
+  localparam int DMD_W = SLICE_W + DMD_ID_W + LINE_ADDR_W;
+  localparam int SNP_W = SLICE_W + 1 + LINE_ADDR_W;
 
-  // per-lane home slices, one-hot
-  logic [SLICES-1:0]      hint_in_slice [LANES];
-  logic [SLICES-1:0]      dmd_in_slice [LANES];
-  logic [SLICES-1:0]      snp_in_slice [LANES];
+  // per-lane home slices from the ports
+  logic [SLICE_W-1:0]     hint_home [LANES];
+  logic [SLICE_W-1:0]     dmd_home [LANES];
+  logic [SLICE_W-1:0]     snp_home [LANES];
 
   // lane queue contents
   logic [HINT_W-1:0]      hint_in_data [LANES];
@@ -67,6 +67,8 @@ module phe_steer
   logic [LANES-1:0]       dmd_head_from_input;
   logic [LANES-1:0]       dmd_head_from_second;
   logic [LANES-1:0]       dmd_second_from_input;
+  logic [LANES-1:0]       dmd_head_new;
+  logic [LANES-1:0]       dmd_second_new;
 
   logic [SNP_W-1:0]       snp_in_data [LANES];
   logic [SNP_W-1:0]       snp_head [LANES];
@@ -78,22 +80,33 @@ module phe_steer
   logic [LANES-1:0]       snp_head_from_input;
   logic [LANES-1:0]       snp_head_from_second;
   logic [LANES-1:0]       snp_second_from_input;
+  logic [LANES-1:0]       snp_head_new;
+  logic [LANES-1:0]       snp_second_new;
 
-  // ordering between demands and snoops, slot = 2 * lane + position
+  // queued requests by slot, slot = 2 * lane + position
+  logic [SLOTS-1:0]       dmd_slot_valid;
+  logic [SLOTS-1:0]       dmd_slot_new;
+  logic [SLICE_W-1:0]     dmd_slot_home [SLOTS];
+  logic [SLICES-1:0]      dmd_slot_slice [SLOTS];
+  logic [SLOTS-1:0]       snp_slot_valid;
+  logic [SLOTS-1:0]       snp_slot_new;
+  logic [SLICE_W-1:0]     snp_slot_home [SLOTS];
+  logic [SLICES-1:0]      snp_slot_slice [SLOTS];
+  logic [SLICES-1:0]      hint_head_slice [LANES];
+
+  // ordering between demands and snoops
   logic [SLOTS-1:0]       dmd_waits [SLOTS];
   logic [SLOTS-1:0]       dmd_waits_next [SLOTS];
   logic [SLOTS-1:0]       snp_waits [SLOTS];
   logic [SLOTS-1:0]       snp_waits_next [SLOTS];
-  logic [SLOTS-1:0]       dmd_slot_new;
+  logic [SLOTS-1:0]       dmd_row [SLOTS];
+  logic [SLOTS-1:0]       snp_row [SLOTS];
   logic [SLOTS-1:0]       dmd_slot_kept;
   logic [SLOTS-1:0]       dmd_slot_shifted;
-  logic [SLOTS-1:0]       snp_slot_new;
   logic [SLOTS-1:0]       snp_slot_kept;
   logic [SLOTS-1:0]       snp_slot_shifted;
-  logic [SLOTS-1:0]       dmd_same_slice [LANES];
-  logic [SLOTS-1:0]       snp_same_slice [LANES];
 
-  // eligibility of the next lane heads, registered
+  // eligibility of old heads, registered
   logic [LANES-1:0]       snp_free;
   logic [LANES-1:0]       snp_free_next;
   logic [LANES-1:0]       dmd_clear;
@@ -103,12 +116,14 @@ module phe_steer
   logic [SLICES-1:0]      snp_any;
   logic [SLICES-1:0]      snp_any_next;
   logic [SLICES-1:0]      snp_kept_slice [LANES];
-  logic [2:0]             snp_queued_count [SLICES];
-  logic [1:0]             snp_arriving_count [SLICES];
-  logic [SLICES-1:0]      snp_kept_head;
-  logic [SLICES-1:0]      snp_arriving_head;
-  logic [LANES-1:0]       snp_kept_free;
-  logic [SLICES-1:0]      snp_arriving_free;
+
+  // eligibility of new heads, by slice
+  logic [SLICES-1:0]      snp_none;
+  logic [SLICES-1:0]      snp_one_head;
+  logic [SLICES-1:0]      snp_new_head;
+  logic [SLICES-1:0]      dmd_old;
+  logic [SLICES-1:0]      dmd_old_next;
+  logic [SLICES-1:0]      dmd_new_go;
 
   // steering decisions
   logic [LANES-1:0]       hint_request [SLICES];
@@ -147,48 +162,27 @@ module phe_steer
     return level[0];
   endfunction
 
-  // Count of the set bits, saturating: at least one and two
-  function automatic logic [1:0] count_requests(input logic [SLOTS-1:0] requests);
-    logic one;
-    logic two;
-    one = 1'b0;
-    two = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      two = two | (one & requests[slot]);
-      one = one | requests[slot];
-    end
-    return {two, one};
-  endfunction
-
-  // lane queues with the home slice stored at capture
+  // lane queues, each entry with its home slice from the hash
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [SLICE_W-1:0] hint_home;
-    logic [SLICE_W-1:0] dmd_home;
-    logic [SLICE_W-1:0] snp_home;
-
     phe_hash u_hint_hash (
       .line_address (hint_flit[lane*FLIT_W +: LINE_ADDR_W]),
-      .home_slice   (hint_home)
+      .home_slice   (hint_home[lane])
     );
 
     phe_hash u_dmd_hash (
       .line_address (dmd_addr[lane*LINE_ADDR_W +: LINE_ADDR_W]),
-      .home_slice   (dmd_home)
+      .home_slice   (dmd_home[lane])
     );
 
     phe_hash u_snp_hash (
       .line_address (snp_addr[lane*LINE_ADDR_W +: LINE_ADDR_W]),
-      .home_slice   (snp_home)
+      .home_slice   (snp_home[lane])
     );
 
-    assign hint_in_slice[lane] = SLICES'(1) << hint_home;
-    assign dmd_in_slice[lane] = SLICES'(1) << dmd_home;
-    assign snp_in_slice[lane] = SLICES'(1) << snp_home;
-
-    assign hint_in_data[lane] = {hint_in_slice[lane], hint_flit[lane*FLIT_W +: FLIT_W]};
-    assign dmd_in_data[lane] = {dmd_in_slice[lane], dmd_id[lane*DMD_ID_W +: DMD_ID_W],
+    assign hint_in_data[lane] = {hint_home[lane], hint_flit[lane*FLIT_W +: FLIT_W]};
+    assign dmd_in_data[lane] = {dmd_home[lane], dmd_id[lane*DMD_ID_W +: DMD_ID_W],
                                 dmd_addr[lane*LINE_ADDR_W +: LINE_ADDR_W]};
-    assign snp_in_data[lane] = {snp_in_slice[lane], snp_wb[lane], snp_addr[lane*LINE_ADDR_W +: LINE_ADDR_W]};
+    assign snp_in_data[lane] = {snp_home[lane], snp_wb[lane], snp_addr[lane*LINE_ADDR_W +: LINE_ADDR_W]};
 
     phe_lane_queue #(
       .WIDTH (HINT_W)
@@ -257,73 +251,96 @@ module phe_steer
     assign snp_head_from_input[lane] = snp_push[lane] & (~snp_head_valid[lane] | (snp_pop[lane] & ~snp_second_valid[lane]));
     assign snp_second_from_input[lane] = snp_push[lane] & ~snp_head_from_input[lane];
 
-    // same home slice as the entries that will sit in each slot
-    for (genvar other = 0; other < LANES; other++) begin : g_compare
-      logic dmd_head_same;
-      logic dmd_second_same;
-      logic dmd_input_same;
-      logic snp_head_same;
-      logic snp_second_same;
-
-      assign dmd_head_same = |(dmd_in_slice[lane] & snp_head[other][SNP_W-1 -: SLICES]);
-      assign dmd_second_same = |(dmd_in_slice[lane] & snp_second[other][SNP_W-1 -: SLICES]);
-      assign dmd_input_same = |(dmd_in_slice[lane] & snp_in_slice[other]);
-      assign snp_head_same = |(snp_in_slice[lane] & dmd_head[other][DMD_W-1 -: SLICES]);
-      assign snp_second_same = |(snp_in_slice[lane] & dmd_second[other][DMD_W-1 -: SLICES]);
-
-      assign dmd_same_slice[lane][2*other] = (snp_head_from_input[other] & dmd_input_same)
-                                           | (snp_head_from_second[other] & dmd_second_same)
-                                           | (snp_head_valid[other] & ~snp_pop[other] & dmd_head_same);
-      assign dmd_same_slice[lane][2*other+1] = (snp_second_from_input[other] & dmd_input_same)
-                                             | (snp_second_valid[other] & ~snp_pop[other] & dmd_second_same);
-      assign snp_same_slice[lane][2*other] = (dmd_head_from_second[other] & snp_second_same)
-                                           | (dmd_head_valid[other] & ~dmd_pop[other] & snp_head_same);
-      assign snp_same_slice[lane][2*other+1] = dmd_second_valid[other] & ~dmd_pop[other] & snp_second_same;
-    end
-
-    // slots next cycle: new from the port, kept in place, or shifted to the head
-    assign dmd_slot_new[2*lane] = dmd_head_from_input[lane];
-    assign dmd_slot_new[2*lane+1] = dmd_second_from_input[lane];
+    // slots next cycle that hold a request of this cycle, kept or shifted
     assign dmd_slot_kept[2*lane] = dmd_head_valid[lane] & ~dmd_pop[lane];
     assign dmd_slot_kept[2*lane+1] = dmd_second_valid[lane] & ~dmd_pop[lane];
     assign dmd_slot_shifted[2*lane] = dmd_head_from_second[lane];
     assign dmd_slot_shifted[2*lane+1] = 1'b0;
 
-    assign snp_slot_new[2*lane] = snp_head_from_input[lane];
-    assign snp_slot_new[2*lane+1] = snp_second_from_input[lane];
     assign snp_slot_kept[2*lane] = snp_head_valid[lane] & ~snp_pop[lane];
     assign snp_slot_kept[2*lane+1] = snp_second_valid[lane] & ~snp_pop[lane];
     assign snp_slot_shifted[2*lane] = snp_head_from_second[lane];
     assign snp_slot_shifted[2*lane+1] = 1'b0;
+
+    // queued requests by slot
+    assign dmd_slot_valid[2*lane] = dmd_head_valid[lane];
+    assign dmd_slot_valid[2*lane+1] = dmd_second_valid[lane];
+    assign dmd_slot_new[2*lane] = dmd_head_new[lane];
+    assign dmd_slot_new[2*lane+1] = dmd_second_new[lane];
+    assign dmd_slot_home[2*lane] = dmd_head[lane][DMD_W-1 -: SLICE_W];
+    assign dmd_slot_home[2*lane+1] = dmd_second[lane][DMD_W-1 -: SLICE_W];
+
+    assign snp_slot_valid[2*lane] = snp_head_valid[lane];
+    assign snp_slot_valid[2*lane+1] = snp_second_valid[lane];
+    assign snp_slot_new[2*lane] = snp_head_new[lane];
+    assign snp_slot_new[2*lane+1] = snp_second_new[lane];
+    assign snp_slot_home[2*lane] = snp_head[lane][SNP_W-1 -: SLICE_W];
+    assign snp_slot_home[2*lane+1] = snp_second[lane][SNP_W-1 -: SLICE_W];
+
+    assign hint_head_slice[lane] = SLICES'(1) << hint_head[lane][HINT_W-1 -: SLICE_W];
   end
 
   assign hint_accept = hint_push;
 
+  // home slices of the queued demands and snoops, one-hot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign dmd_slot_slice[slot] = {SLICES{dmd_slot_valid[slot]}} & (SLICES'(1) << dmd_slot_home[slot]);
+    assign snp_slot_slice[slot] = {SLICES{snp_slot_valid[slot]}} & (SLICES'(1) << snp_slot_home[slot]);
+  end
+
+  // A request accepted in one cycle is new in the next, and its row of the
+  // ordering tables is written at the end of that cycle from the queue
+  // registers. The port cycle then holds only the hash.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dmd_head_new <= '0;
+      dmd_second_new <= '0;
+      snp_head_new <= '0;
+      snp_second_new <= '0;
+    end else begin
+      dmd_head_new <= dmd_head_from_input;
+      dmd_second_new <= dmd_second_from_input;
+      snp_head_new <= snp_head_from_input;
+      snp_second_new <= snp_second_from_input;
+    end
+  end
+
   // A demand waits for every snoop to its slice accepted in the same or an
-  // earlier cycle, a snoop for every demand to its slice accepted earlier.
-  // Both tables are filled at capture and give the eligibility registers.
+  // earlier cycle, so a new demand waits for every queued snoop to its slice.
+  // A snoop waits for every demand to its slice accepted earlier, so a new
+  // snoop waits for every queued demand to its slice that is not new.
   always_comb begin
     for (int demand = 0; demand < SLOTS; demand++) begin
       for (int snoop = 0; snoop < SLOTS; snoop++) begin
-        logic dmd_old;
-        logic snp_old;
-        logic dmd_kept_wait;
-        logic snp_kept_wait;
-        dmd_old = dmd_slot_kept[demand] | dmd_slot_shifted[demand];
-        snp_old = snp_slot_kept[snoop] | snp_slot_shifted[snoop];
-        dmd_kept_wait = dmd_waits[demand + (dmd_slot_shifted[demand] ? 1 : 0)][snoop + (snp_slot_shifted[snoop] ? 1 : 0)];
-        snp_kept_wait = snp_waits[snoop + (snp_slot_shifted[snoop] ? 1 : 0)][demand + (dmd_slot_shifted[demand] ? 1 : 0)];
-        dmd_waits_next[demand][snoop] = (dmd_slot_new[demand] & dmd_same_slice[demand/2][snoop])
-                                      | (dmd_old & snp_old & dmd_kept_wait);
-        snp_waits_next[snoop][demand] = (snp_slot_new[snoop] & snp_same_slice[snoop/2][demand])
-                                      | (snp_old & dmd_old & snp_kept_wait);
+        logic same_home;
+        same_home = dmd_slot_home[demand] == snp_slot_home[snoop];
+        dmd_row[demand][snoop] = dmd_slot_new[demand] ? (snp_slot_valid[snoop] & same_home)
+                                                      : dmd_waits[demand][snoop];
+        snp_row[snoop][demand] = snp_slot_new[snoop] ? (dmd_slot_valid[demand] & ~dmd_slot_new[demand] & same_home)
+                                                     : snp_waits[snoop][demand];
+      end
+    end
+  end
+
+  // rows follow their requests while both stay queued
+  always_comb begin
+    for (int demand = 0; demand < SLOTS; demand++) begin
+      for (int snoop = 0; snoop < SLOTS; snoop++) begin
+        logic dmd_stays;
+        logic snp_stays;
+        dmd_stays = dmd_slot_kept[demand] | dmd_slot_shifted[demand];
+        snp_stays = snp_slot_kept[snoop] | snp_slot_shifted[snoop];
+        dmd_waits_next[demand][snoop] = dmd_stays & snp_stays
+                                      & dmd_row[demand + (dmd_slot_shifted[demand] ? 1 : 0)][snoop + (snp_slot_shifted[snoop] ? 1 : 0)];
+        snp_waits_next[snoop][demand] = snp_stays & dmd_stays
+                                      & snp_row[snoop + (snp_slot_shifted[snoop] ? 1 : 0)][demand + (dmd_slot_shifted[demand] ? 1 : 0)];
       end
     end
   end
 
   // A snoop head is free when no older demand to its slice is left. It is
-  // formed for the three entries that can be the next head, so the late pops
-  // only choose.
+  // formed for the two entries that can be an old head in the next cycle, so
+  // the late pops only choose.
   always_comb begin
     logic [SLOTS-1:0] dmd_survives;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -333,48 +350,30 @@ module phe_steer
     for (int lane = 0; lane < LANES; lane++) begin
       logic stay_free;
       logic shift_free;
-      logic input_free;
-      stay_free = ~(|(snp_waits[2*lane] & dmd_survives));
-      shift_free = ~(|(snp_waits[2*lane+1] & dmd_survives));
-      input_free = |(snp_in_slice[lane] & snp_arriving_free);
-      snp_kept_free[lane] = snp_head_from_second[lane] ? shift_free : stay_free;
-      snp_free_next[lane] = snp_head_from_input[lane] ? input_free : snp_kept_free[lane];
+      stay_free = ~(|(snp_row[2*lane] & dmd_survives));
+      shift_free = ~(|(snp_row[2*lane+1] & dmd_survives));
+      snp_free_next[lane] = snp_head_from_second[lane] ? shift_free : stay_free;
     end
   end
 
-  // Home slice of each queued snoop that is a head in the next cycle
+  // home slice of each queued snoop that is an old head in the next cycle
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (snp_head_from_second[lane]) begin
-        snp_kept_slice[lane] = snp_second[lane][SNP_W-1 -: SLICES];
+        snp_kept_slice[lane] = snp_slot_slice[2*lane+1];
       end else if (snp_slot_kept[2*lane]) begin
-        snp_kept_slice[lane] = snp_head[lane][SNP_W-1 -: SLICES];
+        snp_kept_slice[lane] = snp_slot_slice[2*lane];
       end else begin
         snp_kept_slice[lane] = '0;
       end
     end
   end
 
-  // Snoops by slice: queued ones counted from registers, arriving ones from
-  // the ports, and which slices will have one of them at a head.
+  // slices with a free old snoop head in the next cycle
   always_comb begin
-    snp_kept_head = '0;
-    snp_arriving_head = '0;
+    snp_any_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      snp_kept_head = snp_kept_head | snp_kept_slice[lane];
-      snp_arriving_head = snp_arriving_head | ({SLICES{snp_head_from_input[lane]}} & snp_in_slice[lane]);
-    end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      logic [SLOTS-1:0] queued;
-      logic [SLOTS-1:0] arriving;
-      arriving = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        queued[2*lane] = snp_head_valid[lane] & snp_head[lane][SNP_W-1-(SLICES-1-slice)];
-        queued[2*lane+1] = snp_second_valid[lane] & snp_second[lane][SNP_W-1-(SLICES-1-slice)];
-        arriving[lane] = snp_push[lane] & snp_in_slice[lane][slice];
-      end
-      snp_queued_count[slice] = count_waits(queued);
-      snp_arriving_count[slice] = count_requests(arriving);
+      snp_any_next = snp_any_next | ({SLICES{snp_free_next[lane]}} & snp_kept_slice[lane]);
     end
   end
 
@@ -384,89 +383,37 @@ module phe_steer
   // leaves in a cycle, and a second slot behind a leaving head moves up.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0]  kept_count;
-      logic [2:0]  shifted_count;
-      logic [2:0]  queued_count;
-      logic [1:0]  arriving_count;
-      logic        kept_leaves;
-      logic        kept_at_head;
-      logic        shifted_leaves;
-      logic        shifted_at_head;
-      logic        queued_leaves;
-      logic        queued_at_head;
-      logic        arriving_at_head;
-      logic        kept_clear;
-      logic        kept_single;
-      logic        shifted_clear;
-      logic        shifted_single;
-      logic        input_queued_clear;
-      logic        input_queued_single;
-      logic        input_clear;
-      logic        input_single;
+      logic [2:0] kept_count;
+      logic [2:0] shifted_count;
+      logic       kept_leaves;
+      logic       kept_at_head;
+      logic       shifted_leaves;
+      logic       shifted_at_head;
+      logic       kept_clear;
+      logic       kept_single;
+      logic       shifted_clear;
+      logic       shifted_single;
 
-      kept_count = count_waits(dmd_waits[2*lane]);
-      shifted_count = count_waits(dmd_waits[2*lane+1]);
+      kept_count = count_waits(dmd_row[2*lane]);
+      shifted_count = count_waits(dmd_row[2*lane+1]);
       kept_leaves = 1'b0;
       kept_at_head = 1'b0;
       shifted_leaves = 1'b0;
       shifted_at_head = 1'b0;
       for (int other = 0; other < LANES; other++) begin
-        kept_leaves = kept_leaves | (dmd_waits[2*lane][2*other] & snp_pop[other]);
-        kept_at_head = kept_at_head | (snp_pop[other] ? dmd_waits[2*lane][2*other+1] : dmd_waits[2*lane][2*other]);
-        shifted_leaves = shifted_leaves | (dmd_waits[2*lane+1][2*other] & snp_pop[other]);
-        shifted_at_head = shifted_at_head | (snp_pop[other] ? dmd_waits[2*lane+1][2*other+1] : dmd_waits[2*lane+1][2*other]);
+        kept_leaves = kept_leaves | (dmd_row[2*lane][2*other] & snp_pop[other]);
+        kept_at_head = kept_at_head | (snp_pop[other] ? dmd_row[2*lane][2*other+1] : dmd_row[2*lane][2*other]);
+        shifted_leaves = shifted_leaves | (dmd_row[2*lane+1][2*other] & snp_pop[other]);
+        shifted_at_head = shifted_at_head | (snp_pop[other] ? dmd_row[2*lane+1][2*other+1] : dmd_row[2*lane+1][2*other]);
       end
-
-      // a new demand waits for every queued or arriving snoop to its slice
-      queued_count = '0;
-      arriving_count = '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        queued_count = queued_count | ({3{dmd_in_slice[lane][slice]}} & snp_queued_count[slice]);
-        arriving_count = arriving_count | ({2{dmd_in_slice[lane][slice]}} & snp_arriving_count[slice]);
-      end
-      queued_leaves = |(dmd_in_slice[lane] & snp_steered);
-      queued_at_head = |(dmd_in_slice[lane] & snp_kept_head);
-      arriving_at_head = |(dmd_in_slice[lane] & snp_arriving_head);
 
       kept_clear = ~kept_count[0] | (~kept_count[1] & kept_leaves);
       kept_single = ((~kept_count[1] & ~kept_leaves) | (~kept_count[2] & kept_leaves)) & kept_count[0] & kept_at_head;
       shifted_clear = ~shifted_count[0] | (~shifted_count[1] & shifted_leaves);
       shifted_single = ((~shifted_count[1] & ~shifted_leaves) | (~shifted_count[2] & shifted_leaves)) & shifted_count[0] & shifted_at_head;
-      input_queued_clear = ~queued_count[0] | (~queued_count[1] & queued_leaves);
-      input_queued_single = ((~queued_count[1] & ~queued_leaves) | (~queued_count[2] & queued_leaves)) & queued_count[0] & queued_at_head;
-      input_clear = input_queued_clear & ~arriving_count[0];
-      input_single = (input_queued_single & ~arriving_count[0])
-                   | (input_queued_clear & arriving_count[0] & ~arriving_count[1] & arriving_at_head);
 
-      dmd_clear_next[lane] = dmd_head_from_input[lane] ? input_clear
-                           : dmd_head_from_second[lane] ? shifted_clear
-                           : kept_clear;
-      dmd_single_next[lane] = dmd_head_from_input[lane] ? input_single
-                            : dmd_head_from_second[lane] ? shifted_single
-                            : kept_single;
-    end
-  end
-
-  // An arriving snoop is free when the queued demands to its slice leave in
-  // this cycle. Counting them by slice keeps the ports off the long path.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      logic [SLOTS-1:0] queued;
-      logic [1:0]       queued_count;
-      for (int lane = 0; lane < LANES; lane++) begin
-        queued[2*lane] = dmd_head_valid[lane] & dmd_head[lane][DMD_W-1-(SLICES-1-slice)];
-        queued[2*lane+1] = dmd_second_valid[lane] & dmd_second[lane][DMD_W-1-(SLICES-1-slice)];
-      end
-      queued_count = count_requests(queued);
-      snp_arriving_free[slice] = ~queued_count[0] | (~queued_count[1] & dmd_steered[slice]);
-    end
-  end
-
-  // slices with a free snoop head in the next cycle
-  always_comb begin
-    snp_any_next = snp_arriving_head & snp_arriving_free;
-    for (int lane = 0; lane < LANES; lane++) begin
-      snp_any_next = snp_any_next | ({SLICES{snp_kept_free[lane]}} & snp_kept_slice[lane]);
+      dmd_clear_next[lane] = dmd_head_from_second[lane] ? shifted_clear : kept_clear;
+      dmd_single_next[lane] = dmd_head_from_second[lane] ? shifted_single : kept_single;
     end
   end
 
@@ -490,14 +437,57 @@ module phe_steer
     end
   end
 
+  // slices with a queued demand that is old in the next cycle
+  always_comb begin
+    dmd_old_next = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dmd_old_next = dmd_old_next | ({SLICES{~dmd_pop[lane]}} & dmd_slot_slice[2*lane]) | dmd_slot_slice[2*lane+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dmd_old <= '0;
+    end else begin
+      dmd_old <= dmd_old_next;
+    end
+  end
+
+  // Queued snoops by slice. A new demand goes when no snoop to its slice is
+  // queued, or only one, at a head and free, which then goes in the same
+  // cycle and is matched first. A new snoop head is free when no old demand
+  // to its slice is queued.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [SLOTS-1:0] heads;
+      logic [1:0]       head_count;
+      logic             second_any;
+      heads = '0;
+      second_any = 1'b0;
+      snp_new_head[slice] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        heads[lane] = snp_slot_slice[2*lane][slice];
+        second_any = second_any | snp_slot_slice[2*lane+1][slice];
+        snp_new_head[slice] = snp_new_head[slice] | (snp_head_new[lane] & snp_slot_slice[2*lane][slice]);
+      end
+      head_count = 2'(count_waits(heads));
+      snp_none[slice] = ~head_count[0] & ~second_any;
+      snp_one_head[slice] = head_count[0] & ~head_count[1] & ~second_any;
+      dmd_new_go[slice] = snp_none[slice]
+                        | (snp_one_head[slice] & (snp_any[slice] | (snp_new_head[slice] & ~dmd_old[slice])));
+    end
+  end
+
   // requests by home slice, from registers
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hint_request[slice][lane] = hint_head_valid[lane] & hint_head[lane][HINT_W-1-(SLICES-1-slice)];
-        dmd_request[slice][lane] = dmd_head_valid[lane] & dmd_head[lane][DMD_W-1-(SLICES-1-slice)]
-                                 & (dmd_clear[lane] | (dmd_single[lane] & snp_any[slice]));
-        snp_request[slice][lane] = snp_head_valid[lane] & snp_free[lane] & snp_head[lane][SNP_W-1-(SLICES-1-slice)];
+        hint_request[slice][lane] = hint_head_valid[lane] & hint_head_slice[lane][slice];
+        dmd_request[slice][lane] = dmd_slot_slice[2*lane][slice]
+                                 & (dmd_head_new[lane] ? dmd_new_go[slice]
+                                                       : (dmd_clear[lane] | (dmd_single[lane] & snp_any[slice])));
+        snp_request[slice][lane] = snp_slot_slice[2*lane][slice]
+                                 & (snp_head_new[lane] ? ~dmd_old[slice] : snp_free[lane]);
       end
     end
   end
