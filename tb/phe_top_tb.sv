@@ -1,0 +1,2607 @@
+// Top-level testbench
+module phe_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import phe_pkg::*;
+  import phe_tb_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  // readies are low from the cycle after mrst_n is sampled low
+  localparam int READY_RESET_EDGES = 1;
+
+  // reg_ack is low once the register-port reset has passed its synchronizer
+  localparam int ACK_RESET_EDGES = 3;
+
+  // outputs may still carry old work until the synchronized reset has acted
+  localparam int RESET_SETTLE_CYCLES = 6;
+  localparam real RCLK_PERIOD_NS = 10.0;
+
+  // design ports
+  logic                          mclk;
+  logic                          rclk;
+  logic                          mrst_n;
+  logic                          rrst_n;
+  logic                          scan_en;
+  logic                          scan_mode;
+  logic [CHAINS-1:0]             scan_in;
+  logic [CHAINS-1:0]             scan_out;
+  logic [LANES-1:0]              hint_valid;
+  logic [LANES-1:0]              hint_ready;
+  logic [LANES*FLIT_W-1:0]       hint_flit;
+  logic [LANES-1:0]              snp_valid;
+  logic [LANES-1:0]              snp_ready;
+  logic [LANES*LINE_ADDR_W-1:0]  snp_addr;
+  logic [LANES-1:0]              snp_wb;
+  logic [LANES-1:0]              dmd_valid;
+  logic [LANES-1:0]              dmd_ready;
+  logic [LANES*LINE_ADDR_W-1:0]  dmd_addr;
+  logic [LANES*DMD_ID_W-1:0]     dmd_id;
+  logic [LANES-1:0]              dmd_rsp_valid;
+  logic [LANES-1:0]              dmd_rsp_hit;
+  logic [LANES*DMD_ID_W-1:0]     dmd_rsp_id;
+  logic                          ret_valid;
+  logic                          ret_ready;
+  logic [LANE_W-1:0]             ret_lane;
+  logic [DMD_ID_W-1:0]           ret_id;
+  logic                          ret_last;
+  logic [REQUESTER_W-1:0]        ret_requester;
+  logic [STREAM_W-1:0]           ret_stream;
+  logic [DIR_W-1:0]              ret_dir;
+  logic                          ret_err;
+  logic                          ret_stale;
+  logic [BEAT_W-1:0]             ret_data;
+  logic                          mc_req_valid;
+  logic [LINE_ADDR_W-1:0]        mc_req_addr;
+  logic [TAG_W-1:0]              mc_req_tag;
+  logic                          mc_req_credit;
+  logic                          mc_rd_valid;
+  logic [TAG_W-1:0]              mc_rd_tag;
+  logic [DIR_W-1:0]              mc_rd_dir;
+  logic                          mc_rd_err;
+  logic [LINE_W-1:0]             mc_rd_data;
+  logic                          reg_req;
+  logic                          reg_ack;
+  logic                          reg_write;
+  logic [7:0]                    reg_addr;
+  logic [31:0]                   reg_wdata;
+  logic [31:0]                   reg_rdata;
+
+  phe_top dut (.*);
+
+  // run selection
+  string test_name;
+  bit trace;
+  int seed;
+  real period_ns;
+  longint cycle;
+  bit finished;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    mclk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      mclk = ~mclk;
+    end
+  end
+
+  initial begin
+    rclk = 1'b0;
+    #3.3;
+    forever begin
+      #(RCLK_PERIOD_NS / 2.0);
+      rclk = ~rclk;
+    end
+  end
+
+  // failure and pass
+  function automatic void fail(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // mrst_n as the design samples it
+  always @(posedge mclk) begin
+    mrst_at_edge = mrst_n;
+    mrst_low_edges = mrst_n ? 0 : mrst_low_edges + 1;
+  end
+
+  // watchdog
+  always @(negedge mclk) begin
+    if (cycle > WATCHDOG_CYCLES && !finished) begin
+      fail("watchdog: run did not finish");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Lane request queues (the mesh and the home agent)
+  // ------------------------------------------------------------------
+
+  logic [FLIT_W-1:0] hint_queue [LANES][$];
+  logic [LINE_ADDR_W:0] snoop_queue [LANES][$];
+  logic [LINE_ADDR_W-1:0] demand_queue [LANES][$];
+  int demand_id_next [LANES];
+
+  // ------------------------------------------------------------------
+  // Reference model state
+  // ------------------------------------------------------------------
+
+  entry_c entries [SLICES][$];
+  ghost_c ghosts [$];
+  hint_c hints_in_flight [$];
+  demand_c demands_out [LANES][$];
+  snoop_c snoops_out [SLICES][$];
+  return_c returns_out [$];
+  bit history_valid [SLICES][ROWS];
+  logic [LINE_ADDR_W-1:0] history_line [SLICES][ROWS];
+
+  // configuration as the model sees it
+  bit model_hint_enable;
+  int model_timeout;
+  int model_timeout_old;
+  longint model_timeout_change;
+
+  // counters as the model sees them
+  longint model_events [EVENTS];
+  logic [EVENTS-1:0] model_inexact;
+  longint model_hints_accepted;
+  longint model_reads_issued;
+  longint model_credit_overflows;
+
+  // return beats
+  return_c beat_line;
+  bit beat_stale0;
+  longint last_beat1_cycle [SLICES];
+
+  // measurements
+  longint count_hints;
+  longint count_demands;
+  longint count_snoops;
+  longint count_reads;
+  longint count_beats;
+  longint count_hits;
+  int worst_hit_latency;
+  int worst_uncontended_latency;
+  int hit_latency_samples;
+  bit measure_latency;
+
+  // reset bookkeeping
+  longint mrst_low_cycle;
+  logic mrst_at_edge;
+  int mrst_low_edges;
+  bit mrst_seen_low;
+  bit mrst_low_previous;
+
+  // ------------------------------------------------------------------
+  // Memory controller model
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    logic [TAG_W-1:0] tag;
+    logic [LINE_ADDR_W-1:0] line;
+    longint due;
+    int serial;
+  } read_t;
+
+  read_t reads_pending [$];
+  longint credits_due [$];
+  bit tag_out [1 << TAG_W];
+  int credits_owed;
+  int read_latency;
+  int read_latency_spread;
+  int credit_delay;
+  bit credits_held;
+  int read_serial;
+  bit error_line [logic [LINE_ADDR_W-1:0]];
+  bit hold_line [logic [LINE_ADDR_W-1:0]];
+  logic [TAG_W-1:0] read_tag_of [logic [LINE_ADDR_W-1:0]];
+  bit strict_stale;
+  logic [LINE_ADDR_W-1:0] line_by_tag [1 << TAG_W];
+  longint data_sent_cycle [logic [LINE_ADDR_W-1:0]];
+  longint read_issue_cycle [logic [LINE_ADDR_W-1:0]];
+
+  // bench-made faults
+  bit inject_bogus_read;
+  logic [TAG_W-1:0] inject_bogus_tag;
+  bit inject_extra_credit;
+
+  // return port
+  int ret_ready_percent;
+  bit ret_ready_hold;
+
+  // ------------------------------------------------------------------
+  // Model: entry lookup
+  // ------------------------------------------------------------------
+
+  function automatic entry_c find_entry(int slice, logic [LINE_ADDR_W-1:0] line);
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      if (entries[slice][index].line == line) begin
+        return entries[slice][index];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic entry_c find_entry_index(int slice, int entry_index);
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      if (entries[slice][index].index == entry_index) begin
+        return entries[slice][index];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void remove_entry(int slice, entry_c entry);
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      if (entries[slice][index] == entry) begin
+        entries[slice].delete(index);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit maybe_free(entry_c entry);
+    return entry.free_from <= cycle || !entry.certain;
+  endfunction
+
+  function automatic void count_event(int event_index);
+    model_events[event_index]++;
+  endfunction
+
+  // timeout window of an entry in WAIT or FILLED
+  function automatic longint timeout_earliest(entry_c entry);
+    int ticks;
+    ticks = model_timeout < model_timeout_old ? model_timeout : model_timeout_old;
+    return entry.alloc_cycle + longint'(ticks - 2) * TICK_CYCLES;
+  endfunction
+
+  function automatic longint timeout_latest(entry_c entry);
+    longint by_age;
+    by_age = entry.alloc_cycle + longint'(model_timeout + 2) * TICK_CYCLES;
+    if (entry.alloc_cycle < model_timeout_change && by_age < model_timeout_change + 3 * TICK_CYCLES) begin
+      by_age = model_timeout_change + 3 * TICK_CYCLES;
+    end
+    return by_age;
+  endfunction
+
+  function automatic bit timeout_possible(entry_c entry);
+    return (entry.state == S_WAIT || entry.state == S_FILLED) && cycle >= timeout_earliest(entry);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: hint
+  // ------------------------------------------------------------------
+
+  function automatic void model_hint(hint_c hint);
+    logic [LINE_ADDR_W-1:0] line;
+    int slice;
+    int row;
+    entry_c live;
+    entry_c entry;
+    int certain_live;
+    bit certain;
+    bit buffer_risk;
+    line = hint.flit[LINE_ADDR_W-1:0];
+    slice = home_slice(line);
+    row = history_row(line);
+    if (!model_hint_enable) begin
+      return;
+    end
+    if (history_valid[slice][row] && history_line[slice][row] == line) begin
+      count_event(EV_HINT_REPEAT);
+      return;
+    end
+    history_valid[slice][row] = 1'b1;
+    history_line[slice][row] = line;
+    certain = 1'b1;
+    live = find_entry(slice, line);
+    if (live != null) begin
+      if (!maybe_free(live) && !timeout_possible(live)) begin
+        count_event(EV_HINT_LIVE);
+        return;
+      end
+      certain = 1'b0;
+    end
+    certain_live = 0;
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      if (!maybe_free(entries[slice][index])) begin
+        certain_live++;
+      end
+    end
+    if (certain_live >= ENTRIES) begin
+      count_event(EV_ALLOC_FULL);
+      return;
+    end
+    if (entries[slice].size() >= ENTRIES) begin
+      certain = 1'b0;
+    end
+    buffer_risk = cycle <= last_beat1_cycle[slice] + 6;
+    foreach (returns_out[index]) begin
+      if (returns_out[index].slice == slice && returns_out[index].data_known) begin
+        buffer_risk = 1'b1;
+      end
+    end
+    if (beat_line != null && beat_line.slice == slice) begin
+      buffer_risk = 1'b1;
+    end
+    entry = new();
+    entry.line = line;
+    entry.index = -1;
+    entry.state = S_WAIT;
+    entry.requester = hint.flit[LINE_ADDR_W +: REQUESTER_W];
+    entry.stream = hint.flit[LINE_ADDR_W + REQUESTER_W +: STREAM_W];
+    entry.alloc_cycle = cycle;
+    entry.certain = certain && !buffer_risk;
+    entry.buffer_only = certain && buffer_risk;
+    entry.read_sent_cycle = -1;
+    entry.free_from = 64'h7fff_ffff_ffff_ffff;
+    entries[slice].push_back(entry);
+    if (entry.certain) begin
+      count_event(EV_ALLOC);
+    end
+    else if (!entry.buffer_only) begin
+      model_inexact |= EVENTS'((1 << EV_ALLOC) | (1 << EV_HINT_LIVE) | (1 << EV_ALLOC_FULL) | (1 << EV_WBUF_DROP));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: early read seen at the controller port
+  // ------------------------------------------------------------------
+
+  function automatic void model_read_issued(logic [LINE_ADDR_W-1:0] line, logic [TAG_W-1:0] tag);
+    int slice;
+    int entry_index;
+    entry_c entry;
+    entry_c other;
+    slice = int'(tag[ENTRY_W +: SLICE_W]);
+    entry_index = int'(tag[ENTRY_W-1:0]);
+    if (!(home_slice(line) == slice)) fail($sformatf("early read of line %h names slice %0d, home slice is %0d", line, slice, home_slice(line)));
+    if (!(entry_index < ENTRIES)) fail($sformatf("early read names entry %0d", entry_index));
+    entry = null;
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      if (entries[slice][index].line == line && entries[slice][index].index < 0 && entry == null) begin
+        entry = entries[slice][index];
+      end
+    end
+    if (!(entry != null)) fail($sformatf("early read for line %h in slice %0d, which has no allocation waiting for its read", line, slice));
+    other = find_entry_index(slice, entry_index);
+    if (!(other == null)) fail($sformatf("early read for slice %0d entry %0d, which still holds line %h", slice, entry_index, other == null ? 46'd0 : other.line));
+    entry.index = entry_index;
+    if (!entry.certain) begin
+      entry.certain = 1'b1;
+      count_event(EV_ALLOC);
+    end
+    read_issue_cycle[line] = cycle;
+    read_tag_of[line] = tag;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: read data takes effect
+  // ------------------------------------------------------------------
+
+  function automatic void model_read_data(logic [TAG_W-1:0] tag, logic [DIR_W-1:0] dir, bit err, logic [LINE_W-1:0] data, longint sent_cycle);
+    int slice;
+    entry_c entry;
+    ghost_c ghost;
+    slice = int'(tag[ENTRY_W +: SLICE_W]);
+    entry = find_entry_index(slice, int'(tag[ENTRY_W-1:0]));
+    if (entry == null || entry.state == S_FILLED || entry.state == S_RETURNING) begin
+      count_event(EV_RD_DROP);
+      return;
+    end
+    case (entry.state)
+      S_WAIT: begin
+        if (err) begin
+          count_event(EV_RD_ERR);
+          ghost = new();
+          ghost.line = entry.line;
+          ghost.slice = slice;
+          ghost.read_cycle = sent_cycle;
+          ghost.data = data;
+          ghost.dir = dir;
+          ghost.requester = entry.requester;
+          ghost.stream = entry.stream;
+          ghosts.push_back(ghost);
+          remove_entry(slice, entry);
+        end
+        else begin
+          entry.state = S_FILLED;
+          entry.dir = dir;
+          entry.err = 1'b0;
+          entry.data = data;
+        end
+      end
+      S_DEMANDED: begin
+        if (err) begin
+          count_event(EV_RD_ERR);
+        end
+        entry.state = S_RETURNING;
+        entry.free_from = cycle;
+        entry.ret.data = data;
+        entry.ret.dir = dir;
+        entry.ret.err = err;
+        entry.ret.data_known = 1'b1;
+        entry.ret.hit_cycle = cycle;
+      end
+      S_DROPPED: begin
+        remove_entry(slice, entry);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: snoop or writeback
+  // ------------------------------------------------------------------
+
+  function automatic void model_snoop(int slice, snoop_c snoop);
+    entry_c entry;
+    entry = find_entry(slice, snoop.line);
+    if (entry == null) begin
+      return;
+    end
+    if (!entry.certain || (entry.state == S_RETURNING && entry.free_from <= cycle)) begin
+      model_inexact |= EVENTS'((1 << EV_SNP_DROP) | (1 << EV_STALE) | (1 << EV_TIMEOUT) | (1 << EV_RD_ERR) | (1 << EV_RD_DROP));
+    end
+    case (entry.state)
+      S_WAIT: begin
+        if (timeout_possible(entry)) begin
+          model_inexact |= EVENTS'((1 << EV_SNP_DROP) | (1 << EV_TIMEOUT));
+        end
+        count_event(EV_SNP_DROP);
+        entry.state = S_DROPPED;
+        if (entry.read_sent_cycle >= 0) begin
+          entry.free_from = entry.read_sent_cycle + READ_LAG_MIN;
+        end
+        if (entry.read_sent_cycle >= 0 && entry.read_sent_err) begin
+          model_inexact |= EVENTS'((1 << EV_RD_ERR) | (1 << EV_RD_DROP));
+        end
+      end
+      S_FILLED: begin
+        if (timeout_possible(entry)) begin
+          model_inexact |= EVENTS'((1 << EV_SNP_DROP) | (1 << EV_TIMEOUT));
+        end
+        count_event(EV_SNP_DROP);
+        remove_entry(slice, entry);
+      end
+      S_DEMANDED: begin
+        if (snoop.wb) begin
+          count_event(EV_STALE);
+          entry.ret.stale = STALE_BOTH;
+        end
+      end
+      S_RETURNING: begin
+        if (snoop.wb) begin
+
+          // a writeback matched by the cycle after the hit meets the entry before its read-out
+          if (strict_stale && snoop.accept_cycle + MATCH_TO_RSP <= entry.ret.hit_cycle + 1) begin
+            count_event(EV_STALE);
+            entry.ret.stale = STALE_BOTH;
+          end
+          else begin
+            model_inexact |= EVENTS'(1 << EV_STALE);
+            if (entry.ret.stale == STALE_NONE) begin
+              entry.ret.stale = STALE_ANY;
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // apply snoops that no older demand holds back
+  function automatic void apply_snoops(int slice, longint up_to_accept, bit forced);
+    longint oldest_demand;
+    oldest_demand = 64'h7fff_ffff_ffff_ffff;
+    foreach (demands_out[lane]) begin
+      for (int index = 0; index < demands_out[lane].size(); index++) begin
+        if (demands_out[lane][index].slice == slice && demands_out[lane][index].accept_cycle < oldest_demand) begin
+          oldest_demand = demands_out[lane][index].accept_cycle;
+        end
+      end
+    end
+    while (snoops_out[slice].size() > 0) begin
+      if (forced) begin
+        if (snoops_out[slice][0].accept_cycle > up_to_accept) begin
+          break;
+        end
+      end
+      else begin
+        if (snoops_out[slice][0].accept_cycle + MATCH_TO_RSP > cycle) begin
+          break;
+        end
+        if (snoops_out[slice][0].accept_cycle > oldest_demand) begin
+          break;
+        end
+      end
+      model_snoop(slice, snoops_out[slice].pop_front());
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: demand response
+  // ------------------------------------------------------------------
+
+  function automatic void model_demand(demand_c demand, bit seen_hit);
+    entry_c entry;
+    return_c ret;
+    bit expect_hit;
+    bit ambiguous;
+    longint match_cycle;
+    ghost_c ghost;
+    int ghost_index;
+    match_cycle = cycle - MATCH_TO_RSP;
+    apply_snoops(demand.slice, demand.accept_cycle, 1'b1);
+    entry = find_entry(demand.slice, demand.line);
+    ambiguous = 1'b0;
+    expect_hit = 1'b0;
+    ghost = null;
+    ghost_index = -1;
+    if (entry == null) begin
+      foreach (ghosts[index]) begin
+        if (ghosts[index].line == demand.line && ghosts[index].slice == demand.slice && match_cycle <= ghosts[index].read_cycle + READ_LAG_MAX) begin
+          ghost = ghosts[index];
+          ghost_index = index;
+        end
+      end
+      if (ghost != null) begin
+        ambiguous = 1'b1;
+      end
+    end
+    else begin
+      case (entry.state)
+        S_WAIT: begin
+          expect_hit = 1'b1;
+          if (entry.read_sent_cycle >= 0 && entry.read_sent_err && match_cycle >= entry.read_sent_cycle + READ_LAG_MIN) begin
+            ambiguous = 1'b1;
+          end
+          if (!entry.certain || timeout_possible(entry)) begin
+            ambiguous = 1'b1;
+          end
+        end
+        S_FILLED: begin
+          expect_hit = 1'b1;
+          if (!entry.certain || timeout_possible(entry)) begin
+            ambiguous = 1'b1;
+          end
+        end
+        default: begin
+          expect_hit = 1'b0;
+        end
+      endcase
+    end
+    if (ambiguous) begin
+      model_inexact |= EVENTS'((1 << EV_RD_ERR) | (1 << EV_TIMEOUT) | (1 << EV_SNP_DROP) | (1 << EV_ALLOC) | (1 << EV_WBUF_DROP));
+    end
+    else begin
+      if (!(seen_hit == expect_hit)) fail($sformatf("demand lane %0d id %0d line %h slice %0d accepted at %0d: response %s, expected %s",
+        demand.lane, demand.id, demand.line, demand.slice, demand.accept_cycle, seen_hit ? "hit" : "miss", expect_hit ? "hit" : "miss"));
+    end
+    if (!seen_hit) begin
+      count_event(EV_DMD_MISS);
+      if (entry != null && ambiguous && (entry.state == S_WAIT || entry.state == S_FILLED)) begin
+
+        // the miss shows which way the free order went
+        if (!entry.certain) begin
+          remove_entry(demand.slice, entry);
+        end
+        else if (entry.state == S_WAIT && entry.read_sent_cycle >= 0 && entry.read_sent_err) begin
+          entry.free_from = cycle;
+        end
+        else if (entry.state == S_WAIT) begin
+          entry.state = S_DROPPED;
+          entry.free_from = entry.read_sent_cycle >= 0 ? entry.read_sent_cycle + READ_LAG_MIN : entry.free_from;
+        end
+        else begin
+          remove_entry(demand.slice, entry);
+        end
+      end
+      return;
+    end
+    count_event(EV_DMD_HIT);
+    count_hits++;
+    ret = new();
+    ret.lane = demand.lane;
+    ret.id = demand.id;
+    ret.line = demand.line;
+    ret.slice = demand.slice;
+    ret.stale = STALE_NONE;
+    ret.accept_cycle = demand.accept_cycle;
+    ret.hit_cycle = match_cycle;
+    ret.timed = 1'b0;
+    if (ghost != null) begin
+      ret.requester = ghost.requester;
+      ret.stream = ghost.stream;
+      ret.data = ghost.data;
+      ret.dir = ghost.dir;
+      ret.err = 1'b1;
+      ret.data_known = 1'b1;
+      count_event(EV_RD_ERR);
+      ghosts.delete(ghost_index);
+      returns_out.push_back(ret);
+      return;
+    end
+    ret.requester = entry.requester;
+    ret.stream = entry.stream;
+    entry.ret = ret;
+    if (entry.state == S_FILLED) begin
+      ret.data = entry.data;
+      ret.dir = entry.dir;
+      ret.err = 1'b0;
+      ret.data_known = 1'b1;
+      ret.filled_at_hit = 1'b1;
+      entry.state = S_RETURNING;
+      entry.free_from = match_cycle;
+    end
+    else begin
+      ret.data_known = 1'b0;
+      ret.filled_at_hit = 1'b0;
+      entry.state = S_DEMANDED;
+    end
+    returns_out.push_back(ret);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model: scheduled work of one cycle
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    longint due;
+    logic [TAG_W-1:0] tag;
+    logic [DIR_W-1:0] dir;
+    bit err;
+    logic [LINE_W-1:0] data;
+    longint sent;
+  } read_effect_t;
+
+  read_effect_t read_effects [$];
+
+  function automatic void model_cycle();
+    read_effect_t effect;
+
+    // hints reach their slices
+    while (hints_in_flight.size() > 0 && hints_in_flight[0].accept_cycle + HINT_LAG <= cycle) begin
+      model_hint(hints_in_flight.pop_front());
+    end
+
+    // read data reaches its entry
+    while (read_effects.size() > 0 && read_effects[0].due <= cycle) begin
+      effect = read_effects.pop_front();
+      model_read_data(effect.tag, effect.dir, effect.err, effect.data, effect.sent);
+    end
+
+    // snoops without an older demand
+    for (int slice = 0; slice < SLICES; slice++) begin
+      apply_snoops(slice, 0, 1'b0);
+    end
+
+    // timeouts and lost allocations
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = entries[slice].size() - 1; index >= 0; index--) begin
+        entry_c entry;
+        entry = entries[slice][index];
+        if (!entry.certain && entry.index < 0 && cycle > entry.alloc_cycle + READ_DEADLINE && !credits_held) begin
+          if (entry.buffer_only) begin
+            count_event(EV_WBUF_DROP);
+          end
+          entries[slice].delete(index);
+          continue;
+        end
+        if ((entry.state == S_WAIT || entry.state == S_FILLED) && cycle >= timeout_latest(entry)) begin
+          count_event(EV_TIMEOUT);
+          if (entry.state == S_WAIT) begin
+            entry.state = S_DROPPED;
+            if (entry.read_sent_cycle >= 0) begin
+              entry.free_from = entry.read_sent_cycle + READ_LAG_MIN;
+            end
+          end
+          else begin
+            entries[slice].delete(index);
+          end
+        end
+      end
+    end
+
+    // ghosts age out
+    while (ghosts.size() > 0 && ghosts[0].read_cycle + READ_LAG_MAX + 8 < cycle) begin
+      void'(ghosts.pop_front());
+    end
+
+    // early reads owed
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < entries[slice].size(); index++) begin
+        if (entries[slice][index].certain && entries[slice][index].index < 0 && cycle > entries[slice][index].alloc_cycle + READ_DEADLINE && !credits_held) begin
+          fail($sformatf("slice %0d line %h allocated at %0d never issued its early read", slice, entries[slice][index].line, entries[slice][index].alloc_cycle));
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model reset with mrst_n
+  // ------------------------------------------------------------------
+
+  function automatic void model_reset();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      entries[slice].delete();
+      snoops_out[slice].delete();
+      last_beat1_cycle[slice] = -100;
+      for (int row = 0; row < ROWS; row++) begin
+        history_valid[slice][row] = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      demands_out[lane].delete();
+    end
+    ghosts.delete();
+    hints_in_flight.delete();
+    returns_out.delete();
+    read_effects.delete();
+    beat_line = null;
+    model_hint_enable = 1'b1;
+    model_timeout = 8'h40;
+    model_timeout_old = 8'h40;
+    model_timeout_change = 0;
+    for (int index = 0; index < EVENTS; index++) begin
+      model_events[index] = 0;
+    end
+    model_inexact = '0;
+    model_hints_accepted = 0;
+    model_reads_issued = 0;
+    model_credit_overflows = 0;
+    data_sent_cycle.delete();
+    read_issue_cycle.delete();
+  endfunction
+
+  function automatic void controller_reset();
+    reads_pending.delete();
+    credits_due.delete();
+    credits_owed = 0;
+    for (int tag = 0; tag < (1 << TAG_W); tag++) begin
+      tag_out[tag] = 1'b0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Port monitor: outputs of the current cycle
+  // ------------------------------------------------------------------
+
+  function automatic void observe();
+    bit in_reset;
+    demand_c demand;
+
+    // readies stay low in reset
+    in_reset = !mrst_at_edge;
+    if (mrst_low_edges >= READY_RESET_EDGES) begin
+      if (!(hint_ready === '0 && dmd_ready === '0 && snp_ready === '0)) fail($sformatf("ready high while mrst_n is low (hint %b demand %b snoop %b)", hint_ready, dmd_ready, snp_ready));
+    end
+
+    // outputs of work in flight when the reset came are not checked
+    if (mrst_seen_low && cycle <= mrst_low_cycle + RESET_SETTLE_CYCLES) begin
+      return;
+    end
+    if (in_reset) begin
+      check(dmd_rsp_valid === '0 && ret_valid === 1'b0 && mc_req_valid === 1'b0, "responses, returns or reads while mrst_n is low");
+      return;
+    end
+
+    // demand responses
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dmd_rsp_valid[lane] === 1'b1) begin
+        if (!(demands_out[lane].size() > 0)) fail($sformatf("response on lane %0d without a demand", lane));
+        demand = demands_out[lane].pop_front();
+        if (trace) begin
+          $display("cycle %0d: response lane %0d id %0d hit %b line %h", cycle, lane, demand.id, dmd_rsp_hit[lane], demand.line);
+        end
+        if (!(dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W] == DMD_ID_W'(demand.id))) fail($sformatf("response on lane %0d has id %0d, expected %0d", lane, dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W], demand.id));
+        if (!(cycle - demand.accept_cycle >= RSP_LAG)) fail($sformatf("response on lane %0d after %0d cycles", lane, cycle - demand.accept_cycle));
+        model_demand(demand, dmd_rsp_hit[lane]);
+      end
+      else begin
+        if (!(dmd_rsp_valid[lane] === 1'b0)) fail($sformatf("response valid of lane %0d unknown", lane));
+      end
+    end
+
+    // demands waiting too long for their response
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (demands_out[lane].size() > 0) begin
+        if (!(cycle - demands_out[lane][0].accept_cycle < 200)) fail($sformatf("demand lane %0d id %0d got no response", lane, demands_out[lane][0].id));
+      end
+    end
+
+    // return beats
+    check(ret_valid !== 1'bx, "ret_valid unknown");
+    if (trace && ret_valid === 1'b1 && ret_ready !== 1'b1) begin
+      $display("cycle %0d: beat waiting lane %0d id %0d last %b", cycle, ret_lane, ret_id, ret_last);
+    end
+    if (ret_valid === 1'b1 && ret_ready === 1'b1) begin
+      count_beats++;
+      observe_beat();
+    end
+    else if (beat_line != null) begin
+      check(ret_valid !== 1'b1 || ret_ready !== 1'b1, "beat lost");
+    end
+
+    // early reads at the controller
+    check(mc_req_valid !== 1'bx, "mc_req_valid unknown");
+    if (mc_req_valid === 1'b1) begin
+      if (trace) begin
+        $display("cycle %0d: early read line %h tag %h", cycle, mc_req_addr, mc_req_tag);
+      end
+      count_reads++;
+      model_reads_issued++;
+      controller_request(mc_req_addr, mc_req_tag);
+      model_read_issued(mc_req_addr, mc_req_tag);
+    end
+  endfunction
+
+  // one transfer on the return port
+  function automatic void observe_beat();
+    return_c ret;
+    int found;
+    if (trace) begin
+      $display("cycle %0d: beat lane %0d id %0d last %b err %b stale %b", cycle, ret_lane, ret_id, ret_last, ret_err, ret_stale);
+    end
+    if (beat_line == null) begin
+      if (!(ret_last == 1'b0)) fail($sformatf("return beat 1 (lane %0d id %0d) without beat 0", ret_lane, ret_id));
+      found = -1;
+      foreach (returns_out[index]) begin
+        if (found < 0 && returns_out[index].lane == int'(ret_lane) && returns_out[index].id == int'(ret_id)) begin
+          found = index;
+        end
+      end
+      if (!(found >= 0)) fail($sformatf("returned line lane %0d id %0d was not expected", ret_lane, ret_id));
+      ret = returns_out[found];
+      returns_out.delete(found);
+      if (!(ret.data_known)) fail($sformatf("line lane %0d id %0d returned before its read data", ret_lane, ret_id));
+      check_beat(ret, 0);
+      beat_line = ret;
+      beat_stale0 = ret_stale;
+
+      // entry freed by its read-out
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < entries[slice].size(); index++) begin
+          if (entries[slice][index].ret == ret) begin
+            entries[slice].delete(index);
+            break;
+          end
+        end
+      end
+
+      // hit latency
+      if (ret.filled_at_hit) begin
+        if (int'(cycle - ret.accept_cycle) > worst_hit_latency) begin
+          worst_hit_latency = int'(cycle - ret.accept_cycle);
+        end
+        hit_latency_samples++;
+      end
+    end
+    else begin
+      ret = beat_line;
+      if (!(ret_last == 1'b1)) fail($sformatf("second beat of lane %0d id %0d lacks ret_last", ret.lane, ret.id));
+      if (!(int'(ret_lane) == ret.lane && int'(ret_id) == ret.id)) fail($sformatf("beat 1 of lane %0d id %0d came as lane %0d id %0d", ret.lane, ret.id, ret_lane, ret_id));
+      check_beat(ret, 1);
+      beat_line = null;
+      last_beat1_cycle[ret.slice] = cycle;
+    end
+  endfunction
+
+  function automatic void check_beat(return_c ret, int beat);
+    string name;
+    name = $sformatf("line %h lane %0d id %0d beat %0d", ret.line, ret.lane, ret.id, beat);
+    if (!(ret_data === ret.data[beat * BEAT_W +: BEAT_W])) fail($sformatf("%s: data differs", name));
+    if (!(ret_requester === ret.requester)) fail($sformatf("%s: requester %h, expected %h", name, ret_requester, ret.requester));
+    if (!(ret_stream === ret.stream)) fail($sformatf("%s: stream %h, expected %h", name, ret_stream, ret.stream));
+    if (!(ret_dir === ret.dir)) fail($sformatf("%s: dir %0d, expected %0d", name, ret_dir, ret.dir));
+    if (!(ret_err === ret.err)) fail($sformatf("%s: err %b, expected %b", name, ret_err, ret.err));
+    case (ret.stale)
+      STALE_NONE: if (!(ret_stale === 1'b0)) fail($sformatf("%s: stale set", name));
+      STALE_BOTH: if (!(ret_stale === 1'b1)) fail($sformatf("%s: stale clear, a writeback hit the entry before the return", name));
+      default: begin
+        if (!(ret_stale !== 1'bx)) fail($sformatf("%s: stale unknown", name));
+        if (beat == 1) begin
+          if (!(!(beat_stale0 && !ret_stale))) fail($sformatf("%s: stale on beat 0 only", name));
+        end
+      end
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Controller model
+  // ------------------------------------------------------------------
+
+  function automatic void controller_request(logic [LINE_ADDR_W-1:0] line, logic [TAG_W-1:0] tag);
+    read_t read;
+    check(credits_owed < MC_CREDITS, "controller request without a credit");
+    if (!(!tag_out[tag])) fail($sformatf("controller request for tag %h, whose read is still out", tag));
+    credits_owed++;
+    tag_out[tag] = 1'b1;
+    line_by_tag[tag] = line;
+    read.tag = tag;
+    read.line = line;
+    read.due = cycle + read_latency + (read_latency_spread > 0 ? $urandom_range(read_latency_spread, 0) : 0);
+    read.serial = read_serial++;
+    reads_pending.push_back(read);
+    credits_due.push_back(cycle + credit_delay);
+  endfunction
+
+  // controller inputs of the current cycle
+  function automatic void controller_drive();
+    int pick;
+    read_t read;
+    read_effect_t effect;
+    logic [DIR_W-1:0] dir;
+    bit err;
+
+    mc_req_credit = 1'b0;
+    mc_rd_valid = 1'b0;
+    mc_rd_tag = '0;
+    mc_rd_dir = '0;
+    mc_rd_err = 1'b0;
+
+    if (!mrst_n) begin
+      controller_reset();
+      return;
+    end
+
+    // credits
+    if (inject_extra_credit) begin
+      mc_req_credit = 1'b1;
+      inject_extra_credit = 1'b0;
+      model_credit_overflows++;
+    end
+    else if (!credits_held && credits_due.size() > 0 && credits_due[0] <= cycle) begin
+      void'(credits_due.pop_front());
+      credits_owed--;
+      mc_req_credit = 1'b1;
+    end
+
+    // read data for a tag that is not out
+    if (inject_bogus_read) begin
+      inject_bogus_read = 1'b0;
+      check(!tag_out[inject_bogus_tag], "bogus read tag is out");
+      mc_rd_valid = 1'b1;
+      mc_rd_tag = inject_bogus_tag;
+      mc_rd_dir = 2'd1;
+      mc_rd_data = make_data(99999, 46'd0);
+      effect.due = cycle + READ_LAG_MAX;
+      effect.tag = inject_bogus_tag;
+      effect.dir = 2'd1;
+      effect.err = 1'b0;
+      effect.data = mc_rd_data;
+      effect.sent = cycle;
+      read_effects.push_back(effect);
+      return;
+    end
+
+    // read data, earliest due first
+    pick = -1;
+    foreach (reads_pending[index]) begin
+      if (reads_pending[index].due <= cycle && !hold_line.exists(reads_pending[index].line) && (pick < 0 || reads_pending[index].due < reads_pending[pick].due)) begin
+        pick = index;
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    read = reads_pending[pick];
+    reads_pending.delete(pick);
+    check(tag_out[read.tag], "controller sends data for a tag that is not out");
+    tag_out[read.tag] = 1'b0;
+    dir = DIR_W'($urandom_range(3, 0));
+    err = error_line.exists(read.line);
+    mc_rd_valid = 1'b1;
+    mc_rd_tag = read.tag;
+    mc_rd_dir = dir;
+    mc_rd_err = err;
+    mc_rd_data = make_data(read.serial, read.line);
+    data_sent_cycle[read.line] = cycle;
+    if (trace) begin
+      $display("cycle %0d: read data tag %h line %h err %b", cycle, read.tag, read.line, err);
+    end
+
+    // model learns of the data now, applies it later
+    effect.due = cycle + READ_LAG_MAX;
+    effect.tag = read.tag;
+    effect.dir = dir;
+    effect.err = err;
+    effect.data = mc_rd_data;
+    effect.sent = cycle;
+    read_effects.push_back(effect);
+    begin
+      entry_c entry;
+      entry = find_entry_index(int'(read.tag[ENTRY_W +: SLICE_W]), int'(read.tag[ENTRY_W-1:0]));
+      if (entry != null) begin
+        entry.read_sent_cycle = cycle;
+        entry.read_sent_err = err;
+        if (entry.state == S_DROPPED) begin
+          entry.free_from = cycle + READ_LAG_MIN;
+        end
+        if (err && entry.state == S_WAIT) begin
+          entry.free_from = cycle + READ_LAG_MIN;
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lane drivers: inputs of the current cycle and their handshakes
+  // ------------------------------------------------------------------
+
+  function automatic void drive_lanes();
+    hint_c hint;
+    demand_c demand;
+    snoop_c snoop;
+    for (int lane = 0; lane < LANES; lane++) begin
+
+      // hints
+      hint_valid[lane] = hint_queue[lane].size() > 0;
+      hint_flit[lane * FLIT_W +: FLIT_W] = hint_queue[lane].size() > 0 ? hint_queue[lane][0] : '0;
+      if (hint_valid[lane] && hint_ready[lane] === 1'b1) begin
+        hint = new();
+        hint.flit = hint_queue[lane].pop_front();
+        hint.accept_cycle = cycle;
+        hint.lane = lane;
+        hints_in_flight.push_back(hint);
+        if (trace) begin
+          $display("cycle %0d: hint lane %0d line %h slice %0d", cycle, lane, hint.flit[LINE_ADDR_W-1:0], home_slice(hint.flit[LINE_ADDR_W-1:0]));
+        end
+        count_hints++;
+        model_hints_accepted++;
+      end
+
+      // snoops
+      snp_valid[lane] = snoop_queue[lane].size() > 0;
+      snp_addr[lane * LINE_ADDR_W +: LINE_ADDR_W] = snoop_queue[lane].size() > 0 ? snoop_queue[lane][0][LINE_ADDR_W-1:0] : '0;
+      snp_wb[lane] = snoop_queue[lane].size() > 0 ? snoop_queue[lane][0][LINE_ADDR_W] : 1'b0;
+      if (snp_valid[lane] && snp_ready[lane] === 1'b1) begin
+        snoop = new();
+        snoop.line = snoop_queue[lane][0][LINE_ADDR_W-1:0];
+        snoop.wb = snoop_queue[lane][0][LINE_ADDR_W];
+        snoop.accept_cycle = cycle;
+        void'(snoop_queue[lane].pop_front());
+        snoops_out[home_slice(snoop.line)].push_back(snoop);
+        if (trace) begin
+          $display("cycle %0d: snoop lane %0d line %h wb %b", cycle, lane, snoop.line, snoop.wb);
+        end
+        count_snoops++;
+      end
+
+      // demands
+      dmd_valid[lane] = demand_queue[lane].size() > 0;
+      dmd_addr[lane * LINE_ADDR_W +: LINE_ADDR_W] = demand_queue[lane].size() > 0 ? demand_queue[lane][0] : '0;
+      dmd_id[lane * DMD_ID_W +: DMD_ID_W] = DMD_ID_W'(demand_id_next[lane]);
+      if (dmd_valid[lane] && dmd_ready[lane] === 1'b1) begin
+        demand = new();
+        demand.line = demand_queue[lane].pop_front();
+        demand.id = demand_id_next[lane];
+        demand.lane = lane;
+        demand.slice = home_slice(demand.line);
+        demand.accept_cycle = cycle;
+        demands_out[lane].push_back(demand);
+        if (trace) begin
+          $display("cycle %0d: demand lane %0d id %0d line %h", cycle, lane, demand.id, demand.line);
+        end
+        demand_id_next[lane] = (demand_id_next[lane] + 1) % 256;
+        count_demands++;
+      end
+    end
+  endfunction
+
+  // return port ready of the current cycle, set before its beat is judged
+  function automatic void drive_return_ready();
+    if (ret_ready_hold) begin
+      ret_ready = 1'b0;
+    end
+    else begin
+      ret_ready = $urandom_range(99, 0) < ret_ready_percent;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One mclk cycle: sample at the falling edge, drive for the next rising edge
+  // ------------------------------------------------------------------
+
+  bit background;
+  bit [SLICES-1:0] background_active;
+  longint background_slot;
+
+  task automatic background_start(bit [SLICES-1:0] active);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      recent_valid[slice] = 1'b0;
+      next_row[slice] = 0;
+    end
+    ready_lines.delete();
+    waiting_lines.delete();
+    background_active = active;
+    background_slot = 0;
+    background = 1'b1;
+  endtask
+
+  function automatic void background_cycle();
+    full_rate_cycle(background_active, background_slot);
+    background_slot++;
+  endfunction
+
+  task automatic background_stop();
+    background = 1'b0;
+  endtask
+
+  // the model and the environment work once a cycle, in this block alone
+  event cycle_done;
+  bit bench_running;
+
+  always @(negedge mclk) begin
+    if (bench_running) begin
+      if (background && mrst_n) begin
+        background_cycle();
+      end
+      cycle++;
+      if (!mrst_at_edge && !mrst_low_previous) begin
+        mrst_low_cycle = cycle;
+        mrst_seen_low = 1'b1;
+      end
+      drive_return_ready();
+      observe();
+      model_cycle();
+      drive_lanes();
+      controller_drive();
+      if (!mrst_at_edge) begin
+        mrst_seen_low = 1'b1;
+        model_reset();
+      end
+      mrst_low_previous = !mrst_at_edge;
+      ->cycle_done;
+    end
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic release_line(logic [LINE_ADDR_W-1:0] line);
+    hold_line.delete(line);
+  endtask
+
+  task automatic steps(int count);
+    repeat (count) begin
+      step();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port master (rclk domain)
+  // ------------------------------------------------------------------
+
+  bit reg_start;
+  bit reg_busy;
+  bit reg_done;
+  bit reg_command_write;
+  logic [7:0] reg_command_addr;
+  logic [31:0] reg_command_wdata;
+  logic [31:0] reg_result;
+  int rrst_low_edges;
+  bit reg_ack_previous;
+  bit mrst_n_rclk;
+
+  always @(negedge rclk) begin
+    // reg_ack stays low in reset
+    if (rrst_low_edges >= ACK_RESET_EDGES) begin
+      check(reg_ack === 1'b0, "reg_ack high while rrst_n is low");
+    end
+    if (!mrst_n_rclk && !reg_ack_previous) begin
+      check(reg_ack !== 1'b1, "reg_ack rose while mrst_n is low");
+    end
+    rrst_low_edges = rrst_n ? 0 : rrst_low_edges + 1;
+    mrst_n_rclk = mrst_n;
+    reg_ack_previous = reg_ack === 1'b1;
+  end
+
+  initial begin
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    reg_busy = 1'b0;
+    reg_done = 1'b0;
+    forever begin
+      @(negedge rclk);
+      if (reg_start && !reg_busy) begin
+        int wait_count;
+        reg_start = 1'b0;
+        reg_busy = 1'b1;
+        reg_write = reg_command_write;
+        reg_addr = reg_command_addr;
+        reg_wdata = reg_command_wdata;
+        reg_req = 1'b1;
+        wait_count = 0;
+        while (reg_ack !== 1'b1) begin
+          @(negedge rclk);
+          wait_count++;
+          if (!(wait_count < 400)) fail($sformatf("no reg_ack for address %h", reg_command_addr));
+        end
+        reg_result = reg_rdata;
+        reg_req = 1'b0;
+        wait_count = 0;
+        while (reg_ack !== 1'b0) begin
+          @(negedge rclk);
+          wait_count++;
+          if (!(wait_count < 400)) fail($sformatf("reg_ack stays high for address %h", reg_command_addr));
+        end
+        reg_busy = 1'b0;
+        reg_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    reg_command_write = write;
+    reg_command_addr = addr;
+    reg_command_wdata = wdata;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    rdata = reg_result;
+  endtask
+
+  task automatic reg_write_word(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+    if (addr == 8'h00) begin
+      model_hint_enable = wdata[0];
+    end
+    if (addr == 8'h04) begin
+      model_timeout_old = model_timeout;
+      model_timeout = int'(wdata[7:0]);
+      model_timeout_change = cycle;
+    end
+  endtask
+
+  task automatic reg_read_word(logic [7:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read_word(addr, value);
+    if (!(value === expected)) fail($sformatf("register %s (%h) reads %h, expected %h", name, addr, value, expected));
+    $display("cycle %0d: register %s = %0d", cycle, name, value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Requests
+  // ------------------------------------------------------------------
+
+  function automatic void push_hint(int lane, logic [LINE_ADDR_W-1:0] line);
+    logic [FLIT_W-1:0] flit;
+    flit[LINE_ADDR_W-1:0] = line;
+    flit[LINE_ADDR_W +: REQUESTER_W] = REQUESTER_W'($urandom);
+    flit[LINE_ADDR_W + REQUESTER_W +: STREAM_W] = STREAM_W'($urandom);
+    hint_queue[lane].push_back(flit);
+  endfunction
+
+  function automatic void push_demand(int lane, logic [LINE_ADDR_W-1:0] line);
+    demand_queue[lane].push_back(line);
+  endfunction
+
+  function automatic void push_snoop(int lane, logic [LINE_ADDR_W-1:0] line, bit wb);
+    snoop_queue[lane].push_back({wb, line});
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (hint_queue[lane].size() > 0 || snoop_queue[lane].size() > 0 || demand_queue[lane].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_settled();
+    if (!lanes_empty() || hints_in_flight.size() > 0 || returns_out.size() > 0 || beat_line != null || reads_pending.size() > 0 || read_effects.size() > 0) begin
+      return 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (demands_out[lane].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (snoops_out[slice].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // run until everything sent has finished
+  task automatic drain(int limit);
+    int count;
+    count = 0;
+    while (!all_settled()) begin
+      step();
+      count++;
+      if (!(count < limit)) fail($sformatf("traffic did not drain in %0d cycles (returns %0d, reads %0d)", limit, returns_out.size(), reads_pending.size()));
+    end
+    steps(8);
+  endtask
+
+  // state of one line in the model
+  function automatic entry_c line_entry(logic [LINE_ADDR_W-1:0] line);
+    return find_entry(home_slice(line), line);
+  endfunction
+
+  task automatic expect_state(logic [LINE_ADDR_W-1:0] line, state_t state, string what);
+    entry_c entry;
+    entry = line_entry(line);
+    if (!(entry != null && entry.state == state)) fail($sformatf("%s: line %h not in the expected state", what, line));
+  endtask
+
+  // wait for a line's read data to take effect
+  task automatic wait_filled(logic [LINE_ADDR_W-1:0] line, int limit);
+    int count;
+    count = 0;
+    while (!(data_sent_cycle.exists(line) && cycle > data_sent_cycle[line] + READ_LAG_MAX + 1)) begin
+      step();
+      count++;
+      if (!(count < limit)) fail($sformatf("line %h got no read data", line));
+    end
+  endtask
+
+  function automatic bit read_issued(logic [LINE_ADDR_W-1:0] line);
+    return read_issue_cycle.exists(line);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Address sources
+  // ------------------------------------------------------------------
+
+  line_source_c line_source;
+
+  function automatic logic [LINE_ADDR_W-1:0] fresh_line(int slice, int row);
+    return line_source.next(slice, row, 1'b0);
+  endfunction
+
+  // a line no hint ever names
+  function automatic logic [LINE_ADDR_W-1:0] miss_line(int slice);
+    return line_source.next(slice, $urandom_range(ROWS - 1, 0), 1'b1);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset sequences
+  // ------------------------------------------------------------------
+
+  task automatic reset_all();
+    mrst_n = 1'b0;
+    rrst_n = 1'b0;
+    model_reset();
+    controller_reset();
+    repeat (10) @(negedge mclk);
+    bench_running = 1'b1;
+    repeat (8) @(negedge rclk);
+    rrst_n = 1'b1;
+    mrst_n = 1'b1;
+    steps(2);
+    wait_ready(20);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int count;
+    count = 0;
+    while (!(hint_ready === '1 && dmd_ready === '1 && snp_ready === '1)) begin
+      step();
+      count++;
+      check(count < limit, "readies did not rise after reset");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Full-rate traffic over a set of slices
+  // ------------------------------------------------------------------
+
+  logic [LINE_ADDR_W-1:0] recent_line [SLICES];
+  bit recent_valid [SLICES];
+  logic [LINE_ADDR_W-1:0] ready_lines [$];
+  logic [LINE_ADDR_W-1:0] waiting_lines [$];
+  int next_row [SLICES];
+  longint window_start;
+  longint window_hints;
+  longint window_demands;
+  longint window_snoops;
+  longint window_reads;
+  longint window_beats;
+
+  function automatic void shuffle_lanes(ref int order [LANES]);
+    int pick;
+    int keep;
+    for (int index = 0; index < LANES; index++) begin
+      order[index] = index;
+    end
+    for (int index = LANES - 1; index > 0; index--) begin
+      pick = $urandom_range(index, 0);
+      keep = order[index];
+      order[index] = order[pick];
+      order[pick] = keep;
+    end
+  endfunction
+
+  // one cycle of requests; every active slice gets one hint, demand and snoop
+  function automatic void full_rate_cycle(bit [SLICES-1:0] active, longint slot);
+    int order [LANES];
+    int lane;
+    int hit_done;
+    int drop_done;
+    logic [LINE_ADDR_W-1:0] line;
+    logic [LINE_ADDR_W-1:0] target;
+    bit use_target;
+    bit target_is_demand;
+
+    // lines whose data has arrived
+    while (waiting_lines.size() > 0 && data_sent_cycle.exists(waiting_lines[0]) && cycle > data_sent_cycle[waiting_lines[0]] + READ_LAG_MAX + 2) begin
+      ready_lines.push_back(waiting_lines.pop_front());
+    end
+
+    // half a line a cycle demanded, the other half snooped away
+    use_target = ready_lines.size() > 0;
+    target = use_target ? ready_lines[0] : '0;
+    target_is_demand = slot % 2 == 0;
+    if (use_target) begin
+      void'(ready_lines.pop_front());
+    end
+
+    shuffle_lanes(order);
+    lane = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!active[slice]) begin
+        continue;
+      end
+
+      // hint: one new line a cycle over all slices, repeats elsewhere
+      if (slot % SLICES == slice || !recent_valid[slice]) begin
+        line = fresh_line(slice, next_row[slice]);
+        next_row[slice] = (next_row[slice] + 2) % ROWS;
+        recent_line[slice] = line;
+        recent_valid[slice] = 1'b1;
+        waiting_lines.push_back(line);
+      end
+      else begin
+        line = recent_line[slice];
+      end
+      push_hint(order[lane], line);
+
+      // demand and snoop
+      if (use_target && home_slice(target) == slice && target_is_demand) begin
+        push_demand(order[lane], target);
+      end
+      else begin
+        push_demand(order[lane], miss_line(slice));
+      end
+      if (use_target && home_slice(target) == slice && !target_is_demand) begin
+        push_snoop(order[lane], target, $urandom_range(1, 0));
+      end
+      else begin
+        push_snoop(order[lane], miss_line(slice), $urandom_range(1, 0));
+      end
+      lane++;
+    end
+  endfunction
+
+  task automatic window_open();
+    window_start = cycle;
+    window_hints = count_hints;
+    window_demands = count_demands;
+    window_snoops = count_snoops;
+    window_reads = count_reads;
+    window_beats = count_beats;
+  endtask
+
+  function automatic real window_rate(longint now_count, longint start_count);
+    return real'(now_count - start_count) / real'(cycle - window_start);
+  endfunction
+
+  task automatic run_full_rate(bit [SLICES-1:0] active, int warmup, int window);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      recent_valid[slice] = 1'b0;
+      next_row[slice] = 0;
+    end
+    ready_lines.delete();
+    waiting_lines.delete();
+    for (int index = 0; index < warmup + window; index++) begin
+      if (index == warmup) begin
+        window_open();
+        worst_hit_latency = 0;
+      end
+      full_rate_cycle(active, longint'(index));
+      step();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Counter check against the model
+  // ------------------------------------------------------------------
+
+  // model count of a counter register; the port counters follow the slice events
+  localparam int COUNT_HINTS = EVENTS;
+  localparam int COUNT_READS = EVENTS + 1;
+  localparam int COUNT_OVERFLOWS = EVENTS + 2;
+
+  function automatic longint model_count(int counter);
+    case (counter)
+      COUNT_HINTS: return model_hints_accepted;
+      COUNT_READS: return model_reads_issued;
+      COUNT_OVERFLOWS: return model_credit_overflows;
+      default: return model_events[counter];
+    endcase
+  endfunction
+
+  // a counter read while traffic may still add to it lies between the counts before and after the access
+  task automatic expect_count(logic [7:0] addr, int counter, string name);
+    logic [31:0] value;
+    longint count_before;
+    count_before = model_count(counter);
+    reg_read_word(addr, value);
+    if (counter < EVENTS && model_inexact[counter]) begin
+      $display("cycle %0d: register %s = %0d, not checked after an order the contract leaves free", cycle, name, value);
+    end
+    else begin
+      if (!(longint'(value) >= count_before && longint'(value) <= model_count(counter))) fail($sformatf("register %s (%h) reads %0d, expected %0d to %0d", name, addr, value, count_before, model_count(counter)));
+      $display("cycle %0d: register %s = %0d", cycle, name, value);
+    end
+  endtask
+
+  task automatic check_counters(bit clear);
+    logic [31:0] value;
+    expect_count(8'h10, COUNT_HINTS, "HINTS_ACCEPTED");
+    expect_count(8'h14, EV_HINT_REPEAT, "HINT_REPEATS");
+    expect_count(8'h18, EV_HINT_LIVE, "HINT_LIVE");
+    expect_count(8'h1C, EV_ALLOC, "ALLOCATIONS");
+    expect_count(8'h20, EV_ALLOC_FULL, "ALLOC_FULL");
+    expect_count(8'h24, EV_WBUF_DROP, "WBUF_DROPS");
+    expect_count(8'h28, COUNT_READS, "READS_ISSUED");
+    expect_count(8'h2C, EV_RD_DROP, "READ_DROPS");
+    expect_count(8'h30, EV_DMD_HIT, "DEMAND_HITS");
+    expect_count(8'h34, EV_DMD_MISS, "DEMAND_MISSES");
+    expect_count(8'h38, EV_SNP_DROP, "SNOOP_DROPS");
+    expect_count(8'h3C, EV_TIMEOUT, "TIMEOUTS");
+    expect_count(8'h40, EV_STALE, "STALE_RETURNS");
+    expect_count(8'h44, EV_RD_ERR, "READ_ERRORS");
+    expect_count(8'h48, COUNT_OVERFLOWS, "CREDIT_OVERFLOWS");
+    if (clear) begin
+      for (int addr = 8'h10; addr <= 8'h48; addr += 4) begin
+        reg_write_word(8'(addr), 32'hffff_ffff);
+      end
+      for (int index = 0; index < EVENTS; index++) begin
+        model_events[index] = 0;
+      end
+      model_hints_accepted = 0;
+      model_reads_issued = 0;
+      model_credit_overflows = 0;
+      model_inexact = '0;
+      for (int addr = 8'h10; addr <= 8'h48; addr += 4) begin
+        reg_expect(8'(addr), 32'd0, "cleared counter");
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Run: full load
+  // ------------------------------------------------------------------
+
+  task automatic run_workload();
+    real hints_rate;
+    real demands_rate;
+    real snoops_rate;
+    real reads_rate;
+    real beats_rate;
+    run_full_rate(8'hff, 200, 1600);
+    hints_rate = window_rate(count_hints, window_hints);
+    demands_rate = window_rate(count_demands, window_demands);
+    snoops_rate = window_rate(count_snoops, window_snoops);
+    reads_rate = window_rate(count_reads, window_reads);
+    beats_rate = window_rate(count_beats, window_beats);
+    $display("FIGURE hints_per_cycle %0.3f", hints_rate);
+    $display("FIGURE demands_per_cycle %0.3f", demands_rate);
+    $display("FIGURE snoops_per_cycle %0.3f", snoops_rate);
+    $display("FIGURE read_lines_per_cycle %0.3f", reads_rate);
+    $display("FIGURE return_beats_per_cycle %0.3f", beats_rate);
+    $display("FIGURE workload_hit_latency_cycles %0d", worst_hit_latency);
+    drain(3000);
+    check(hints_rate > 7.99 && demands_rate > 7.99 && snoops_rate > 7.99, "request lanes below eight a cycle at full load");
+    check(reads_rate > 0.98 && beats_rate > 0.98, "read lines or return beats below one a cycle at full load");
+    if (!(worst_hit_latency <= 7)) fail($sformatf("hit latency %0d at full load", worst_hit_latency));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: two slices at full rate, six idle
+  // ------------------------------------------------------------------
+
+  task automatic run_quarter();
+    run_full_rate(8'h03, 200, 1600);
+    $display("FIGURE quarter_hints_per_cycle %0.3f", window_rate(count_hints, window_hints));
+    $display("FIGURE quarter_demands_per_cycle %0.3f", window_rate(count_demands, window_demands));
+    $display("FIGURE quarter_snoops_per_cycle %0.3f", window_rate(count_snoops, window_snoops));
+    $display("FIGURE quarter_read_lines_per_cycle %0.3f", window_rate(count_reads, window_reads));
+    $display("FIGURE quarter_return_beats_per_cycle %0.3f", window_rate(count_beats, window_beats));
+    check(window_rate(count_hints, window_hints) > 1.99, "two slices below one hint a cycle each");
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: no traffic, register port and timers alive
+  // ------------------------------------------------------------------
+
+  task automatic run_idle();
+    logic [31:0] value;
+    while (cycle < 1800) begin
+      reg_expect(8'h04, 32'h40, "TIMEOUT");
+      reg_write_word(8'h04, 32'h40);
+      reg_expect(8'h08, 32'd16, "CREDITS");
+      steps(60);
+    end
+    check(count_reads == 0 && count_beats == 0, "idle block issued reads or returns");
+    check(hint_ready === '1 && dmd_ready === '1 && snp_ready === '1, "readies low in an idle block");
+    check_counters(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: uncontended latency and the first request into quiet slices
+  // ------------------------------------------------------------------
+
+  task automatic lone_hint(int lane, logic [LINE_ADDR_W-1:0] line);
+    int count;
+    push_hint(lane, line);
+    count = 0;
+    while (!read_issued(line)) begin
+      step();
+      count++;
+      if (!(count < 40)) fail($sformatf("lone hint for line %h issued no early read", line));
+    end
+  endtask
+
+  task automatic lone_demand(int lane, logic [LINE_ADDR_W-1:0] line);
+    push_demand(lane, line);
+    steps(14);
+  endtask
+
+  task automatic run_latency();
+    logic [LINE_ADDR_W-1:0] line_a [SLICES];
+    logic [LINE_ADDR_W-1:0] line_z [SLICES];
+    logic [LINE_ADDR_W-1:0] line_w [SLICES];
+    logic [LINE_ADDR_W-1:0] line_v [SLICES];
+    logic [LINE_ADDR_W-1:0] line_b [SLICES];
+    int uncontended_hits;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line_a[slice] = fresh_line(slice, 10);
+      line_z[slice] = fresh_line(slice, 20);
+      line_w[slice] = fresh_line(slice, 30);
+      line_v[slice] = fresh_line(slice, 40);
+      line_b[slice] = fresh_line(slice, 50);
+    end
+
+    // first request after reset: a hint into slices 0 to 3, a demand into 4 to 7
+    $display("cycle %0d: first requests after reset", cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      lone_hint(slice, line_a[slice]);
+    end
+    for (int slice = 4; slice < SLICES; slice++) begin
+      lone_demand(slice, miss_line(slice));
+      lone_hint(slice, line_a[slice]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push_hint((slice + 1) % LANES, line_z[slice]);
+      steps(3);
+      push_hint((slice + 2) % LANES, line_w[slice]);
+      steps(3);
+      push_hint((slice + 3) % LANES, line_v[slice]);
+      steps(3);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_filled(line_a[slice], 200);
+      wait_filled(line_z[slice], 200);
+      wait_filled(line_w[slice], 200);
+      wait_filled(line_v[slice], 200);
+    end
+
+    // uncontended hits, then snoops followed by a demand
+    $display("cycle %0d: uncontended hits", cycle);
+    worst_hit_latency = 0;
+    hit_latency_samples = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lone_demand((slice + 5) % LANES, line_a[slice]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push_snoop((slice + 2) % LANES, line_v[slice], slice % 2);
+      steps(6);
+      lone_demand((slice + 6) % LANES, line_v[slice]);
+    end
+    drain(400);
+
+    // long idle, then the first snoop into slices 0 to 3 and the first demand into 4 to 7
+    $display("cycle %0d: first requests after a long idle", cycle);
+    steps(300);
+    for (int slice = 0; slice < 4; slice++) begin
+      push_snoop((slice + 4) % LANES, line_z[slice], 1'b1);
+      steps(8);
+      lone_demand((slice + 1) % LANES, line_z[slice]);
+    end
+    for (int slice = 4; slice < SLICES; slice++) begin
+      lone_demand((slice + 1) % LANES, line_w[slice]);
+      push_snoop((slice + 4) % LANES, line_z[slice], 1'b0);
+      steps(8);
+      lone_demand((slice + 2) % LANES, line_z[slice]);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      lone_demand((slice + 3) % LANES, line_w[slice]);
+    end
+    drain(400);
+
+    // long idle, then a lone hint into each empty slice
+    steps(300);
+    $display("cycle %0d: lone hints after a long idle", cycle);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!(entries[slice].size() == 0)) fail($sformatf("slice %0d not empty in the model", slice));
+      lone_hint((slice + 7) % LANES, line_b[slice]);
+      wait_filled(line_b[slice], 200);
+      lone_demand(slice, line_b[slice]);
+    end
+    drain(400);
+
+    uncontended_hits = hit_latency_samples;
+    $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+    if (!(uncontended_hits == 3 * SLICES)) fail($sformatf("%0d uncontended hits measured, expected %0d", uncontended_hits, 3 * SLICES));
+    if (!(worst_hit_latency <= 7)) fail($sformatf("uncontended hit latency %0d, limit 7", worst_hit_latency));
+    check_counters(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: mrst_n alone in mid-traffic
+  // ------------------------------------------------------------------
+
+  task automatic run_mrst();
+    logic [LINE_ADDR_W-1:0] old_hinted;
+    logic [LINE_ADDR_W-1:0] old_filled;
+    logic [31:0] value;
+    int count;
+    int first_lane;
+
+    reg_write_word(8'h04, 32'h80);
+    reg_expect(8'h04, 32'h80, "TIMEOUT");
+
+    // traffic, then reset in its middle
+    for (int slice = 0; slice < SLICES; slice++) begin
+      recent_valid[slice] = 1'b0;
+      next_row[slice] = 0;
+    end
+    ready_lines.delete();
+    waiting_lines.delete();
+    for (int index = 0; index < 300; index++) begin
+      full_rate_cycle(8'hff, longint'(index));
+      step();
+    end
+    check(ready_lines.size() > 0, "no filled line before the reset");
+    old_filled = ready_lines[0];
+    old_hinted = recent_line[home_slice(old_filled) == 0 ? 1 : 0];
+    $display("cycle %0d: mrst_n low in mid-traffic", cycle);
+    mrst_n = 1'b0;
+    steps(3);
+
+    // register read during the reset, acknowledged after it against reset values
+    reg_command_write = 1'b0;
+    reg_command_addr = 8'h04;
+    reg_command_wdata = 32'd0;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    steps(5);
+
+    // the environment keeps its requests; the first after the reset are these
+    for (int lane = 0; lane < LANES; lane++) begin
+      hint_queue[lane].delete();
+      demand_queue[lane].delete();
+      snoop_queue[lane].delete();
+    end
+    first_lane = 3;
+    push_hint(first_lane, old_hinted);
+    push_demand(first_lane, old_filled);
+    push_snoop(first_lane, miss_line(2), 1'b1);
+    mrst_n = 1'b1;
+    $display("cycle %0d: mrst_n released", cycle);
+
+    // first accepted in the first cycle with ready
+    count = 0;
+    while (hint_queue[first_lane].size() > 0 || demand_queue[first_lane].size() > 0) begin
+      step();
+      count++;
+      check(count < 20, "no request accepted after mrst_n");
+    end
+    $display("cycle %0d: first requests accepted %0d cycles after the release", cycle, count);
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    if (!(reg_result === 32'h40)) fail($sformatf("TIMEOUT read during the reset returned %h, expected the reset value 40", reg_result));
+    model_timeout = 8'h40;
+    model_timeout_old = 8'h40;
+
+    // the old line allocates again in entry 0 of its slice
+    count = 0;
+    while (!read_issued(old_hinted)) begin
+      step();
+      count++;
+      check(count < 40, "hint after mrst_n issued no early read");
+    end
+    if (!(read_tag_of[old_hinted][ENTRY_W-1:0] == 0)) fail($sformatf("first allocation after mrst_n used entry %0d", read_tag_of[old_hinted][ENTRY_W-1:0]));
+    drain(400);
+    reg_expect(8'h08, 32'd16, "CREDITS");
+    check_counters(1'b0);
+
+    // traffic again
+    run_full_rate(8'hff, 100, 300);
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: rrst_n alone in mid-traffic
+  // ------------------------------------------------------------------
+
+  task automatic run_rrst();
+    logic [31:0] value;
+    background_start(8'hff);
+    reg_write_word(8'h04, 32'h55);
+    reg_expect(8'h04, 32'h55, "TIMEOUT");
+    reg_expect(8'h00, 32'h1, "CONTROL");
+
+    // a write held across the reset
+    reg_command_write = 1'b1;
+    reg_command_addr = 8'h04;
+    reg_command_wdata = 32'h66;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    while (reg_req !== 1'b1) begin
+      step();
+    end
+    steps(12);
+    $display("cycle %0d: rrst_n low with a write in flight", cycle);
+    rrst_n = 1'b0;
+    steps(55);
+    rrst_n = 1'b1;
+    $display("cycle %0d: rrst_n released", cycle);
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    model_timeout_old = model_timeout;
+    model_timeout = 8'h66;
+    model_timeout_change = cycle;
+    reg_expect(8'h04, 32'h66, "TIMEOUT");
+
+    // reset with no access, then one in the first cycle after it
+    steps(30);
+    rrst_n = 1'b0;
+    steps(55);
+    reg_command_write = 1'b0;
+    reg_command_addr = 8'h04;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    rrst_n = 1'b1;
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    if (!(reg_result === 32'h66)) fail($sformatf("TIMEOUT read right after rrst_n returned %h", reg_result));
+    reg_expect(8'h00, 32'h1, "CONTROL");
+    check(count_hints > 0, "no traffic");
+    background_stop();
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: ordering of snoops, writebacks and demands
+  // ------------------------------------------------------------------
+
+  // hint lines and wait until their data is in
+  task automatic fill_lines(logic [LINE_ADDR_W-1:0] lines [$]);
+    foreach (lines[index]) begin
+      push_hint(index % LANES, lines[index]);
+      if (index % LANES == LANES - 1) begin
+        step();
+      end
+    end
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+    end
+  endtask
+
+  // hint a line and hold its read data at the controller
+  task automatic hint_held(int lane, logic [LINE_ADDR_W-1:0] line);
+    hold_line[line] = 1'b1;
+    push_hint(lane, line);
+    while (!read_issued(line)) begin
+      step();
+    end
+    steps(2);
+  endtask
+
+  task automatic run_order();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] x_line;
+    logic [LINE_ADDR_W-1:0] y_line;
+    logic [LINE_ADDR_W-1:0] y2_line;
+    logic [LINE_ADDR_W-1:0] d_line;
+    logic [LINE_ADDR_W-1:0] q_line;
+    logic [LINE_ADDR_W-1:0] r_line;
+    logic [LINE_ADDR_W-1:0] c_line [4];
+
+    strict_stale = 1'b1;
+
+    // three snoops to slice 3 in one cycle, the last a writeback of a filled line, a demand one cycle later
+    $display("cycle %0d: three snoops to one slice, demand one cycle later", cycle);
+    x_line = fresh_line(3, 1);
+    lines = {x_line};
+    fill_lines(lines);
+    push_snoop(0, miss_line(3), 1'b0);
+    push_snoop(1, miss_line(3), 1'b1);
+    push_snoop(5, x_line, 1'b1);
+    step();
+    push_demand(2, x_line);
+    drain(200);
+    check(line_entry(x_line) == null, "written-back line still held");
+
+    // the same with the demand in the snoops' cycle and contending demands
+    x_line = fresh_line(3, 2);
+    lines = {x_line, fresh_line(3, 3), fresh_line(3, 4)};
+    fill_lines(lines);
+    push_snoop(0, miss_line(3), 1'b0);
+    push_snoop(1, lines[1], 1'b0);
+    push_snoop(5, x_line, 1'b1);
+    push_demand(4, x_line);
+    push_demand(6, lines[2]);
+    push_demand(7, lines[1]);
+    step();
+    push_demand(2, lines[2]);
+    drain(200);
+
+    // snoop and demand to one line in one cycle on different lanes
+    $display("cycle %0d: snoop, writeback and demands to one line", cycle);
+    y_line = fresh_line(5, 5);
+    y2_line = fresh_line(5, 6);
+    lines = {y_line, y2_line};
+    fill_lines(lines);
+    push_demand(0, y_line);
+    push_snoop(7, y_line, 1'b0);
+    steps(20);
+    push_demand(3, y2_line);
+    step();
+    push_snoop(6, y2_line, 1'b1);
+    push_demand(4, y2_line);
+    drain(200);
+
+    // demand then writeback in the next cycles on a filled line
+    for (int gap = 0; gap < 4; gap++) begin
+      c_line[gap] = fresh_line(gap + 1, 7 + gap);
+    end
+    lines = {c_line[0], c_line[1], c_line[2], c_line[3]};
+    fill_lines(lines);
+    for (int gap = 0; gap < 4; gap++) begin
+      push_demand(gap, c_line[gap]);
+      steps(gap);
+      push_snoop(7 - gap, c_line[gap], 1'b1);
+      steps(20);
+    end
+    drain(200);
+
+    // writeback on a demanded entry
+    $display("cycle %0d: writeback on a demanded entry", cycle);
+    d_line = fresh_line(6, 11);
+    hint_held(1, d_line);
+    push_demand(2, d_line);
+    steps(8);
+    expect_state(d_line, S_DEMANDED, "demand before data");
+    push_snoop(3, d_line, 1'b1);
+    steps(8);
+    release_line(d_line);
+    drain(200);
+
+    // snoop on a demanded entry, then the fill, behind a busy return port
+    $display("cycle %0d: snoop on a demanded entry, then the fill", cycle);
+    q_line = fresh_line(7, 12);
+    hint_held(4, q_line);
+    push_demand(5, q_line);
+    steps(8);
+    push_snoop(6, q_line, 1'b0);
+    steps(8);
+    expect_state(q_line, S_DEMANDED, "snoop on a demanded entry");
+    ret_ready_hold = 1'b1;
+    release_line(q_line);
+    steps(30);
+    ret_ready_hold = 1'b0;
+    drain(200);
+
+    // writeback on a returning entry held behind a busy return port
+    $display("cycle %0d: writeback on a returning entry", cycle);
+    r_line = fresh_line(0, 13);
+    lines = {r_line};
+    fill_lines(lines);
+    ret_ready_hold = 1'b1;
+    push_demand(1, r_line);
+    steps(10);
+    push_snoop(2, r_line, 1'b1);
+    steps(20);
+    ret_ready_hold = 1'b0;
+    drain(200);
+
+    // returns from several slices behind a stalling return port
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines.push_back(fresh_line(slice, 14));
+      lines.push_back(fresh_line(slice, 15));
+    end
+    fill_lines(lines);
+    ret_ready_percent = 30;
+    foreach (lines[index]) begin
+      push_demand(index % LANES, lines[index]);
+    end
+    drain(600);
+    ret_ready_percent = 100;
+    check_counters(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: collisions on macros, history, credits and timeouts
+  // ------------------------------------------------------------------
+
+  task automatic run_collide();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] news [$];
+    logic [LINE_ADDR_W-1:0] line_a;
+    logic [LINE_ADDR_W-1:0] line_b;
+    logic [LINE_ADDR_W-1:0] hit_line;
+    logic [LINE_ADDR_W-1:0] fill_one;
+    logic [LINE_ADDR_W-1:0] fill_two;
+    logic [31:0] value;
+    longint reads_before;
+    int fill_worst;
+
+    // allocation against a return read of the tracker macro
+    $display("cycle %0d: allocation against a return read", cycle);
+    for (int offset = -2; offset <= 4; offset++) begin
+      hit_line = fresh_line(2, 20 + offset);
+      lines = {hit_line};
+      fill_lines(lines);
+      line_a = fresh_line(2, 40 + offset);
+      if (offset < 0) begin
+        push_hint(3, line_a);
+        steps(-offset);
+        push_demand(4, hit_line);
+      end
+      else begin
+        push_demand(4, hit_line);
+        steps(offset);
+        push_hint(3, line_a);
+      end
+      steps(10);
+      if (!(read_issued(line_a))) fail($sformatf("allocation %0d cycles after a hit was lost", offset));
+      wait_filled(line_a, 200);
+      push_demand(5, line_a);
+      drain(200);
+    end
+
+    // a burst of allocations while returns run
+    $display("cycle %0d: burst of allocations during returns", cycle);
+    lines.delete();
+    for (int index = 0; index < 12; index++) begin
+      lines.push_back(fresh_line(6, 60 + index));
+    end
+    fill_lines(lines);
+    news.delete();
+    for (int index = 0; index < 16; index++) begin
+      news.push_back(fresh_line(6, 80 + index));
+    end
+    for (int index = 0; index < 16; index++) begin
+      if (index < 12) begin
+        push_demand(index % LANES, lines[index]);
+      end
+      push_hint((index + 3) % LANES, news[index]);
+      step();
+    end
+    drain(600);
+    steps(READ_DEADLINE);
+    $display("cycle %0d: %0d allocations of 16 kept, %0d dropped at the write buffer", cycle,
+      16 - model_events[EV_WBUF_DROP], model_events[EV_WBUF_DROP]);
+    expect_count(8'h24, EV_WBUF_DROP, "WBUF_DROPS");
+    foreach (news[index]) begin
+      if (read_issued(news[index])) begin
+        push_demand(index % LANES, news[index]);
+        steps(2);
+      end
+    end
+    drain(400);
+
+    // single and double fills around a hit
+    $display("cycle %0d: fills around a hit", cycle);
+    fill_worst = 0;
+    for (int offset = -2; offset <= 4; offset++) begin
+      for (int fills = 1; fills <= 2; fills++) begin
+        worst_hit_latency = 0;
+        hit_line = fresh_line(4, (offset + 2) * 4 + fills);
+        fill_one = fresh_line(4, 50 + (offset + 2) * 4 + fills);
+        fill_two = fresh_line(4, 90 + (offset + 2) * 4 + fills);
+        lines = {hit_line};
+        fill_lines(lines);
+        hint_held(0, fill_one);
+        if (fills == 2) begin
+          hint_held(1, fill_two);
+        end
+        if (offset < 0) begin
+          release_line(fill_one);
+          if (fills == 2) begin
+            release_line(fill_two);
+          end
+          steps(-offset);
+          push_demand(2, hit_line);
+        end
+        else begin
+          push_demand(2, hit_line);
+          steps(offset);
+          release_line(fill_one);
+          if (fills == 2) begin
+            release_line(fill_two);
+          end
+        end
+        drain(200);
+        push_demand(3, fill_one);
+        if (fills == 2) begin
+          push_demand(4, fill_two);
+        end
+        $display("cycle %0d: %0d fills released %0d cycles after the hit's demand, hit latency %0d", cycle, fills, offset, worst_hit_latency);
+        if (worst_hit_latency > fill_worst) begin
+          fill_worst = worst_hit_latency;
+        end
+        drain(200);
+      end
+    end
+    if (!(fill_worst <= 7)) fail($sformatf("hit latency %0d with fills around the hit", fill_worst));
+
+    // two lines on one history row, and a write then a lookup on one row
+    $display("cycle %0d: history row collisions", cycle);
+    line_a = fresh_line(1, 33);
+    line_b = fresh_line(1, 33);
+    push_hint(0, line_a);
+    steps(6);
+    push_hint(1, line_b);
+    steps(6);
+    push_hint(2, line_a);
+    steps(6);
+    push_hint(3, line_a);
+    step();
+    push_hint(4, line_a);
+    step();
+    push_hint(5, line_b);
+    step();
+    push_hint(6, line_a);
+    lines = {line_a, line_b};
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+    end
+    push_demand(0, line_a);
+    steps(3);
+    push_demand(1, line_b);
+    drain(200);
+
+    // read data for tags that are not out
+    $display("cycle %0d: read data for tags that are not out", cycle);
+    inject_bogus_tag = {3'd2, 6'd5};
+    inject_bogus_read = 1'b1;
+    steps(3);
+    inject_bogus_tag = {3'd5, 6'd45};
+    inject_bogus_read = 1'b1;
+    steps(10);
+
+    // read errors without and with a demand
+    $display("cycle %0d: read errors", cycle);
+    line_a = fresh_line(3, 70);
+    error_line[line_a] = 1'b1;
+    lines = {line_a};
+    fill_lines(lines);
+    push_demand(0, line_a);
+    steps(10);
+    line_b = fresh_line(3, 71);
+    error_line[line_b] = 1'b1;
+    hint_held(1, line_b);
+    push_demand(2, line_b);
+    steps(8);
+    release_line(line_b);
+    drain(200);
+
+    // credits at zero and at their maximum
+    $display("cycle %0d: credits at zero", cycle);
+    credits_held = 1'b1;
+    reads_before = count_reads;
+    lines.delete();
+    for (int index = 0; index < 20; index++) begin
+      lines.push_back(fresh_line(index % SLICES, 100 + index / SLICES));
+      push_hint(index % LANES, lines[index]);
+      if (index % LANES == LANES - 1) begin
+        step();
+      end
+    end
+    steps(80);
+    if (!(count_reads - reads_before == MC_CREDITS)) fail($sformatf("%0d reads issued with %0d credits", count_reads - reads_before, MC_CREDITS));
+    reg_expect(8'h08, 32'd0, "CREDITS");
+    credits_held = 1'b0;
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+    end
+    drain(300);
+    reg_expect(8'h08, 32'd16, "CREDITS");
+    $display("cycle %0d: credit at the maximum", cycle);
+    inject_extra_credit = 1'b1;
+    steps(10);
+    reg_expect(8'h08, 32'd16, "CREDITS");
+    expect_count(8'h48, COUNT_OVERFLOWS, "CREDIT_OVERFLOWS");
+
+    // a timeout changed while entries live
+    $display("cycle %0d: timeout changed while entries live", cycle);
+    foreach (lines[index]) begin
+      push_demand(index % LANES, lines[index]);
+      if (index % LANES == LANES - 1) begin
+        step();
+      end
+    end
+    drain(300);
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines.push_back(fresh_line(slice, 120));
+    end
+    fill_lines(lines);
+    steps(100);
+    reg_write_word(8'h04, 32'h2);
+    steps(120);
+    foreach (lines[index]) begin
+      check(line_entry(lines[index]) == null, "model keeps a line past its timeout");
+      push_demand(index, lines[index]);
+    end
+    drain(200);
+    reg_write_word(8'h04, 32'h40);
+    check_counters(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: hashed random addresses
+  // ------------------------------------------------------------------
+
+  logic [LINE_ADDR_W-1:0] random_recent [$];
+  bit touched [logic [LINE_ADDR_W-1:0]];
+
+  // a live line that a demand or snoop can name without a free order
+  function automatic logic [LINE_ADDR_W-1:0] settled_line(output bit found);
+    int slice;
+    found = 1'b0;
+    slice = $urandom_range(SLICES - 1, 0);
+    for (int index = 0; index < entries[slice].size(); index++) begin
+      entry_c entry;
+      entry = entries[slice][index];
+      if (!found && entry.certain && entry.index >= 0 && !touched.exists(entry.line)
+          && (entry.state == S_WAIT || entry.state == S_FILLED) && !timeout_possible(entry)
+          && entry.alloc_cycle + 20 < cycle && !hint_pending(entry.line)) begin
+        found = 1'b1;
+        return entry.line;
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic bit hint_pending(logic [LINE_ADDR_W-1:0] line);
+    foreach (hints_in_flight[index]) begin
+      if (hints_in_flight[index].flit[LINE_ADDR_W-1:0] == line) begin
+        return 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < hint_queue[lane].size(); index++) begin
+        if (hint_queue[lane][index][LINE_ADDR_W-1:0] == line) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [LINE_ADDR_W-1:0] random_line();
+    logic [LINE_ADDR_W-1:0] line;
+    line = {$urandom, $urandom};
+    line[LINE_ADDR_W-1] = 1'b0;
+    return line;
+  endfunction
+
+  function automatic void random_cycle();
+    logic [LINE_ADDR_W-1:0] line;
+    bit found;
+    for (int lane = 0; lane < LANES; lane++) begin
+
+      // hints: new lines and repeats of recent ones
+      if (hint_queue[lane].size() < 2) begin
+        if (random_recent.size() > 0 && $urandom_range(99, 0) < 60) begin
+          line = random_recent[$urandom_range(random_recent.size() - 1, 0)];
+          if (hint_pending(line) || touched.exists(line)) begin
+            line = random_line();
+          end
+        end
+        else begin
+          line = random_line();
+          random_recent.push_back(line);
+          if (random_recent.size() > 64) begin
+            void'(random_recent.pop_front());
+          end
+        end
+        push_hint(lane, line);
+      end
+
+      // demands: live lines and misses
+      if (demand_queue[lane].size() < 2) begin
+        line = settled_line(found);
+        if (found && $urandom_range(99, 0) < 40) begin
+          touched[line] = 1'b1;
+        end
+        else begin
+          line = random_line();
+          line[LINE_ADDR_W-1] = 1'b1;
+        end
+        push_demand(lane, line);
+      end
+
+      // snoops: live lines and misses
+      if (snoop_queue[lane].size() < 2) begin
+        line = settled_line(found);
+        if (found && $urandom_range(99, 0) < 20) begin
+          touched[line] = 1'b1;
+        end
+        else begin
+          line = random_line();
+          line[LINE_ADDR_W-1] = 1'b1;
+        end
+        push_snoop(lane, line, $urandom_range(1, 0));
+      end
+    end
+  endfunction
+
+  task automatic run_random();
+    reg_write_word(8'h04, 32'd12);
+    read_latency = 12;
+    read_latency_spread = 30;
+    ret_ready_percent = 90;
+    for (int index = 0; index < 2000; index++) begin
+      if (index == 200) begin
+        window_open();
+      end
+      random_cycle();
+      step();
+    end
+    $display("FIGURE random_hints_per_cycle %0.3f", window_rate(count_hints, window_hints));
+    $display("FIGURE random_demands_per_cycle %0.3f", window_rate(count_demands, window_demands));
+    $display("FIGURE random_snoops_per_cycle %0.3f", window_rate(count_snoops, window_snoops));
+    $display("cycle %0d: %0d hits, %0d lines read, %0d beats", cycle, count_hits, count_reads, count_beats);
+    drain(3000);
+    check(count_hits > 100, "random traffic made too few hits");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: registers
+  // ------------------------------------------------------------------
+
+  task automatic run_regs();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] full_lines [$];
+    logic [LINE_ADDR_W-1:0] line;
+    logic [LINE_ADDR_W-1:0] stale_line;
+    logic [LINE_ADDR_W-1:0] error_one;
+    logic [7:0] unmapped [5] = '{8'h0C, 8'h4C, 8'h50, 8'h80, 8'hFC};
+
+    // reset values
+    $display("cycle %0d: reset values", cycle);
+    reg_expect(8'h00, 32'h1, "CONTROL");
+    reg_expect(8'h04, 32'h40, "TIMEOUT");
+    reg_expect(8'h08, 32'd16, "CREDITS");
+    check_counters(1'b0);
+    foreach (unmapped[index]) begin
+      reg_expect(unmapped[index], 32'd0, "unmapped");
+    end
+
+    // read-write fields, the read-only field and unmapped writes
+    $display("cycle %0d: writes", cycle);
+    reg_write_word(8'h04, 32'hffff_ff37);
+    reg_expect(8'h04, 32'h37, "TIMEOUT");
+    reg_write_word(8'h04, 32'h40);
+    reg_write_word(8'h00, 32'hffff_fffe);
+    reg_expect(8'h00, 32'h0, "CONTROL");
+    reg_write_word(8'h00, 32'h1);
+    reg_expect(8'h00, 32'h1, "CONTROL");
+    reg_write_word(8'h08, 32'h3);
+    reg_expect(8'h08, 32'd16, "CREDITS");
+    foreach (unmapped[index]) begin
+      reg_write_word(unmapped[index], 32'hdead_beef);
+      reg_expect(unmapped[index], 32'd0, "unmapped");
+    end
+    reg_expect(8'h00, 32'h1, "CONTROL");
+    reg_expect(8'h04, 32'h40, "TIMEOUT");
+
+    // eight slices counting in one cycle
+    $display("cycle %0d: counters", cycle);
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines.push_back(fresh_line(slice, 3));
+      push_hint(slice, lines[slice]);
+    end
+    step();
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push_hint((slice + 1) % LANES, lines[slice]);
+    end
+    steps(10);
+
+    // hits, misses, snoop drops
+    for (int slice = 0; slice < 4; slice++) begin
+      push_demand(slice, lines[slice]);
+      push_demand(slice + 4, miss_line(slice));
+    end
+    steps(2);
+    for (int slice = 4; slice < 6; slice++) begin
+      push_snoop(slice, lines[slice], slice % 2);
+    end
+    drain(300);
+
+    // repeat overwritten, live entry
+    line = fresh_line(6, 3);
+    push_hint(2, line);
+    steps(6);
+    push_hint(3, lines[6]);
+    steps(10);
+
+    // stale, read error, dropped read data, credit overflow
+    stale_line = fresh_line(0, 9);
+    hint_held(0, stale_line);
+    push_demand(1, stale_line);
+    steps(8);
+    push_snoop(2, stale_line, 1'b1);
+    steps(8);
+    release_line(stale_line);
+    error_one = fresh_line(1, 9);
+    error_line[error_one] = 1'b1;
+    push_hint(3, error_one);
+    drain(300);
+    inject_bogus_tag = {3'd7, 6'd39};
+    inject_bogus_read = 1'b1;
+    steps(4);
+    inject_extra_credit = 1'b1;
+    steps(10);
+
+    // a full slice
+    full_lines.delete();
+    for (int index = 0; index < ENTRIES + 2; index++) begin
+      full_lines.push_back(fresh_line(5, 20 + index));
+      push_hint(index % LANES, full_lines[index]);
+      step();
+    end
+    drain(400);
+
+    // hints dropped with hints disabled
+    reg_write_word(8'h00, 32'h0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_hint(lane, fresh_line(lane, 90));
+    end
+    steps(20);
+    reg_write_word(8'h00, 32'h1);
+
+    // every entry times out
+    reg_write_word(8'h04, 32'h1);
+    steps(150);
+    reg_write_word(8'h04, 32'h40);
+    drain(300);
+    check_counters(1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    line_source = new(46'h1234_5678_9abc ^ 46'(seed));
+    cycle = 0;
+    finished = 1'b0;
+    bench_running = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    hint_valid = '0;
+    hint_flit = '0;
+    snp_valid = '0;
+    snp_addr = '0;
+    snp_wb = '0;
+    dmd_valid = '0;
+    dmd_addr = '0;
+    dmd_id = '0;
+    ret_ready = 1'b0;
+    mc_req_credit = 1'b0;
+    mc_rd_valid = 1'b0;
+    mc_rd_tag = '0;
+    mc_rd_dir = '0;
+    mc_rd_err = 1'b0;
+    mc_rd_data = '0;
+    read_latency = 20;
+    read_latency_spread = 0;
+    credit_delay = 3;
+    credits_held = 1'b0;
+    read_serial = 1;
+    ret_ready_percent = 100;
+    ret_ready_hold = 1'b0;
+    inject_bogus_read = 1'b0;
+    inject_extra_credit = 1'b0;
+    mrst_seen_low = 1'b0;
+    mrst_low_previous = 1'b1;
+    background = 1'b0;
+    strict_stale = 1'b0;
+    worst_hit_latency = 0;
+    hit_latency_samples = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      demand_id_next[lane] = 0;
+    end
+    $display("run %s, seed %0d, mclk period %0.3f ns", test_name, seed, period_ns);
+
+    reset_all();
+    mrst_seen_low = 1'b0;
+
+    case (test_name)
+      "workload": run_workload();
+      "quarter": run_quarter();
+      "idle": run_idle();
+      "latency": run_latency();
+      "mrst": run_mrst();
+      "rrst": run_rrst();
+      "order": run_order();
+      "collide": run_collide();
+      "random": run_random();
+      "regs": run_regs();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
