@@ -38,6 +38,7 @@ module phe_hint_ingress
 
   localparam int ROW_W = 7;
   localparam int ROWS  = 1 << ROW_W;
+  localparam int ROW_SKIP = 3;
 
   logic                   hint_valid_q;
   logic [FLIT_W-1:0]      hint_flit_q;
@@ -83,11 +84,13 @@ module phe_hint_ingress
     hint_flit_q <= hint_flit;
   end
 
-  // fold line address into history row
+  // The row folds address bits 45:3 only. A fold of all 46 bits keeps the
+  // address parity, which the slice hash also fixes, so a slice would reach
+  // only half of its rows.
   always_comb begin
     lookup_row = '0;
-    for (int bit_index = 0; bit_index < LINE_ADDR_W; bit_index++) begin
-      lookup_row[bit_index % ROW_W] = lookup_row[bit_index % ROW_W] ^ hint_flit_q[bit_index];
+    for (int bit_index = ROW_SKIP; bit_index < LINE_ADDR_W; bit_index++) begin
+      lookup_row[(bit_index - ROW_SKIP) % ROW_W] = lookup_row[(bit_index - ROW_SKIP) % ROW_W] ^ hint_flit_q[bit_index];
     end
   end
 
