@@ -4,4 +4,10 @@
 # Case analysis holds scan_en at every slice, and each slice view is written with scan_en held the same
 # way, so laypnr's note that a view's tied pins may act unseen (STA-3793) does not stop the stage.
 check_run -allow STA-3793:scan_en
+
+# Let each slice's wake and steered valids switch together
+# The steering registers raise wake for a slice in the cycle in which they present its valids, as the slice
+# expects, so laypnr's note that a view cannot know that two of its pins switch together (STA-3792) does not
+# stop the stage.
+check_run -allow STA-3792:wake
 source $::env(TOP_STAGE_SCRIPT)

@@ -30,3 +30,20 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_in
 
 # Sign-off
 SIGNOFF_RUN = signoff run
+
+# Layout stages after placement
+# Hold and setup are judged by the reports of each stage and by sign-off, not
+# by the run's end, so that a stage that leaves a miss still saves its database.
+LAYOUT_CHECKS_clocked = placement power_grid clocked
+LAYOUT_CHECKS_routed = placement power_grid clocked routed route_violations
+LAYOUT_CHECKS_final = placement power_grid clocked routed route_violations antennas
+LAYOUT_RUN_CORNERS = CORNER_STAGE_SCRIPT=$(2) LAYOUT_SCRIPT=tools/layout_stage_corners.tcl \
+  LAYOUT_CHECKS="$(LAYOUT_CHECKS_$(3))" \
+  laypnr --no-guess -threads $(TOOL_THREADS) -no_init -log $(1) -exit tools/layout_stage.tcl
+
+# GDS merge: KLayout with the flow scripts' merge of the DEF and the cells' GDS
+# $(call GDS_MERGE,top,def,cell gds files,technology file,out file,cells allowed to be empty)
+KLAYOUT_TECH = python3 $(FLOW_HOME)/util/generate_klayout_tech.py
+GDS_MERGE = GDS_ALLOW_EMPTY='$(6)' klayout -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(3)" \
+  -rd seal_file= -rd layer_map= -rd out_file=$(5) -rd tech_file=$(4) -rm $(FLOW_HOME)/util/def2stream.py
+include tools/checks.mk
