@@ -2,8 +2,9 @@
 
 # Outline
 set channel 12.0
-# The spine is set by global-route congestion. With the current steering, 120 um left 7.1% of the die
-# over capacity and 140 um 0.3%.
+# The spine was first set by global-route congestion: 120 um left 7.1% of the die over capacity and 140 um
+# 0.3%. With the arm kept free of cells both leave under 80 gcell edges over, and 140 um keeps the placed
+# timing (120 um: -120 ps).
 set spine_height 140.0
 set arm_width 20.0
 set row_halo 1.08
@@ -31,6 +32,7 @@ set max_routing_layer M7
 set slice_layers {M1 M2 M3 M4 M5 M6}
 set crossing_layer M7
 set supply_layers {M8 M9}
+set estimate_layers {M4 M5}
 
 # Pins
 set edge_pin_layers {M4 M6}
@@ -42,3 +44,8 @@ set notch_pin_gap 0.2
 
 # Placement
 set place_density 0.55
+
+# Repair
+# Signal wires get a repeater at least every 250 um, just above the stage length at which buffers on M4
+# and M5 give the least delay per micron (221 um); timing repair adds more where paths need them.
+set repeater_distance 250
