@@ -9,3 +9,4 @@ Luanda-PHE
    protocol_model
    design_review
    integration
+   checks
