@@ -23,8 +23,11 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["sim/macros/fakeram7_64x28.sv"]
 
+# The kit's abstract leaves supply bars 24 nm from the pins, which the
+# router cannot clear; the flow makes a run-time copy with the bars moved in.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/phe_slice/macros/fakeregfile_128x64.lef"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -88,3 +88,97 @@ slice-early: $(SLICE_PLACED)
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
+
+# Fast corner of the kit
+slice_fast_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+SLICE_FAST_LIBS = $(foreach vt,$(ASAP7_VT_LIST),$(call slice_fast_libs,$(vt))) $(SLICE_MACRO_LIBS)
+
+# Stages after placement, timed at both corners
+SLICE_CORNER_COMMON = $(SLICE_COMMON) flow/slice/corners.tcl flow/slice/summary.tcl tools/layout_stage_corners.tcl
+slice_corner_stage = @echo "Stage $(1) of $(SLICE_TOP)"; mkdir -p $(SLICE_BUILD)/reports; \
+  $(SLICE_LAYOUT_ENV) FLOW_LIBS= FLOW_SLOW_LIBS="$(SLICE_SLOW_LIBS)" FLOW_FAST_LIBS="$(SLICE_FAST_LIBS)" \
+  FLOW_FINAL=$(SLICE_FINAL) FLOW_IN=$(2) FLOW_OUT=$(3) \
+  $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,flow/slice/$(1).tcl,$(4)) > /dev/null 2>&1 && \
+  cat $(SLICE_BUILD)/reports/$(1)_summary.txt || \
+  (rm -f $(3); grep -E "ERROR|Error|error|fail" $(basename $(3)).log | tail -20; exit 1)
+
+.PHONY: slice-detail slice-cts slice-route slice-final slice-views
+
+slice-detail: $(SLICE_BUILD)/6_detail_place.odb
+$(SLICE_BUILD)/6_detail_place.odb: $(SLICE_PLACED) flow/slice/detail_place.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,detail_place,$<,$@,placed)
+
+slice-cts: $(SLICE_BUILD)/8_repair.odb
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_BUILD)/6_detail_place.odb flow/slice/cts.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,cts,$<,$@,clocked)
+$(SLICE_BUILD)/8_repair.odb: $(SLICE_BUILD)/7_cts.odb flow/slice/repair.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,repair,$<,$@,clocked)
+
+# Routing
+slice-route: $(SLICE_BUILD)/10_route.odb
+$(SLICE_BUILD)/9_global_route.odb: $(SLICE_BUILD)/8_repair.odb flow/slice/global_route.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,global_route,$<,$@,clocked)
+$(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_global_route.odb flow/slice/route.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,route,$<,$@,routed)
+
+# Fill, layout, netlist and parasitics
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_FINAL_DEF = $(SLICE_FINAL)/$(SLICE_TOP).def
+$(SLICE_BUILD)/11_final.odb $(SLICE_FINAL_DEF) &: $(SLICE_BUILD)/10_route.odb flow/slice/finish.tcl $(SLICE_CORNER_COMMON)
+	$(call slice_corner_stage,finish,$<,$(SLICE_BUILD)/11_final.odb,final)
+
+# GDS from the final DEF and the cells' layouts
+# The memory macros have no layout in the kit, so they stay empty cells.
+SLICE_GDS = $(SLICE_FINAL)/$(SLICE_TOP).gds
+ASAP7_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE_FINAL)/klayout.lyt: $(SLICE_FINAL_DEF)
+	$(KLAYOUT_TECH) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_FINAL) > /dev/null
+$(SLICE_GDS): $(SLICE_FINAL_DEF) $(SLICE_FINAL)/klayout.lyt
+	@echo "GDS of $(SLICE_TOP)"
+	@$(call GDS_MERGE,$(SLICE_TOP),$(SLICE_FINAL_DEF),$(ASAP7_CELL_GDS),$(SLICE_FINAL)/klayout.lyt,$@,fake.*) \
+	  > $(SLICE_FINAL)/gds.log 2>&1 || (rm -f $@; grep -E "ERROR" $(SLICE_FINAL)/gds.log; exit 1)
+
+slice-final: $(SLICE_GDS) $(SLICE_BUILD)/phe_slice_routed.png
+
+# Picture of the routed slice
+$(SLICE_BUILD)/phe_slice_routed.png: $(SLICE_FINAL_DEF) flow/common/picture.tcl
+	@PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+	PICTURE_DEF=$(SLICE_FINAL_DEF) PICTURE_OUT=$@ $(PICTURE_RUN) flow/common/picture.tcl > $(@D)/picture_routed.log 2>&1
+
+# Hand-off views, one corner a session, from the constraints without their driving cell
+SLICE_VIEW_STAGE_ENV = $(SLICE_LAYOUT_ENV) FLOW_IN=$(SLICE_BUILD)/11_final.odb FLOW_SDC=$(SLICE_FINAL)/views.sdc \
+  FLOW_FINAL=$(SLICE_FINAL)
+slice_final_view = @echo "View of $(SLICE_TOP), $(1) corner"; \
+  $(SLICE_VIEW_STAGE_ENV) FLOW_LIBS="$(2)" VIEW_CORNER=$(1) \
+  $(call LAYOUT_RUN,$(SLICE_FINAL)/view_$(1).log,flow/slice/views.tcl,plan) > /dev/null 2>&1 || \
+  (grep -E "ERROR|Error" $(SLICE_FINAL)/view_$(1).log | tail -20; exit 1)
+$(SLICE_FINAL)/views.sdc: $(SLICE_SDC) $(SLICE_FINAL_DEF)
+	sed '/set_driving_cell/d' $< > $@
+$(SLICE_FINAL)/$(SLICE_TOP)_slow.lib $(SLICE_FINAL)/$(SLICE_TOP).lef &: $(SLICE_BUILD)/11_final.odb \
+  $(SLICE_FINAL)/views.sdc flow/slice/views.tcl
+	$(call slice_final_view,slow,$(SLICE_SLOW_LIBS))
+$(SLICE_FINAL)/$(SLICE_TOP)_fast.lib: $(SLICE_BUILD)/11_final.odb $(SLICE_FINAL)/views.sdc flow/slice/views.tcl
+	$(call slice_final_view,fast,$(SLICE_FAST_LIBS))
+
+slice-views: $(SLICE_FINAL)/$(SLICE_TOP)_slow.lib $(SLICE_FINAL)/$(SLICE_TOP)_fast.lib $(SLICE_FINAL)/$(SLICE_TOP).lef
+
+# Run-time abstract of the history register file
+# The kit's abstract puts the register file's supply bars 24 nm from its pins
+# and stops its M4 obstruction 100 nm short of them, so every wire into a pin
+# breaks M4 spacing (331 router markers, all on that edge). The copy lays the
+# bars and the obstruction out as the kit's fakeram abstracts do: bars 96 nm
+# in from each edge, obstruction over the whole macro. Pins, size and supply
+# layer are unchanged. The top includes the kit views again, hence override.
+SLICE_REGISTER_FILE_LEF = $(SLICE_BUILD)/macros/fakeregfile_128x64.lef
+override SLICE_MACRO_LEFS = $(filter-out %/fakeregfile_128x64.lef,$(foreach macro,$(SLICE_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)) \
+  $(SLICE_REGISTER_FILE_LEF)
+$(SLICE_REGISTER_FILE_LEF): $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed -e 's/RECT 0.048 \(.*\) 8.312 /RECT 0.096 \1 8.264 /' -e 's/RECT 0.1 0 8.260 33.600/RECT 0 0 8.360 33.600/' $< > $@
+	@test $$(grep -c 'RECT 0.096 .* 8.264 ' $@) -eq 88 || (echo "unexpected register file abstract"; rm -f $@; exit 1)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_REGISTER_FILE_LEF)
