@@ -78,7 +78,8 @@
  "macros": [
   "fakeram7_64x256",
   "fakeram7_64x28",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "phe_slice"
  ],
  "platform": "asap7",
  "flow": {
