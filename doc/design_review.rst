@@ -8,12 +8,15 @@ and reported only faults that it could show with a failing case. Rows R1 to R11 
 those findings. Rows N1 to N5 are further failing cases, whose fixes changed the
 architecture with the ordering rule in the steering, rule H, ``ret_stale``, the wider
 root clock enable and synchronous reset assertion. Those changes were read again in the
-same way, and rows C1 to C5 are what that reading found.
+same way, and rows C1 to C5 are what that reading found. Rows B1 to B5 are faults that
+building the design showed, each found by the run that the row names.
 
 The fixes are part of :doc:`specification` and :doc:`interface`. A test is named as a
 testbench run (``+test=NAME``), as the protocol models (``make model``, see
-:doc:`protocol_model`) or as a layout run recorded in ``runs/``. An entry marked "to be
-run" has no result yet.
+:doc:`protocol_model`), as the four-state check (``make xcheck``, see :doc:`checks`) or
+as a layout run recorded in ``runs/`` (S for the slice, T for the top).
+All ten testbench runs pass in Verilator. Every named test passes unless its row says
+"listed miss", which gives what still fails or has not run.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +29,15 @@ run" has no result yet.
      - Covered by
    * - R1
      - The first request into a quiet slice is lost. The root enable is set from the
-       cycle-1 steering at the same edge at which the closed input register must capture
-       the request. A demand then gets no response.
+       cycle-1 steering at the same edge at which the closed input register must
+       capture the request. A demand then gets no response.
      - high
-     - The slice input registers have their own gate, opened by ``wake`` in cycle 1. The
-       root enable follows from cycle 2.
-     - ``+test=latency``, ``+test=idle``, with the check of one response for each demand
-       (to be run)
+     - The slice input registers have their own gate, opened by ``wake`` in the cycle
+       in which the steered request reaches the slice. The root enable follows one
+       cycle later.
+     - ``+test=latency`` (first hint, demand and snoop into each quiet slice after
+       reset and after a long idle), ``+test=idle``, and the check in every run of one
+       response for each demand
    * - R2
      - A synchronous reset does not reach registers behind closed gates. After a lone
        ``mrst_n`` old entries still hit, and from an unknown start the states stay
@@ -40,7 +45,8 @@ run" has no result yet.
      - high
      - The synchronized reset is ORed into every gate enable and the root enable flop
        resets to open.
-     - Four-state reset simulation, ``+test=mrst`` (to be run)
+     - ``make xcheck`` (no control output unknown after reset), ``+test=mrst`` (tracker
+       empty after the reset)
    * - R3
      - A demand overtakes an older writeback in steering. Snoops on three lanes contend
        for one slice, and a demand for the writeback's filled line, accepted a cycle
@@ -49,15 +55,16 @@ run" has no result yet.
      - Steering keeps port order between demands and snoops for each slice, a pair
        accepted in one cycle is matched snoop first, and both paths have equal stage
        counts.
-     - ``+test=order``, ``+test=collide``, ``make model`` (to be run)
+     - ``+test=order`` (three snoops to one slice and a demand a cycle later),
+       ``+test=collide``, ``make model`` (``protocol_demand_passes_snoop``)
    * - R4
      - A snoop on a DEMANDED entry drops a line whose hit response has gone out. The
        line never comes.
      - high
      - A snoop or writeback leaves a DEMANDED or RETURNING entry to finish its return,
        and the entry is freed after read-out.
-     - ``+test=collide`` (demand before data, then snoop, then fill, also behind a busy
-       return port), ``make model`` (to be run)
+     - ``+test=order`` (snoop on a demanded entry, then the fill, and returns behind a
+       stalling return port), ``make model``
    * - R5
      - Directory state kept in the single-port tracker macro, which has no write mask,
        takes two port cycles a fill. Fills, allocations and hit reads then collide.
@@ -66,15 +73,17 @@ run" has no result yet.
        allocation and read only for a return. The read wins, a colliding allocation
        waits in a one-entry write buffer, and one that finds it full is dropped and
        counted.
-     - ``+test=collide`` (allocation against return read, allocation burst during
-       returns, WBUF_DROPS) (to be run)
+     - ``+test=collide`` (allocation against a return read, allocation bursts during
+       returns, WBUF_DROPS)
    * - R6
      - Two fills in cycles 3 and 4 delay the read of a hit matched in cycle 2, and beat
        0 leaves in cycle 8.
      - medium
      - A demand read wins. A colliding fill waits one cycle, and only a second fill
        during that wait takes the port.
-     - ``+test=latency`` (at most 7), worst hit of ``+test=workload`` (to be run)
+     - ``+test=latency`` and ``+test=workload`` (worst hit 7 cycles), ``+test=collide``
+       (one and two fills around a hit). Listed miss against the plan's condition: with
+       the spare cycle used (B1), one colliding fill now gives cycle 8 (B4).
    * - R7
      - After a lone ``mrst_n`` in mid-traffic an entry is reallocated, the old read for
        its tag returns first, and a demand for the new line gets old data. Credits owed
@@ -82,39 +91,44 @@ run" has no result yet.
      - high
      - The controller is reset with ``mrst_n``, as an interface requirement. Read data
        for an entry that is not waiting is dropped and counted.
-     - ``+test=mrst`` with the controller model reset alongside, and an access in the
-       first cycle after (to be run)
+     - ``+test=mrst`` with the controller model reset alongside and requests
+       in the first cycle after, and the check in every run that requests come only
+       with a credit and for tags that are not out
    * - R8
-     - A hint for B overwrites the history row of a live line A, and a repeat hint for A
-       allocates a second entry. A demand then matches both, and the encoded hit index
-       reads an unrelated row.
+     - A hint for B overwrites the history row of a live line A, and a repeat hint for
+       A allocates a second entry. A demand then matches both, and the encoded hit
+       index reads an unrelated row.
      - high
      - Each allocating hint is compared against the live entries one stage after the
        history read, off the match path, and dropped on a match.
-     - ``+test=collide`` (two lines on one row), check that hits are at most one-hot (to
-       be run)
+     - ``+test=collide`` (history row collisions), the check in every run that hits are
+       at most one-hot, ``make model`` (``pipeline_live_compare``)
    * - R9
      - With hashed random addresses, head-of-line blocking holds each interface near
        five requests a cycle, not eight.
      - medium
      - None in the structure. The requirement is one request a cycle for each slice,
-       which the conflict-free full-load pattern measures, and the random rate is stated
-       in the interface.
-     - ``+test=random``, ``+test=workload`` (to be run)
+       which the conflict-free full-load pattern measures, and the random rate is
+       stated in the interface.
+     - ``+test=random`` (hints 4.9, demands and snoops 3.1 to 3.4 a cycle),
+       ``+test=workload`` (8 of each). Demands and snoops stay below the five that the
+       finding expected, because the ordering rule holds them as well.
    * - R10
      - About 2,280 wires cross the busiest cut of the spine against about 1,810 usable
        tracks in 65 um.
      - medium
-     - The spine starts at 80 um, early reads are OR-merged on each side before the cut,
-       and the height is set from global-route congestion.
-     - Global route of the first top placement, congestion and overflow (to be run)
+     - Early reads are OR-merged on each side before the cut, and the height is set
+       from global-route congestion. It is 140 um (see the specification).
+     - T1 and T2 (80 um overflowed), T3, T4 and T8 (100 to 140 um), T9 and T11 (140 um)
    * - R11
      - With rows in the channels, repeaters and taps bring the top to about 30,000
        instances against its estimate of 16,000.
      - low
      - The channels have no rows. Counts leave out taps and fill, which are reported
        apart.
-     - First top synthesis and placement, instance counts (to be run)
+     - T11: 34,547 cells synthesized and 65,730 placed, taps apart. Listed miss of the
+       estimate (not of a limit): the top's queues and tables, and an inverter for
+       every flop, bring it to twice the 16,000.
    * - N1
      - The steering still lets a demand pass an earlier snoop. Three snoops for one
        slice are accepted in one cycle and steered one a cycle, and a demand for the
@@ -123,21 +137,23 @@ run" has no result yet.
      - Ordering rule in the steering. A demand never goes before a snoop for its slice
        accepted in the same or an earlier cycle, and a snoop never before an earlier
        demand.
-     - ``+test=order``, ``make model`` (to be run)
+     - ``+test=order``, ``make model`` (``protocol_demand_passes_snoop``)
    * - N2
      - An early read races a demand miss or a writeback. The read returns the line from
        before the change, and the entry holds it as FILLED for a later demand.
      - high
-     - Rule H, an interface requirement on the home agent. It sends a snoop for the line
-       once later reads see the change and before any further demand.
-     - ``make model`` (to be run)
+     - Rule H, an interface requirement on the home agent. It sends a snoop for the
+       line once later reads see the change and before any further demand.
+     - ``make model`` (``protocol_no_rule_h``), and every bench run, whose home agent
+       follows rule H
    * - N3
      - A writeback hits a DEMANDED or RETURNING entry, and the line still returns as a
        normal hit with the old data.
      - high
-     - ``ret_stale`` marks each beat that leaves the slice after the writeback is
-       matched.
-     - ``+test=collide``, ``make model`` (to be run)
+     - ``ret_stale`` marks each beat that the slice loads for return in or after the
+       cycle in which the writeback is matched.
+     - ``+test=order`` (writebacks on demanded and returning entries),
+       ``+test=collide``, ``make model`` (``protocol_no_stale_flag``)
    * - N4
      - The slice clock stops before a lone hint allocates, and a lone miss's response
        valid stays frozen, because the root enable only follows busy entries and
@@ -145,35 +161,38 @@ run" has no result yet.
      - high
      - The root enable is held while any pipeline stage, buffer, launcher entry or
        output valid is set.
-     - ``+test=latency`` (a lone hint and a lone demand into a quiet slice),
-       ``+test=idle`` (to be run)
+     - ``+test=latency`` (lone hints that must allocate and issue their early read,
+       after a long idle), ``+test=idle``
    * - N5
-     - Asynchronous reset assertion reaches the neighbours' ready outputs and clock-gate
-       enables with no timing relation to their clock.
+     - Asynchronous reset assertion reaches the neighbours' ready outputs and
+       clock-gate enables with no timing relation to their clock.
      - high
      - Assertion is synchronized too, by the same two flops as release, and a reset
        lasts at least 4 cycles.
-     - ``+test=mrst``, ``+test=rrst``, sign-off crossing check (to be run)
+     - ``+test=mrst``, ``+test=rrst``, sign-off crossing check of the slice (sign-off
+       of S8). Listed miss: the crossing check of the top has not run yet.
    * - C1
      - A demand held in steering and a snoop for its line accepted later can be steered
        in one cycle, and are then matched snoop first, against port order.
      - low
-     - None. Both outcomes are coherent, because a miss is always a correct response and
-       a hit line is marked by ``ret_stale``. The interface states the order free.
-     - ``+test=order``, ``make model`` (to be run)
+     - None. Both outcomes are coherent, because a miss is always a correct response
+       and a hit line is marked by ``ret_stale``. The interface states the order free.
+     - ``+test=order``, ``make model``
    * - C2
-     - If a RETURNING entry is freed when the line macros are read, before a late grant,
-       a writeback in the meantime matches nothing and the line returns unmarked.
+     - If a RETURNING entry is freed when the line macros are read, before a late
+       grant, a writeback in the meantime matches nothing and the line returns
+       unmarked.
      - high
-     - A RETURNING entry becomes FREE only when beat 1 leaves the slice, and each beat
-       takes the stale flag as it leaves.
-     - ``+test=collide`` with ``ret_ready`` held low (to be run)
+     - A RETURNING entry becomes FREE only in the cycle in which beat 1 is loaded into
+       the slice's return register, and each beat takes the stale flag as it is loaded.
+     - ``+test=order`` (writeback on a returning entry, returns behind a stalling
+       return port)
    * - C3
      - A stale or error flag left in a freed entry marks the next line that the entry
        holds.
      - medium
      - Both flags are cleared at allocation.
-     - ``+test=collide`` (to be run)
+     - ``+test=collide``
    * - C4
      - With synchronous assertion, readies that must fall in the cycle after ``mrst_n``
        is sampled low can only come from the synchronizer's first flop, which can be
@@ -182,14 +201,60 @@ run" has no result yet.
      - Readies follow the synchronized reset only. The interface allows up to four
        cycles, and a transfer accepted in that window is lost with the rest of the
        state.
-     - ``+test=mrst``, ``+test=rrst`` (to be run)
+     - ``+test=mrst`` (readies fall 3 and rise 4 cycles after ``mrst_n`` is sampled),
+       ``+test=rrst``
    * - C5
      - A reset applied while its clock is stopped does nothing, and the outputs stay
        unknown until the clock runs.
      - medium
      - The clocks must run during reset, for at least 4 cycles of each, as an
        integration requirement.
-     - Four-state reset simulation (to be run)
+     - ``make xcheck`` (both resets held with their clocks running)
+   * - B1
+     - The steering decision and the wire across slices 4 and 5 to slice 6 do not fit
+       one cycle. Placement missed by 605 ps, about 865 ps of decision through the
+       ordering tables and 730 ps of wire (T2).
+     - high
+     - The steered requests are registered in the spine, which uses the spare repeater
+       cycle. A response comes in cycle 5 and the first beat of an uncontended hit in
+       cycle 7, the limit.
+     - T11 (every path met at placement, +77 ps), ``+test=latency`` (every response in
+       cycle 5, every uncontended hit in 7)
+   * - B2
+     - The snoop ports on the north edge and the demand ports on the east edge both
+       reach the ordering tables in the capture cycle. Placement missed by 250 ps from
+       the ports into the tables (T9).
+     - high
+     - The capture cycle registers the request and its home slice only. A request is
+       new for one cycle, and its row of the ordering tables comes from the queue
+       registers.
+     - T11 (placed +77 ps, +51 ps after global routing), ``+test=order``
+   * - B3
+     - A 7-bit fold of all 46 address bits keeps the address parity, which the
+       home-slice hash also fixes. Each slice reaches only 64 of its 128 history rows,
+       and hints alias twice as often. Found by the testbench.
+     - medium
+     - The row folds line-address bits 45:3.
+     - ``+test=collide`` (every row bit of the history), and every bench run, which
+       sets a line's row and slice independently
+   * - B4
+     - The slice raises ``ret_req`` in the cycle of the line read. When a fill waits in
+       the read-data register and a second fill arrives, the fill takes the macro port,
+       and the grant finds no line ready for beat 0. Found by the pipeline model.
+     - high
+     - ``ret_req`` is raised in the read cycle only when no fill is waiting, and one
+       cycle later otherwise. The first beat of such a hit comes in cycle 8.
+     - ``make model`` (``pipeline_early_return_request``, ``pipeline_three``). Listed
+       miss: the fills of ``+test=collide`` arrive outside this window, so no bench run
+       reaches cycle 8 yet.
+   * - B5
+     - The kit's abstract of ``fakeregfile_128x64`` starts its supply bars 48 nm from
+       the macro edge, too close to its pins. Detailed routing of the slice stopped at
+       331 markers on that edge (S6).
+     - high
+     - The layout flow uses a copy of the abstract with the bars moved in and the M4
+       obstruction over the whole macro, and sign-off reads the same copy.
+     - S7 and S8 (0 router markers), sign-off routing check of S8
 
 The reading of the changes also looked for a deadlock in the ordering rule and found
 none. A request waits only for an older one, or for a snoop accepted in the same cycle,

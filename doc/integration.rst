@@ -10,7 +10,9 @@ place and connect it on the die. Its ports and their behaviour are specified in
 Views
 -----
 
-The Makefile builds the views from the signed-off databases of both levels.
+The Makefile builds the views from the routed databases of both levels. The slice
+views exist from run S7 on. The top has reached global routing (run T11), so its views
+are not built yet, and neither level is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +40,10 @@ The Makefile builds the views from the signed-off databases of both levels.
 Outline and pins
 ----------------
 
-The outline is an L, 484 x 422 um with a notch of 228 x 232 um cut from its south-east
-corner, 0.151 mm2 in all. These figures are the first floorplan and will be updated from
-synthesis. The notch holds no cells, rows or wires of the block. A top strip 20 um wide
-runs down the west side of the notch and carries the controller requests to its west
-edge.
+The outline is an L, 494.6 x 492.5 um with a notch of 232.8 x 237.6 um cut from its
+south-east corner, 0.188 mm2 in all (run T9). The notch holds no cells, rows or wires of
+the block. A top strip 20.3 um wide runs down the west side of the notch and carries the
+controller requests to its west edge. It holds taps but no other cells.
 
 .. list-table::
    :header-rows: 1
@@ -51,20 +52,25 @@ edge.
    * - Ports
      - Edge
    * - ``hint_*``, ``snp_*``
-     - North, over slices 1 and 2
+     - North, over slices 1 and 2, on M7
    * - ``dmd_*``, ``ret_*``
-     - East, at the spine
+     - East, at the spine, on M4 and M6
    * - ``mc_req_*``
-     - West edge of the notch
+     - West edge of the notch, on M4
    * - ``mc_rd_*``
-     - North edge of the notch, near the middle of the spine
+     - North edge of the notch, near the middle of the spine, on M5
    * - ``reg_*``
-     - West, at the spine
+     - West, at the spine, on M4 and M6
    * - Clocks, resets and scan
      - North and west
 
-The pin layers and exact positions are in the LEF. The die routes no signals over the
-block, because the block uses the metal layers up to M9.
+The exact positions are in the LEF. The die routes no signals over the block, because
+the block uses the metal layers up to M9.
+
+The ``ret_*`` fields other than ``ret_valid`` leave through two mux levels after their
+registers, so their clock-to-output delay is longer than that of the other outputs. The
+top's Liberty view will give it. At placement the path meets the 500 ps port budget
+with 80 ps to spare (run T11).
 
 Supply
 ------
@@ -73,7 +79,7 @@ The block has one supply, VDD and VSS. It has an M8 and M9 mesh over the whole L
 straps over the slices down to their M6 supply pins, and its own M1 to M6 grid in the
 spine. It must be fed from bumps on a 50 um grid over the whole L, not over the notch,
 with VDD and VSS alternating in a checkerboard. Each bump is taken as feed points on its
-net's M9 straps under a 20 um pad, which gives about 60 bump sites.
+net's M9 straps under a 20 um pad, which gives about 75 bump sites.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The block's IR map
 is the full-load map scaled by 1.25, and the drop inside the block is held to 2.4% at
@@ -91,7 +97,10 @@ clock is divided or forwarded.
 ``mrst_n`` and ``rrst_n`` are asynchronous inputs, synchronized inside in assertion and
 release. Each must be held low for at least 4 cycles of its clock while the clock runs,
 because the registers reset synchronously. The channel's memory controller must be reset
-by the same ``mrst_n``.
+by the same ``mrst_n``. The readies fall up to four ``mclk`` cycles after ``mrst_n`` is
+first sampled low, and ``reg_ack`` up to four ``rclk`` cycles after ``rrst_n`` is. The
+home agent and the mesh must treat ``mrst_n`` as cancelling every request they sent
+before the readies fell, and every demand still waiting for its response.
 
 Scan
 ----
@@ -102,14 +111,15 @@ Chain 4s + c is chain c of slice s (bits 0 to 31), bits 32 to 39 are the top's o
 has a lockup latch. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1 and both
 resets high. ``scan_en`` is the test enable of the clock gates, and ``scan_mode``
 bypasses the reset synchronizers. A chain can invert its data, because ASAP7's scan flop
-has only an inverted output. The length and polarity of each chain come from the scan
-shift simulation and are recorded with the measured figures of the specification.
+has only an inverted output. Each slice chain holds 1,131 flops and inverts, as the scan
+shift simulation of the routed slice shows. The top's own chains are not stitched yet.
 
 Obligations of the neighbours
 -----------------------------
 
 The home agent must follow rule H, take a demand response on any lane in any cycle, and
-drive ``ret_ready``. The memory controller must answer each request with exactly one
+drive ``ret_ready``. Together with the mesh it must treat ``mrst_n`` as cancelling its
+outstanding requests. The memory controller must answer each request with exactly one
 line and one credit, in any order, and must be reset with ``mrst_n``. These rules are
 given in full in :doc:`interface`. The mesh lanes use plain valid and ready handshakes.
 
@@ -121,5 +131,5 @@ fast corners is the typical view with a 10% derate, and their power for IR analy
 taken as 5 mW for each 64x256, 2 mW for each 128x64 and 1 mW for each 64x28. Timing
 figures through a macro, the IR map and the drop figures are therefore estimates. DRC
 and LVS stop at the macro boundaries, because the macros have no layout. The outline,
-the spine height and the slice size rest on an estimated cell area until synthesis and
-global route replace them.
+the spine height and the slice size come from synthesis and global routing (runs S5 and
+T1 to T9). The top's timing is from placement with ideal clocks so far.

@@ -29,8 +29,10 @@ bits. The fields below are fixed for both levels and for the testbench.
      - XOR of the 3-bit groups of the line address, ``a[2:0] ^ a[5:3] ^ ... ^ a[44:42] ^
        {2'b0, a[45]}``
    * - History row
-     - XOR of the 7-bit groups of the line address, ``a[6:0] ^ a[13:7] ^ ... ^ a[41:35]
-       ^ {3'b0, a[45:42]}``
+     - XOR of the 7-bit groups of line-address bits 45:3, ``a[9:3] ^ a[16:10] ^ ... ^
+       a[44:38] ^ {6'b0, a[45]}``. Bits 2:0 are left out because the home slice fixes
+       the parity of the address, and a fold of all 46 bits would reach only 64 of the
+       128 rows in each slice.
    * - Beats of a line
      - Beat 0 is ``mc_rd_data[255:0]`` (bytes 0 to 31), beat 1 is
        ``mc_rd_data[511:256]``
@@ -407,14 +409,16 @@ is valid while ``reg_ack`` is high. The master must hold address and data stable
 Latency and throughput
 ----------------------
 
-A demand that is not held in steering gets its response in cycle 4. If it hits a filled
-line while the return port is free and its slice is not taking two fills in a row,
-``ret_valid`` with beat 0 comes in cycle 6 and beat 1 in cycle 7. The limit for the
-first beat is cycle 7. If the layout adds a repeater stage to the slice paths, the
-response comes in cycle 5 and the first beat in cycle 7. A demand that hits an entry
-still waiting for its data gets its hit response in cycle 4, and the line follows after
-the data arrives. The testbench's ``latency`` run reports the worst uncontended hit as
-``hit_latency_cycles``.
+A demand that is not held in steering gets its response in cycle 5. A hit on a filled
+line is uncontended when the return port is free and no fill collides with the line
+read in its slice. ``ret_valid`` with beat 0 then comes in cycle 7, the limit, and beat
+1 in cycle 8. A fill collides when it waits in the slice's read-data register in the
+cycle in which the line is due to be read, as read data for that slice at the
+``mc_rd_*`` ports in cycle 2 of the demand does. The first beat then comes in cycle 8,
+and one cycle later for each further fill that takes the macro port from the read. A
+demand that hits an entry still waiting for its data gets its hit response in cycle 5,
+and the line follows after the data arrives. The testbench's ``latency`` run reports the
+worst uncontended hit as ``hit_latency_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +432,10 @@ the data arrives. The testbench's ``latency`` run reports the worst uncontended 
      - about 5
    * - Demands a cycle
      - 8
-     - about 5
+     - about 3
    * - Snoops a cycle
      - 8
-     - about 5
+     - about 3
    * - Read lines a cycle
      - 1
      -
@@ -444,7 +448,10 @@ slices. The ``workload`` run measures it over a steady window and reports
 ``hints_per_cycle``, ``demands_per_cycle``, ``snoops_per_cycle``,
 ``read_lines_per_cycle`` and ``return_beats_per_cycle``. With hashed random addresses,
 lanes collide on slices and the head of a lane holds the requests behind it, which keeps
-each interface near five a cycle. The ``random`` run reports these rates.
+hints near five a cycle. Demands and snoops reach only about three (3.1 to 3.4 over
+seeds 1 to 4), because the ordering rule also holds a demand behind the earlier snoops
+to its slice and a snoop behind the earlier demands. The ``random`` run reports these
+rates.
 
 Entries and outcomes
 --------------------
@@ -516,7 +523,7 @@ named.
      - no change
      - no change
      - no change
-   * - Beat 1 leaves the slice
+   * - Beat 1 loaded into the return register
      -
      -
      -
@@ -543,15 +550,17 @@ Every allocated entry gets exactly one early read, even if it is dropped before 
 is issued. An entry's age is set to 0 at allocation and goes up by one at each tick,
 stopping at 255. The age is compared with TIMEOUT before the tick adds to it. A WAIT or
 FILLED entry therefore times out between 16 x TIMEOUT + 1 and 16 x (TIMEOUT + 1) cycles
-after its allocation, which is in cycle 3 of a hint that is not held in steering.
+after its allocation, which is in cycle 4 of a hint that is not held in steering.
 
 A demand that hits returns its line once, with the demand's lane and identifier, and
 with ``ret_dir`` and ``ret_err`` from the read data. A writeback that hits a DEMANDED or
-RETURNING entry sets its stale flag, and each beat that leaves the slice after that
-carries ``ret_stale``. It is set on both beats if the writeback was matched before beat
-0 left the slice, and on beat 1 only if it was matched between the beats. The line is
-therefore stale whenever beat 1 carries ``ret_stale``. An entry's stale and error flags
-are cleared when it is allocated.
+RETURNING entry sets its stale flag, and each beat that the slice loads for return in
+or after the cycle of that match carries ``ret_stale``. It is set on both beats if the
+writeback was matched no later than the cycle in which beat 0 is loaded, and on beat 1
+only if it was matched after that. The entry is freed in the cycle in which beat 1 is
+loaded, so a later writeback no longer matches it. The line is therefore stale whenever
+beat 1 carries ``ret_stale``. An entry's stale and error flags are cleared when it is
+allocated.
 
 While hint enable is 1 and the block has drained, the counters satisfy three balances.
 HINTS_ACCEPTED is the sum of HINT_REPEATS, HINT_LIVE, ALLOCATIONS, ALLOC_FULL and
@@ -578,7 +587,7 @@ order is free and either outcome given is correct.
    * - A snoop accepted in an earlier cycle than a demand for its line
      - The snoop is matched first, however long either waits in steering.
    * - A snoop accepted after a demand for its line
-     - If the demand's response came in cycle 4, the demand is matched first. If the
+     - If the demand's response came in cycle 5, the demand is matched first. If the
        demand was held in steering, the snoop may be steered with it and matched first,
        and the order is free. The demand then either hits (with ``ret_stale`` for a
        writeback) or misses.
@@ -610,8 +619,9 @@ order is free and either outcome given is correct.
    * - A fill and a demand read at the line macros
      - Both succeed and the returned data is always the line as filled. The read wins,
        and the fill waits one cycle in the slice's read-data input register. Only a
-       second fill arriving during that wait takes the port from the read, which can
-       move the first beat to cycle 7.
+       second fill arriving during that wait takes the port from the read. A fill
+       waiting when the line read is due holds the return request back one cycle, so the
+       first beat comes in cycle 8, and each fill that takes the port adds a cycle.
    * - A demand near the read data for its entry
      - Whether the demand meets WAIT or FILLED does not change the outcome. With
        ``mc_rd_err`` the order is free. The demand either misses, or hits and returns
@@ -737,7 +747,7 @@ the ``mclk`` domain and reset with ``mrst_n``.
      - SNOOP_DROPS
      - RC
      - 0
-     - EV_SNP_DROP
+     - EV_SNP_DROP, snoops and writebacks that drop or free an entry
    * - 0x3C
      - TIMEOUTS
      - RC
@@ -779,21 +789,27 @@ must last at least 4 cycles of that clock, and the clock must run during it.
 
 ``mrst_n`` alone resets the whole ``mclk`` domain, slices included. Lanes and trackers
 are emptied, 16 credits are held again, and the registers and counters return to their
-reset values. Hints, snoops and demands accepted before the reset are lost, and a demand
-that has had no response by then gets none. The controller must be reset with
-``mrst_n``. No credit or read data for an older request then arrives after it. Each
-ready is low from at most four ``mclk`` cycles after ``mrst_n`` falls until at least two
-cycles after it rises, and it rises within four cycles after ``mrst_n`` rises. A request
-accepted between the fall of ``mrst_n`` and the fall of its ready is lost with the rest
-of the state. In that window the outputs can still carry responses, beats and early
-reads of older traffic. From the first cycle in which a ready is high again, requests
-are accepted and served normally.
+reset values. The controller must be reset with ``mrst_n``. No credit or read data for an
+older request then arrives after it.
+
+Because the assertion is synchronized, the readies do not fall at once. Counting the
+cycles after the ``mclk`` edge that first samples ``mrst_n`` low, every ready is low from
+the fifth cycle at the latest (from the fourth in this design) and stays low through the
+reset. Counting from the edge that first samples ``mrst_n`` high again, every ready is
+high by the fourth cycle. Every request accepted before the readies fall, and every
+demand that is outstanding at the reset, is cancelled without a response or a return.
+The home agent and the mesh must treat ``mrst_n`` as cancelling everything they sent
+before it. In the first six cycles the outputs can still carry responses, beats and
+early reads of the cancelled traffic, and you must ignore them. After that no response,
+beat or early read appears while ``mrst_n`` is low. From the first cycle in which a
+ready is high again, requests are accepted and served normally.
 
 ``rrst_n`` alone resets only the register-port front end. Traffic on the ``mclk`` ports
-goes on unchanged and the registers keep their values. ``reg_ack`` is low during the
-reset. An access whose ``reg_req`` is held high across the reset is served after it, and
-a write whose request reached the ``mclk`` side before the reset takes effect exactly
-once.
+goes on unchanged and the registers keep their values. ``reg_ack`` is low from the fifth
+``rclk`` cycle after ``rrst_n`` is first sampled low at the latest, and stays low through
+the reset. An access whose ``reg_req`` is held high across the reset is served after it,
+and a write whose request reached the ``mclk`` side before the reset takes effect
+exactly once.
 
 A register access during ``mrst_n`` is acknowledged after the reset ends, against the
 reset values. An access that starts in the first cycle after either reset ends is served

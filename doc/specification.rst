@@ -9,10 +9,9 @@ the slice until the home agent demands it, a snoop or writeback removes it, or i
 out. A die carries twelve engines, one for each channel.
 
 The block is built in ASAP7 as eight hardened slice partitions (``phe_slice``) inside
-one hardened, L-shaped top (``phe_top``). It holds 32 SRAM macros and about 184,000
-placed instances. The clock is 900 MHz because one 64-byte line a cycle at that rate is
-57.6 GB/s, which matches the bandwidth of a DDR5-7200 x64 channel (7,200 MT/s times 8
-bytes).
+one hardened, L-shaped top (``phe_top``), and it holds 32 SRAM macros. The clock is 900
+MHz because one 64-byte line a cycle at that rate is 57.6 GB/s, which matches the
+bandwidth of a DDR5-7200 x64 channel (7,200 MT/s times 8 bytes).
 
 Everything that you can see at the ports and registers, including the latencies, the
 throughput and the outcomes of colliding requests, is specified in :doc:`interface`. The
@@ -67,9 +66,14 @@ Levels and units
      - one
      - Signals to M7, supply mesh on M8 and M9
 
-The planned sizes are 21,000 instances for a slice and 16,000 for the top's own logic.
-Instance counts leave out tap and fill cells, which are reported separately, because the
-top's repeaters and taps alone can add more than 10,000 instances.
+The plan sized a slice at 21,000 instances and the top's own logic at 16,000, about
+184,000 in all. A slice synthesizes to about 19,200 cells and has about 25,500 once the
+clock tree, setup and hold repair and the port buffers are in (run S8). The top
+synthesizes to about 34,500 cells (run T11). Its lane queues, ordering tables, steering
+registers and return queue hold about 8,100 flops, and every flop brings an inverter with
+it, because the ASAP7 scan flop has only an inverted output. Instance counts leave out
+tap and fill cells, which are reported separately. The measured figures are collected at
+the end of this page.
 
 Each unit is one module. The slice contains the following units.
 
@@ -83,7 +87,7 @@ Each unit is one module. The slice contains the following units.
    * - ``phe_hint_ingress``
      - History lookup and update for one hint a cycle, drop of repeats, compare of each
        allocating hint against the addresses of live entries, entry allocation
-     - ``fakeregfile_128x64``, one row for each 7-bit fold of the line address
+     - ``fakeregfile_128x64``, one row for each 7-bit fold of line-address bits 45:3
    * - ``phe_tracker``
      - ``ENTRIES`` entries with address, state, directory state, error flag, stale flag
        and timeout age in flops
@@ -115,14 +119,16 @@ The top contains the following units.
        which makes all three agree on the home slice.
    * - ``phe_steer``
      - Lane queues and steering of eight lanes to eight slices for each interface, round
-       robin for each slice, with the ordering rule below
+       robin for each slice, with the ordering rule below. One steering register for
+       each slice in the spine.
    * - ``phe_req_arbiter``
      - Round-robin merge of the slices' early reads onto the controller's credit-based
        request channel, one a cycle
    * - ``phe_read_fanout``
      - Read data from the notch to the slices, one register for each side of the notch
    * - ``phe_return_merge``
-     - Round-robin merge of line returns, two beats a line without interleaving, and
+     - Round-robin merge of line returns, two beats a line without interleaving, into an
+       east output queue of four beats (an arrival register and a three-slot store), and
        routing of demand responses to their lanes
    * - ``phe_regs``
      - Configuration and counter registers in the ``mclk`` domain, reached through a
@@ -138,18 +144,23 @@ Addresses and widths
 
 A line address has 46 bits, because a physical address has 52 bits and a line has 64
 bytes. The hint flit, the controller tag, the home-slice hash and the history fold are
-defined in :doc:`interface`. ``ENTRIES`` is a parameter of ``phe_slice``. It is planned
-at 40 and can be set anywhere from 32 to 48 after trial synthesis. The row index of each
-memory is the entry number, and the 64 rows of the tracker and line macros cover the
-whole range.
+defined in :doc:`interface`.
+
+``ENTRIES`` is a parameter of ``phe_slice`` and is 32. The plan put it at 40 and allowed
+anything from 32 to 48 after trial synthesis. The first placements gave 24,591 placed
+instances without taps at 40 entries (run S4) and 20,503 at 32 (run S5), so 32 is the
+legal value nearest the planned 21,000. The row index of each memory is the entry
+number, and the 64 rows of the tracker and line macros cover the whole range.
 
 Slice boundary
 --------------
 
-Slice outputs come straight from registers, and slice inputs go to registers. The
-exceptions are ``wake`` and ``rd_valid``, which also drive clock-gate enables. The slice
-acts on its ``mrst_n`` synchronously, because the top sends it the reset that it has
-already synchronized.
+Slice outputs come straight from registers, and most slice inputs go straight to
+registers. ``wake`` and ``rd_valid`` also drive clock-gate enables. ``req_grant`` and
+``ret_grant`` pop their queues and select what the request-bus and return registers
+load, which takes about 340 ps of the slice's budget on the return data (run S4). The
+slice acts on its ``mrst_n`` synchronously, because the top sends it the reset that it
+has already synchronized.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +172,10 @@ already synchronized.
      - A steered request is valid for one cycle and is captured at its end. The slice
        takes one of each a cycle.
    * - ``wake``
-     - Registered in the top at the end of cycle 0 and high in cycle 1 when a lane head
-       or second queue slot of any interface holds a request for this slice. It is a
-       superset of the steered valids and opens the gate of the slice input registers
-       early in the cycle.
+     - Registered in the top beside the steering register, and high in the cycle in
+       which that register presents a valid hint, demand or snoop to this slice. It is
+       the OR of the three steered valids and opens the gate of the slice input
+       registers early in the cycle.
    * - ``rd_*``
      - One read line for one cycle, only to the slice named by the tag. There is no
        back-pressure, and the slice must take a line in any cycle.
@@ -175,7 +186,8 @@ already synchronized.
        otherwise, which lets the top OR the buses. The same slice is granted in
        consecutive cycles only while ``req_more`` is high.
    * - ``rsp_*``
-     - Exactly one response for each demand, one cycle, in slice cycle 3 of that demand
+     - Exactly one response for each demand, one cycle, in the cycle after the match
+       (cycle 4 in the pipeline below)
    * - ``ret_req``, ``ret_grant``, ``ret_bus_*``
      - ``ret_req`` is high while the slice has a hit whose line it can send. Granted in
        cycle g, the slice drives beat 0 in cycle g+1 and beat 1 (with ``ret_bus_last``)
@@ -193,7 +205,9 @@ Pipeline
 
 Cycle 0 is the cycle in which valid and ready are both high at a request port. A request
 enters a two-deep queue on its lane, whose head is the lane register. The home slice is
-computed in cycle 0 and stored with the request.
+computed in cycle 0 and stored with the request. The steered request of each slice is
+registered in the spine, and the wire from there to the slice takes the whole of the next
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -206,41 +220,58 @@ computed in cycle 0 and stored with the request.
      - Accepted into its lane queue, home slice computed
      - Accepted into its lane queue, home slice computed
    * - 1
-     - Steered to its slice (one demand and one snoop for each slice), captured in the
-       slice input register at the end of the cycle
-     - Steered to its slice (one hint for each slice)
+     - Steered from the registered lane heads (one demand and one snoop for each
+       slice) into the slice's steering register in the spine
+     - Steered into the slice's steering register (one hint for each slice)
    * - 2
+     - Wire from the spine to the slice, captured in the slice input register at the
+       end of the cycle
+     - Same as for a demand
+   * - 3
      - Match against every entry, state update, response and hit entry registered
      - History read
-   * - 3
-     - Response leaves the slice and is routed to its lane's output register. Both line
-       macros are read at the entry's row, and ``ret_req`` rises.
-     - Live-entry compare and allocation
    * - 4
-     - ``dmd_rsp_valid`` at the port, grant seen by the slice, macro data captured
-     -
+     - Response leaves the slice and is routed to its lane's output register. Both line
+       macros are read at the entry's row, and ``ret_req`` is high.
+     - Live-entry compare and allocation
    * - 5
-     - Beat 0 on the slice's return bus, captured in the east output register
+     - ``dmd_rsp_valid`` at the port. The slice sees its return grant and loads beat 0
+       from the macro output into its return register.
      -
    * - 6
-     - ``ret_valid`` with beat 0 at the port, beat 1 follows in cycle 7
+     - Beat 0 on the slice's return bus, captured in the east output register. Beat 1 is
+       loaded, and the entry is freed.
+     -
+   * - 7
+     - ``ret_valid`` with beat 0 at the port, beat 1 follows in cycle 8
      -
 
-The slice reads the line macros in cycle 3 without waiting for the grant, and holds the
-line in registers if the grant comes late. A lane that loses steering keeps its request
-at its head, and each lane is served in order.
+The slice reads the line macros in cycle 4 without waiting for the grant, and holds the
+line in registers if the grant comes late. A hit is uncontended when the return port is
+free and no fill collides with its line read, and its first beat then comes in cycle 7,
+the limit given in :doc:`interface`. A fill that is waiting in the slice's read-data
+register in cycle 4 holds ``ret_req`` back by one cycle, and the first beat comes in
+cycle 8. The request waits because a second fill arriving in that cycle would take the
+macro port from the line read, and a grant must never find its line missing. Each fill
+that does take the port delays the beat by one more cycle. A lane that loses steering
+keeps its request at its head, and each lane is served in order.
 
-Demands and snoops take the same number of stages to all slices. If the floorplan needs
-a repeater stage on a path to some slice, the stage is added to the paths to all slices.
-It takes the one cycle of margin under the latency limit given in :doc:`interface`, and
-a second stage would not fit.
+The plan steered a request in cycle 1 straight into the slice input register and kept
+one cycle under the latency limit for a repeater stage. Placement of the top showed that
+the steering decision and the wire across slices 4 and 5 to slice 6 need about 1.6 ns
+(run T2), so the steered requests are registered in the spine and that cycle is used.
+Every slice gets the same stage, so all timing inside the slice is as planned and only
+the port-to-port latencies grow by one cycle. No further stage fits under the limit.
 
 Steering keeps the order between demands and snoops for each slice. A demand is never
 steered before a snoop for the same slice that was accepted in the same or an earlier
 cycle, and a snoop is never steered before a demand for the same slice that was accepted
 in an earlier cycle. A demand and a snoop steered to one slice in the same cycle are
 matched snoop first. Hints are not ordered against demands or snoops. That is safe
-because of the home-agent rule in :doc:`interface`.
+because of the home-agent rule in :doc:`interface`. The port cycle registers only the
+request and its home slice. A request is new for one cycle after that, and its row of
+the ordering tables is written from the queue registers, so no port reaches the ordering
+state in one cycle (run T9).
 
 The hint path continues after allocation. The launcher is a queue of entry numbers,
 ``ENTRIES`` deep. The arbiter grants one slice a cycle, round robin, and only while it
@@ -254,8 +285,9 @@ Entries and memories
 
 Each entry holds in flops its line address, state, directory state, error flag, stale
 flag and an 8-bit saturating age. The entry states and their transitions are given in
-:doc:`interface`. An entry whose read is out is not reused before its data arrives, and
-a returning entry stays matchable until beat 1 of its line has left the slice.
+:doc:`interface`. An entry whose read is out is not reused before its data arrives. A
+returning entry is freed in the cycle in which beat 1 of its line is loaded into the
+slice's return register, so a writeback can still mark it stale until then.
 
 The tracker macro row of an entry holds the requester in bits 9:0 and the stream in bits
 17:10, and bits 27:18 are written as 0. The row is written only at allocation and read
@@ -297,7 +329,7 @@ Each slice is clocked through a root clock gate, whose enable flop sits beside i
 ungated clock. The enable is set by ``wake`` or ``rd_valid`` and held while any entry is
 not FREE, or any pipeline stage, write buffer, launcher entry, return or output register
 is valid. The slice input registers have their own gate, enabled by ``wake``, which
-captures the first request into a quiet slice at the end of cycle 1. The read-data input
+captures the first request into a quiet slice at the end of cycle 2. The read-data input
 register has its own gate, enabled by ``rd_valid`` or a waiting fill. Entry, history and
 datapath registers have their own gates too. The input valid bits are clocked whenever
 the slice is open. All gates are ``phe_clock_gate`` instances with ``scan_en`` as their
@@ -309,8 +341,9 @@ clock insertion delay, and the busy OR is kept shallow for that reason. The same
 for ``wake`` and ``rd_valid`` at their gates.
 
 The top's clock tree is balanced against the clock latency that each slice's timing view
-reports, so that the registers on both sides of the partition boundary see the same mean
-clock arrival. The partition budgets below rely on that balance.
+reports (216 to 230 ps in run S8), so that the registers on both sides of the partition
+boundary see the same mean clock arrival. The partition budgets below rely on that
+balance.
 
 Resets and test
 ---------------
@@ -323,8 +356,10 @@ the same-depth reset to all slices and to its own logic, and the whole domain le
 reset in the same cycle. All registers reset synchronously, because ASAP7 has no scan
 flop with an asynchronous reset. The synchronized reset is ORed into every clock-gate
 enable and the root enable flop resets to open. Each register therefore sees clock edges
-during reset. What a reset of one domain alone does at the ports is given in
-:doc:`interface`.
+during reset. The readies are taken from the earlier stages of the reset chain, so they
+fall three cycles after ``mrst_n`` is first sampled low, before the rest of the domain is
+reset, and rise in the first cycle out of reset. What a reset of one domain alone does at
+the ports is given in :doc:`interface`.
 
 Scan is full, with separate chains for ``mclk`` and ``rclk``. No chain needs a lockup
 latch, because none mixes clocks. There are 41 chains.
@@ -349,7 +384,9 @@ latch, because none mixes clocks. There are 41 chains.
 
 In RTL the slice and the top tie their own ``scan_out`` bits to 0, and the top passes
 the slice chains through. The chains are inserted and stitched by location in the layout
-flow.
+flow. Each chain of the routed slice holds 1,131 flops and inverts its data, because the
+scan flop has only an inverted output (``make scan-check``). The top's chains are not
+stitched yet.
 
 Timing budgets
 --------------
@@ -394,15 +431,18 @@ the setup uncertainty comes off that.
      - 5.967 ns
 
 For hold, the external input delay is at most 20 ps and the external output delay at
-most 0. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+most 0. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The
+``ret_*`` fields other than ``ret_valid`` leave through two mux levels after their
+registers, the slot select of the return store and the choice between the store and the
+arrival register. Placement meets that path with 80 ps to spare (run T11).
 
 Between the top and a slice, each slice input and output gets an external delay of 60%
-of the period, 667 ps, which leaves 444 ps inside the slice. The slice side of each
-boundary path is short, because slice inputs land in flops and slice outputs leave from
+of the period, 667 ps, which leaves 444 ps inside the slice. The slice side of most
+boundary paths is short, because slice outputs leave from flops and most inputs land in
 flops. It needs little more than a clock-to-output delay or a setup time and a buffer.
-The top side carries the wire across the spine, and it gets the larger share. Since 667
-ps and 444 ps add up to the period, a boundary path meets timing whenever each side
-meets its own budget.
+The grant inputs are the exception named above. The top side carries the wire across the
+spine, and it gets the larger share. Since 667 ps and 444 ps add up to the period, a
+boundary path meets timing whenever each side meets its own budget.
 
 Floorplan
 ---------
@@ -421,12 +461,12 @@ or a channel.
      - Slices 0 to 3, west to east, mirrored so that their pin edges face south onto the
        spine
    * - Spine
-     - The top's logic, a horizontal band across the full width, 80 um tall
+     - The top's logic, a horizontal band across the full width, 140 um tall
    * - South-west block
      - Slices 4 and 5 under the west half of the spine, slices 6 and 7 below them
    * - Notch arm
      - A top strip 20 um wide between slices 5 and 7 and the notch, which carries the
-       controller requests
+       controller requests on its wires and holds no cells but taps
    * - Notch
      - South-east, under the east half of the spine, with no cells, rows or wires
 
@@ -435,8 +475,14 @@ on M7 over slices 4 and 5. Hint and snoop pins sit on the north edge over slices
 2, and their wires drop on M7 to the middle of the spine. Demand and return pins sit on
 the east edge at the spine, and the register port on the west edge at the spine. Read
 data reaches both halves in one pipeline stage, because the inner corner of the notch is
-near the middle of the spine. Plain channels between slices are 12 um wide, have no
-rows, and carry only wires and the supply.
+near the middle of the spine. Plain channels between slices are 11.66 um wide between
+columns and 11.88 um between rows, have no rows, and carry only wires and the supply.
+
+The notch arm has rows, because the taps need them, but it is an exclusive placement
+region with no members, so no cell other than a tap is placed there. Without it the
+placer filled the arm with the buffers of slices 6 and 7, whose wires then crowded the
+channel under slices 4 and 5 (run T9). The pin buffers of slices 6 and 7 are placed in
+the spine's first row straight above each pin instead.
 
 The slice outline follows from its macros and cells at 52% utilization. The macro areas
 come from their LEF sizes.
@@ -466,14 +512,18 @@ come from their LEF sizes.
      -
      - 3,481 um2
 
-With an estimated 2,900 um2 of standard cells, a slice needs (3,481 + 2,900) / 0.52 =
-12,270 um2. It is planned at 112 x 110 um (12,320 um2, the 112 um edge being the pin
-edge). The cell area will be updated from synthesis. The two line macros stand against
+With the estimated 2,900 um2 of standard cells, a slice needed (3,481 + 2,900) / 0.52 =
+12,270 um2, and the plan set it at 112 x 110 um. Synthesis at 40 entries gave 3,262 um2
+(run S4), with a core of 114.91 x 112.86 um. At 32 entries synthesis gives about
+2,750 um2, so the core is (3,481 + 2,750) / 0.52 = about 12,000 um2, 110.5 x 108.5 um.
+With a margin of 2.16 um on each side the slice outline is about 114.9 x 112.86 um, the
+longer edge being the pin edge. The placed utilization is 56.2% with the placer's buffers
+and taps (run S5) and 60.2% after routing (run S8). The two line macros stand against
 the west and east edges in the half away from the pin edge, with their pins facing the
-centre. The history and tracker macros stand against the far edge between them, which
-takes 89.5 um of the 112 um. Port registers line the pin edge.
+centre. The history and tracker macros stand against the far edge between them. Port
+registers line the pin edge.
 
-The L outline follows from the slices and the spine.
+The L outline follows from the slices and the spine (run T9).
 
 .. list-table::
    :header-rows: 1
@@ -481,15 +531,16 @@ The L outline follows from the slices and the spine.
 
    * - Dimension
      - Derivation
-   * - Width, 484 um
-     - Four slices and three channels, 4 x 112 + 3 x 12
-   * - Height, 422 um
-     - North row 110, spine 80, and the south-west block 110 + 12 + 110
-   * - Notch, 228 x 232 um
-     - The width left beside slices 4 to 7 (236 um) and the arm (20 um), and the height
-       of the south-west block
-   * - Area, 0.151 mm2
-     - 484 x 422 less the notch
+   * - Width, 494.6 um
+     - Four slices and three channels, 4 x 114.9 + 3 x 11.66
+   * - Height, 492.5 um
+     - North row 112.86, spine 142.0, and the south-west block 112.86 + 11.88 + 112.86.
+       The spine is 140 um, rounded up so that the die lands on its 2.16 um grid.
+   * - Notch, 232.8 x 237.6 um
+     - The width left beside slices 4 to 7 (241.5 um) and the arm (20.3 um), and the
+       height of the south-west block
+   * - Area, 0.188 mm2
+     - 494.6 x 492.5 less the notch
 
 The spine height follows from horizontal tracks. The busiest cut is west of the middle,
 where the paths to the six slices 0, 1, 4, 5, 6 and 7 cross it.
@@ -520,20 +571,62 @@ where the paths to the six slices 0, 1, 4, 5, 6 and 7 cross it.
      - 2,142
 
 M2, M4 and M6 have pitches of 36, 48 and 64 nm, which is 64 tracks per um, or about 56
-after the rails and supply straps. About half of those are usable, which gives 28 wires
-for each um of spine height. The cut needs 77 um at this count and 82 um at 2,300 wires.
-The spine starts at 80 um and is set from the global-route congestion of the first top
-placement. Its cell utilization is low, because its height is set by wires.
+after the rails and supply straps. The plan took about half of those as usable, 28 wires
+for each um of spine height, which gives 77 um at this count and 82 um at 2,300 wires.
+It started the spine at 80 um and left the height to the global route of the first top
+placements.
+
+At 80 um the global route overflowed on 13.6% of the die, with 82,404 tracks of overflow,
+almost all in the spine (runs T1 and T2). A typical spine gcell by the notch's inner
+corner needed 35 horizontal tracks where 21 were free. The cut therefore carries about
+1.7 times the tracks that the plan counted, and at that demand the spine needs about
+80 x 35 / 21 = 133 um. The count above holds only the buses that cross the cut. The
+spine's own logic (24 lane queues, the ordering tables, the steering registers and the
+return queue) wires along the same layers, and its demand follows the steering RTL
+closely (20% more wire from run T5 to T6 at the same height).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Spine
+     - Run
+     - Die above 100%
+     - Overflow (tracks)
+   * - 80 um
+     - T2
+     - 13.6%
+     - 82,404
+   * - 100 um
+     - T4
+     - 1.7%
+     - 8,481
+   * - 120 um
+     - T3
+     - 0.7%
+     - 1,310
+   * - 140 um
+     - T8
+     - 0.3%
+     - 1,361
+
+The spine is 140 um from run T9 on, about 5% over what the measured demand asks for. Once
+the notch arm was closed to cells (run T11), a trial at 120 um also routed with under 80
+overflowing gcell edges, but its placed timing missed by 120 ps where 140 um met with
+77 ps to spare, so the spine stays at 140 um. Its cell utilization is low, because its
+height is set by wires.
 
 The tightest vertical margin is over slices 4 and 5. Each of slices 6 and 7 has 1,089
-signal pins, and their wires cross the slice above on M7, whose 64 nm pitch gives 1,750
-tracks over a 112 um slice before the supply straps. That is 62% of the tracks, more
-than the half assumed for the spine, and the same global route checks it.
+signal pins, and their wires cross the slice above on M7, whose 64 nm pitch gives about
+1,800 tracks over a 114.9 um slice before the supply straps. That is 61% of the tracks,
+more than the half assumed for the spine. The global route bears this out: the tightest
+gcells of run T11 (144% of what detailed routing can fill) lie in the channel above
+slice 6.
 
 Power
 -----
 
-Bumps sit on a 50 um grid over the whole L except the notch, about 60 sites, with VDD
+Bumps sit on a 50 um grid over the whole L except the notch, about 75 sites, with VDD
 and VSS alternating in a checkerboard. Each bump is modelled as feed points on its net's
 M9 straps under a 20 um pad. The top has an M8 and M9 mesh, M7 straps over the slices
 down to their M6 supply pins, and its own M1 to M6 grid in the spine.
@@ -557,40 +650,98 @@ and are used only on paths that need them, at most 28% of cells.
 Measured figures
 ----------------
 
-This table is filled from synthesis and layout runs. Any power, drop or timing figure
-through a macro is an estimate, because the macro views are typical-only.
+The figures below come from the layout runs recorded in ``runs/`` (S for the slice, T for
+the top), the testbench runs and the project checks. The top has reached global routing
+and its clock tree is not built yet, so its figures are placement figures with ideal
+clocks. Figures marked as estimates rest on the typical-only views of the SRAM macros
+(timing, with a 10% derate at the other corners) or on the SRAM power figures above
+(drop).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 34 16 32 18
 
    * - Figure
      - Planned
      - Measured
-   * - ``ENTRIES`` chosen
+     - Source
+   * - ``ENTRIES``
      - 40
-     - not yet measured
-   * - Slice instances after synthesis
+     - 32
+     - S4, S5
+   * - Slice cells after synthesis
      - 21,000
-     - not yet measured
+     - 19,218 (22,840 at 40 entries)
+     - S5 (S4)
+   * - Slice instances placed, taps apart
+     - 21,000
+     - 20,503 (24,591 at 40 entries)
+     - S5 (S4)
+   * - Slice cells routed, taps and fill apart
+     -
+     - 25,493
+     - S8
    * - Slice standard-cell area
      - 2,900 um2
-     - not yet measured
+     - 3,262 um2 synthesized at 40 entries, about 2,750 um2 at 32, and 3,740 um2 routed
+     - S4, S8
    * - Slice outline and utilization
      - 112 x 110 um, 52%
-     - not yet measured
-   * - Top instances after synthesis
+     - 114.9 x 112.86 um, 52% at the floorplan, 60.2% routed
+     - S5, S8
+   * - Slice setup and hold, slow corner (hold also fast)
+     - closed
+     - setup +25.4 ps, hold +30.1 ps slow and +10.4 ps fast (estimate)
+     - S8
+   * - Static drop inside a slice, full load
+     - at most 0.6%
+     - VDD 1.16%, VSS 0.81% (estimate, open)
+     - sign-off of S8
+   * - Top cells after synthesis
      - 16,000
-     - not yet measured
+     - 34,547, of which 8,095 flops
+     - T11
+   * - Top cells placed, taps apart
+     -
+     - 65,730, with 7,736 taps apart
+     - T11
    * - Placed instances in all, taps and fill apart
      - 184,000
-     - not yet measured
-   * - Spine height after global route
+     - about 270,000 (eight routed slices and the placed top)
+     - S8, T11
+   * - Top setup after placement and after global routing (ideal clocks)
+     -
+     - +77.0 ps and +51.0 ps
+     - T11
+   * - Spine height
      - 80 um
-     - not yet measured
-   * - SLVT share, slice and top
+     - 140 um
+     - T1 to T9
+   * - Die and area
+     - 484 x 422 um, 0.151 mm2
+     - 494.6 x 492.5 um, 0.188 mm2
+     - T9
+   * - SLVT share
      - at most 28%
+     - slice 11.4% (routed), top 5.8% (synthesized), block 10.6%
+     - ``make slvt-check``
+   * - Scan chains of a slice
+     -
+     - 4 of 1,131 flops, each inverting
+     - ``make scan-check``
+   * - Hit to first beat, uncontended
+     - at most 7 cycles
+     - 7 cycles
+     - ``+test=latency``
+   * - Full load, requests and lines a cycle
+     - 8 hints, demands, snoops, 1 line, 1 beat
+     - 8, 8, 8, 1 and 1
+     - ``+test=workload``
+   * - Idle and quarter-load power ratios
+     - at most 15% and 35%
      - not yet measured
-   * - Scan chain lengths, slice and top
+     -
+   * - Scan chains of the top, static drop of the top
      -
      - not yet measured
+     -
