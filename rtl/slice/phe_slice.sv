@@ -27,6 +27,7 @@ module phe_slice
 
   // read data
   input  logic                   rd_valid,
+  input  logic                   rd_next,
   input  logic [ENTRY_W-1:0]     rd_entry,
   input  logic [DIR_W-1:0]       rd_dir,
   input  logic                   rd_err,
@@ -311,6 +312,7 @@ module phe_slice
     .read_entry        (read_entry),
     .read_go           (read_go),
     .fill_pending_next (fill_pending_next),
+    .rd_next           (rd_next),
     .read_fresh        (read_fresh),
     .line_low          (line_low),
     .line_high         (line_high),

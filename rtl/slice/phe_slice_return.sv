@@ -23,6 +23,7 @@ module phe_slice_return
   output logic [ENTRY_W-1:0]            read_entry,
   input  logic                          read_go,
   input  logic                          fill_pending_next,
+  input  logic                          rd_next,
   output logic                          read_fresh,
   input  logic [BEAT_W-1:0]             line_low,
   input  logic [BEAT_W-1:0]             line_high,
@@ -147,7 +148,8 @@ module phe_slice_return
   assign slot_busy_next = (slot_busy_q && !send_first) || read_go;
   assign ready_next     = (ready_q & ~(pick & {ENTRIES{read_go}})) | return_ready;
 
-  // A read that a waiting fill may still take is not announced, so a grant never finds the line missing.
+  // A read is not announced when a fill arrives while another waits, because that fill takes the port
+  // from the read and a grant must never find the line missing.
   always_ff @(posedge clock_root) begin
     if (reset) begin
       ready_q       <= '0;
@@ -160,7 +162,7 @@ module phe_slice_return
       slot_busy_q   <= slot_busy_next;
       read_fresh_q  <= read_go;
       send_second_q <= send_first;
-      ret_req_q     <= slot_busy_next || ((|ready_next) && !fill_pending_next);
+      ret_req_q     <= slot_busy_next || ((|ready_next) && !(fill_pending_next && rd_next));
     end
   end
 

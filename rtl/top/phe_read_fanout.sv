@@ -14,6 +14,7 @@ module phe_read_fanout
   input  logic [LINE_W-1:0]    mc_rd_data,
 
   // to the slices
+  output logic [SLICES-1:0]    rd_next,
   output logic [SLICES-1:0]    rd_valid,
   output logic [ENTRY_W-1:0]   west_entry,
   output logic [DIR_W-1:0]     west_dir,
@@ -35,25 +36,31 @@ module phe_read_fanout
   logic                 east_clock_enable;
   logic                 west_clk;
   logic                 east_clk;
-  logic [CAPTURE_W-1:0] capture_in;
+  logic [CAPTURE_W-1:0] capture_q;
 
   assign tag_slice = mc_rd_tag[TAG_W-1 -: SLICE_W];
   assign tag_slice_onehot = SLICES'(1) << tag_slice;
 
-  // slices 2 and 3 sit east of the notch corner
-  assign east_load = mc_rd_valid & (tag_slice_onehot[2] | tag_slice_onehot[3]);
-  assign west_load = mc_rd_valid & ~east_load;
+  // The port register runs on the ungated clock, because the port budget leaves no time
+  // for a clock-gate enable decoded from mc_rd_valid.
+  always_ff @(posedge clk) begin
+    capture_q <= {mc_rd_tag[ENTRY_W-1:0], mc_rd_dir, mc_rd_err, mc_rd_data};
+  end
 
-  assign capture_in = {mc_rd_tag[ENTRY_W-1:0], mc_rd_dir, mc_rd_err, mc_rd_data};
-
-  // one valid per slice, registered
+  // slice valids, one cycle ahead of the line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rd_next  <= '0;
       rd_valid <= '0;
     end else begin
-      rd_valid <= {SLICES{mc_rd_valid}} & tag_slice_onehot;
+      rd_next  <= {SLICES{mc_rd_valid}} & tag_slice_onehot;
+      rd_valid <= rd_next;
     end
   end
+
+  // slices 2 and 3 sit east of the notch corner
+  assign east_load = rd_next[2] | rd_next[3];
+  assign west_load = (|rd_next) & ~east_load;
 
   // side registers load only for their own slices
   assign west_clock_enable = west_load | ~rst_n;
@@ -74,11 +81,11 @@ module phe_read_fanout
   );
 
   always_ff @(posedge west_clk) begin
-    {west_entry, west_dir, west_err, west_data} <= capture_in;
+    {west_entry, west_dir, west_err, west_data} <= capture_q;
   end
 
   always_ff @(posedge east_clk) begin
-    {east_entry, east_dir, east_err, east_data} <= capture_in;
+    {east_entry, east_dir, east_err, east_data} <= capture_q;
   end
 
 endmodule

@@ -92,6 +92,7 @@ module phe_top
   logic [LANES-1:0]              hint_accept;
 
   // read data by side
+  logic [SLICES-1:0]             rd_next;
   logic [SLICES-1:0]             rd_valid;
   logic [ENTRY_W-1:0]            west_rd_entry;
   logic [DIR_W-1:0]              west_rd_dir;
@@ -214,6 +215,7 @@ module phe_top
     .mc_rd_dir   (mc_rd_dir),
     .mc_rd_err   (mc_rd_err),
     .mc_rd_data  (mc_rd_data),
+    .rd_next     (rd_next),
     .rd_valid    (rd_valid),
     .west_entry  (west_rd_entry),
     .west_dir    (west_rd_dir),
@@ -318,6 +320,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[0*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[0]),
     .rd_valid          (rd_valid[0]),
+    .rd_next           (rd_next[0]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),
@@ -368,6 +371,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[1*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[1]),
     .rd_valid          (rd_valid[1]),
+    .rd_next           (rd_next[1]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),
@@ -418,6 +422,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[2*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[2]),
     .rd_valid          (rd_valid[2]),
+    .rd_next           (rd_next[2]),
     .rd_entry          (east_rd_entry),
     .rd_dir            (east_rd_dir),
     .rd_err            (east_rd_err),
@@ -468,6 +473,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[3*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[3]),
     .rd_valid          (rd_valid[3]),
+    .rd_next           (rd_next[3]),
     .rd_entry          (east_rd_entry),
     .rd_dir            (east_rd_dir),
     .rd_err            (east_rd_err),
@@ -518,6 +524,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[4*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[4]),
     .rd_valid          (rd_valid[4]),
+    .rd_next           (rd_next[4]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),
@@ -568,6 +575,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[5*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[5]),
     .rd_valid          (rd_valid[5]),
+    .rd_next           (rd_next[5]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),
@@ -618,6 +626,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[6*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[6]),
     .rd_valid          (rd_valid[6]),
+    .rd_next           (rd_next[6]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),
@@ -668,6 +677,7 @@ module phe_top
     .snp_addr          (steer_snp_addr[7*LINE_ADDR_W +: LINE_ADDR_W]),
     .snp_wb            (steer_snp_wb[7]),
     .rd_valid          (rd_valid[7]),
+    .rd_next           (rd_next[7]),
     .rd_entry          (west_rd_entry),
     .rd_dir            (west_rd_dir),
     .rd_err            (west_rd_err),

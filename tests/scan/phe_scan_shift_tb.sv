@@ -42,6 +42,7 @@ module phe_scan_shift_tb;
     .snp_addr          ('0),
     .snp_wb            (1'b0),
     .rd_valid          (1'b0),
+    .rd_next           (1'b0),
     .rd_entry          ('0),
     .rd_dir            ('0),
     .rd_err            (1'b0),
