@@ -41,8 +41,13 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram7_64x28} {
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # Port drive and load
+# The longest slice output at the top runs from slices 6 and 7 over slices 4
+# and 5 to the spine: about 126 um of M7 at 0.147 fF/um (18.5 fF) and the
+# input of the top's receiving buffer (about 1 fF). The load is rounded up to
+# 25 fF for coupling to the neighbouring wires of the bus, so that the slice
+# sizes its output drivers for what the top sees.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 25 [all_outputs]
 
 # Port budgets
 # The slice's inputs go to registers and its outputs come from registers, so

@@ -38,9 +38,11 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 # Partition budget: 60% of the period outside the slice on every port,
 # because the slice's inputs land in flops and its outputs leave from flops.
+# The load is the top's: slices 6 and 7 drive about 126 um of M7 over
+# slices 4 and 5 and a buffer in the spine.
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 25

@@ -2,16 +2,26 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-# Find ports whose net meets a cell other than a buffer or inverter
-proc bare_ports {} {
+# Find ports that need a buffer
+# An input needs one where its net meets a cell other than a buffer or
+# inverter. Every output needs one of the output size, which alone drives the
+# port's net.
+proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "mclk"} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      if {$masters ne [list $::output_port_buffer]} {
+        lappend found $bterm
+      }
+      continue
+    }
+    foreach master $masters {
+      if {![regexp {^(BUF|INV)} $master]} {
         lappend found $bterm
         break
       }
@@ -20,17 +30,19 @@ proc bare_ports {} {
   return $found
 }
 
-# Buffer every port that meets logic
-# Sign-off wants a buffer at each port. Each new buffer joins the port-register
-# band at the pin edge and, once legal, is kept from later repairs, which
-# would otherwise remove it or merge it into the logic behind.
+# Buffer the ports
+# Sign-off wants a buffer at each port, and the top's wires load every
+# output. Each new buffer joins the port-register band at the pin edge and,
+# once legal, is kept from later repairs, which would otherwise remove it or
+# merge it into the logic behind.
 set block [ord::get_db_block]
 set band [$block findGroup port_registers]
 set buffered 0
 set port_buffers {}
-foreach bterm [bare_ports] {
+foreach bterm [unbuffered_ports] {
   set net [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "port_buffer_$buffered"]
+  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $output_port_buffer : $port_buffer}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "port_buffer_$buffered"]
   set inner_net [odb::dbNet_create $block "port_net_$buffered"]
   foreach iterm [$net getITerms] {
     $iterm disconnect

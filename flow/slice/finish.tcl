@@ -25,9 +25,13 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "mclk"} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      error "port [$bterm getName] meets [[$iterm getInst] getName] with no buffer between"
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[$bterm getIoType] eq "OUTPUT" && $masters ne [list $output_port_buffer]} {
+    error "output [$bterm getName] is not driven by one $output_port_buffer alone: $masters"
+  }
+  foreach master $masters {
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "port [$bterm getName] meets $master with no buffer between"
     }
   }
 }

@@ -113,7 +113,7 @@ proc port_names {pattern {low 0} {high 1000000}} {
 set half_line [expr {[llength [get_ports rd_data*]] / 2}]
 set pin_groups [list \
   [port_names rd_data* 0 [expr {$half_line - 1}]] \
-  [concat [port_names rd_valid] [port_names rd_entry*] [port_names rd_dir*] [port_names rd_err]] \
+  [concat [port_names rd_next] [port_names rd_valid] [port_names rd_entry*] [port_names rd_dir*] [port_names rd_err]] \
   [port_names hint_*] \
   [port_names dmd_*] \
   [port_names snp_*] \
@@ -131,18 +131,45 @@ if {$pin_total != [llength [get_ports *]]} {
   error "pin groups hold $pin_total of [llength [get_ports *]] ports"
 }
 
-# Give each group a share of the pin edge
-set edge_start [expr {$core_left + 0.5}]
-set edge_length [expr {$core_width - 1.0}]
-set x $edge_start
-foreach group $pin_groups {
-  set length [expr {$edge_length * [llength $group] / $pin_total}]
-  set_io_pin_constraint -pin_names $group \
-    -region [format "%s:%.3f-%.3f" $pin_edge $x [expr {$x + $length}]]
-  set x [expr {$x + $length}]
+# Find the M5 tracks along the pin edge that the supply straps leave free
+# The grid comes later; its M5 straps stand in pairs at a fixed pitch, each
+# centred at its offset from the core edge, and a pin above a pair would
+# have to step around it on the way in.
+set strap_pair [expr {2 * [dict get $grid_strap_width M5] + [dict get $grid_strap_spacing M5]}]
+set strap_clearance [expr {[dict get $grid_strap_spacing M5] + $pin_track_pitch / 2.0}]
+set pair_start [expr {$core_left + [dict get $grid_strap_offset M5] - [dict get $grid_strap_width M5] / 2.0}]
+set free_tracks {}
+set first_track [expr {int(ceil(($core_left + $pin_edge_inset - $pin_track_offset) / $pin_track_pitch))}]
+set last_track [expr {int(floor(($core_right - $pin_edge_inset - $pin_track_offset) / $pin_track_pitch))}]
+for {set track $first_track} {$track <= $last_track} {incr track} {
+  set x [expr {$pin_track_offset + $track * $pin_track_pitch}]
+  set into_pitch [expr {fmod($x - $pair_start, $grid_strap_pitch)}]
+  if {$into_pitch < 0} {
+    set into_pitch [expr {$into_pitch + $grid_strap_pitch}]
+  }
+  if {$into_pitch > -$strap_clearance + $grid_strap_pitch || $into_pitch < $strap_pair + $strap_clearance} {
+    continue
+  }
+  lappend free_tracks $x
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 1 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude bottom:*
+if {[llength $free_tracks] < $pin_total} {
+  error "[llength $free_tracks] free tracks for $pin_total pins"
+}
+
+# Spread the pins evenly over the whole edge in group order
+set die_top $die_height
+set pin_height 0.084
+set index 0
+foreach group $pin_groups {
+  foreach name $group {
+    set track [expr {int(($index + 0.5) * [llength $free_tracks] / $pin_total)}]
+    place_pin -pin_name $name -layer $pin_layer -location [list [lindex $free_tracks $track] \
+      [expr {$die_top - $pin_height / 2.0}]] -pin_size [list 0.024 $pin_height]
+    incr index
+  }
+}
+puts [format "Pins: %d over %.1f um of the %s edge, %d free tracks" $pin_total \
+  [expr {[lindex $free_tracks end] - [lindex $free_tracks 0]}] $pin_edge [llength $free_tracks]]
 
 # Find port registers
 proc single_stage {inst} {

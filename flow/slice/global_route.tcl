@@ -8,11 +8,13 @@ set reports $::env(FLOW_BUILD)/reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on global route wires
+# Drive limits last, since setup and hold repair add and resize cells.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -5,10 +5,13 @@ source [file join [file dirname [info script]] corners.tcl]
 set reports $::env(FLOW_BUILD)/reports
 
 # Repair setup, then hold at both corners
+# Drive limits are repaired again at the end, because setup repair adds and
+# resizes cells after the first pass.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -15,14 +15,34 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 # Pins
+# The pins are spread evenly over the north edge, grouped by interface, on
+# the M5 tracks that the supply straps leave free.
 set pin_edge top
 set pin_layer M5
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set pin_edge_inset 0.5
 
 # Port registers
 set port_band_density 0.45
 
 # Taps
 set tap_distance 25
+
+# Power grid
+# The M5 and M6 straps are 2.7 um apart for each supply, and every M6 strap
+# is a supply pin. The tracker macro, the densest load of the slice, gets M5
+# straps every 0.54 um and the other macros every 2.16 um, to keep its static
+# drop well under the slice's share of the limit.
+set grid_strap_width {M5 0.12 M6 0.288}
+set grid_strap_spacing {M5 0.072 M6 0.096}
+set grid_strap_pitch 2.7
+set grid_strap_offset {M5 0.3 M6 0.513}
+set macro_strap_width 0.12
+set macro_strap_spacing 0.072
+set macro_strap_pitch 2.16
+set tracker_strap_pitch 0.54
+set macro_grid_halo 1.0
 
 # Routing layers
 set min_routing_layer M2
@@ -71,4 +91,8 @@ set route_seconds 1500
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Port buffers
+# Every output drives about 126 um of the top's M7 and a buffer (25 fF in the
+# constraints), so outputs get a buffer that keeps the slew near 70 ps there
+# at the slow corner; inputs meet a small one.
 set port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx6f_ASAP7_75t_R

@@ -89,19 +89,11 @@ slice-early: $(SLICE_PLACED)
 slice-clean:
 	rm -rf $(SLICE_BUILD)
 
-# Fast corner of the kit
-slice_fast_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
-SLICE_FAST_LIBS = $(foreach vt,$(ASAP7_VT_LIST),$(call slice_fast_libs,$(vt))) $(SLICE_MACRO_LIBS)
-
 # Stages after placement, timed at both corners
 SLICE_CORNER_COMMON = $(SLICE_COMMON) flow/slice/corners.tcl flow/slice/summary.tcl tools/layout_stage_corners.tcl
 slice_corner_stage = @echo "Stage $(1) of $(SLICE_TOP)"; mkdir -p $(SLICE_BUILD)/reports; \
   $(SLICE_LAYOUT_ENV) FLOW_LIBS= FLOW_SLOW_LIBS="$(SLICE_SLOW_LIBS)" FLOW_FAST_LIBS="$(SLICE_FAST_LIBS)" \
-  FLOW_FINAL=$(SLICE_FINAL) FLOW_IN=$(2) FLOW_OUT=$(3) \
+  FLOW_FINAL=$(SLICE_STAGE) FLOW_IN=$(2) FLOW_OUT=$(3) \
   $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,flow/slice/$(1).tcl,$(4)) > /dev/null 2>&1 && \
   cat $(SLICE_BUILD)/reports/$(1)_summary.txt || \
   (rm -f $(3); grep -E "ERROR|Error|error|fail" $(basename $(3)).log | tail -20; exit 1)
@@ -126,22 +118,34 @@ $(SLICE_BUILD)/10_route.odb: $(SLICE_BUILD)/9_global_route.odb flow/slice/route.
 	$(call slice_corner_stage,route,$<,$@,routed)
 
 # Fill, layout, netlist and parasitics
+# Each stage writes its files to a folder of its own; they then replace the
+# final files together, because the top reads the final folder while it runs.
 SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_STAGE = $(SLICE_BUILD)/stage
 SLICE_FINAL_DEF = $(SLICE_FINAL)/$(SLICE_TOP).def
-$(SLICE_BUILD)/11_final.odb $(SLICE_FINAL_DEF) &: $(SLICE_BUILD)/10_route.odb flow/slice/finish.tcl $(SLICE_CORNER_COMMON)
+SLICE_LAYOUT_FILES = $(addprefix $(SLICE_TOP).,def v sdc spef)
+slice_install = @mkdir -p $(SLICE_FINAL); \
+  for file in $(1); do cp $(SLICE_STAGE)/$$file $(SLICE_FINAL)/.$$file.new || exit 1; done; \
+  for file in $(1); do mv -f $(SLICE_FINAL)/.$$file.new $(SLICE_FINAL)/$$file; done
+$(SLICE_BUILD)/11_final.odb $(SLICE_STAGE)/$(SLICE_TOP).def &: $(SLICE_BUILD)/10_route.odb flow/slice/finish.tcl \
+  $(SLICE_CORNER_COMMON)
 	$(call slice_corner_stage,finish,$<,$(SLICE_BUILD)/11_final.odb,final)
+$(addprefix $(SLICE_FINAL)/,$(SLICE_LAYOUT_FILES)) &: $(SLICE_STAGE)/$(SLICE_TOP).def
+	$(call slice_install,$(SLICE_LAYOUT_FILES))
 
 # GDS from the final DEF and the cells' layouts
 # The memory macros have no layout in the kit, so they stay empty cells.
 SLICE_GDS = $(SLICE_FINAL)/$(SLICE_TOP).gds
 ASAP7_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(SLICE_FINAL)/klayout.lyt: $(SLICE_FINAL_DEF)
+$(SLICE_STAGE)/klayout.lyt: $(SLICE_STAGE)/$(SLICE_TOP).def
 	$(KLAYOUT_TECH) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_FINAL) > /dev/null
-$(SLICE_GDS): $(SLICE_FINAL_DEF) $(SLICE_FINAL)/klayout.lyt
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_STAGE) > /dev/null
+$(SLICE_STAGE)/$(SLICE_TOP).gds: $(SLICE_STAGE)/$(SLICE_TOP).def $(SLICE_STAGE)/klayout.lyt
 	@echo "GDS of $(SLICE_TOP)"
-	@$(call GDS_MERGE,$(SLICE_TOP),$(SLICE_FINAL_DEF),$(ASAP7_CELL_GDS),$(SLICE_FINAL)/klayout.lyt,$@,fake.*) \
-	  > $(SLICE_FINAL)/gds.log 2>&1 || (rm -f $@; grep -E "ERROR" $(SLICE_FINAL)/gds.log; exit 1)
+	@$(call GDS_MERGE,$(SLICE_TOP),$<,$(ASAP7_CELL_GDS),$(SLICE_STAGE)/klayout.lyt,$@,fake.*) \
+	  > $(SLICE_STAGE)/gds.log 2>&1 || (rm -f $@; grep -E "ERROR" $(SLICE_STAGE)/gds.log; exit 1)
+$(SLICE_GDS): $(SLICE_STAGE)/$(SLICE_TOP).gds $(addprefix $(SLICE_FINAL)/,$(SLICE_LAYOUT_FILES))
+	$(call slice_install,$(SLICE_TOP).gds)
 
 slice-final: $(SLICE_GDS) $(SLICE_BUILD)/phe_slice_routed.png
 
@@ -151,21 +155,26 @@ $(SLICE_BUILD)/phe_slice_routed.png: $(SLICE_FINAL_DEF) flow/common/picture.tcl
 	PICTURE_DEF=$(SLICE_FINAL_DEF) PICTURE_OUT=$@ $(PICTURE_RUN) flow/common/picture.tcl > $(@D)/picture_routed.log 2>&1
 
 # Hand-off views, one corner a session, from the constraints without their driving cell
-SLICE_VIEW_STAGE_ENV = $(SLICE_LAYOUT_ENV) FLOW_IN=$(SLICE_BUILD)/11_final.odb FLOW_SDC=$(SLICE_FINAL)/views.sdc \
-  FLOW_FINAL=$(SLICE_FINAL)
+SLICE_VIEW_FILES = $(SLICE_TOP).lef $(foreach corner,slow fast typical,$(SLICE_TOP)_$(corner).lib)
+SLICE_VIEW_STAGE_ENV = $(SLICE_LAYOUT_ENV) FLOW_IN=$(SLICE_BUILD)/11_final.odb FLOW_SDC=$(SLICE_STAGE)/views.sdc \
+  FLOW_FINAL=$(SLICE_STAGE)
 slice_final_view = @echo "View of $(SLICE_TOP), $(1) corner"; \
   $(SLICE_VIEW_STAGE_ENV) FLOW_LIBS="$(2)" VIEW_CORNER=$(1) \
-  $(call LAYOUT_RUN,$(SLICE_FINAL)/view_$(1).log,flow/slice/views.tcl,plan) > /dev/null 2>&1 || \
-  (grep -E "ERROR|Error" $(SLICE_FINAL)/view_$(1).log | tail -20; exit 1)
-$(SLICE_FINAL)/views.sdc: $(SLICE_SDC) $(SLICE_FINAL_DEF)
+  $(call LAYOUT_RUN,$(SLICE_STAGE)/view_$(1).log,flow/slice/views.tcl,plan) > /dev/null 2>&1 || \
+  (grep -E "ERROR|Error" $(SLICE_STAGE)/view_$(1).log | tail -20; exit 1)
+$(SLICE_STAGE)/views.sdc: $(SLICE_SDC) $(SLICE_STAGE)/$(SLICE_TOP).def
 	sed '/set_driving_cell/d' $< > $@
-$(SLICE_FINAL)/$(SLICE_TOP)_slow.lib $(SLICE_FINAL)/$(SLICE_TOP).lef &: $(SLICE_BUILD)/11_final.odb \
-  $(SLICE_FINAL)/views.sdc flow/slice/views.tcl
+SLICE_VIEW_INPUTS = $(SLICE_BUILD)/11_final.odb $(SLICE_STAGE)/views.sdc flow/slice/views.tcl
+$(SLICE_STAGE)/$(SLICE_TOP)_slow.lib $(SLICE_STAGE)/$(SLICE_TOP).lef &: $(SLICE_VIEW_INPUTS)
 	$(call slice_final_view,slow,$(SLICE_SLOW_LIBS))
-$(SLICE_FINAL)/$(SLICE_TOP)_fast.lib: $(SLICE_BUILD)/11_final.odb $(SLICE_FINAL)/views.sdc flow/slice/views.tcl
+$(SLICE_STAGE)/$(SLICE_TOP)_fast.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_final_view,fast,$(SLICE_FAST_LIBS))
+$(SLICE_STAGE)/$(SLICE_TOP)_typical.lib: $(SLICE_VIEW_INPUTS)
+	$(call slice_final_view,typical,$(SLICE_TYPICAL_LIBS))
+$(addprefix $(SLICE_FINAL)/,$(SLICE_VIEW_FILES)) &: $(addprefix $(SLICE_STAGE)/,$(SLICE_VIEW_FILES))
+	$(call slice_install,$(SLICE_VIEW_FILES))
 
-slice-views: $(SLICE_FINAL)/$(SLICE_TOP)_slow.lib $(SLICE_FINAL)/$(SLICE_TOP)_fast.lib $(SLICE_FINAL)/$(SLICE_TOP).lef
+slice-views: $(addprefix $(SLICE_FINAL)/,$(SLICE_VIEW_FILES))
 
 # Run-time abstract of the history register file
 # The kit's abstract puts the register file's supply bars 24 nm from its pins
