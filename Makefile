@@ -19,8 +19,10 @@ bench-signoff:
 	$(SIGNOFF_RUN) signoff/phe_top.toml --only lock,design,bench --out $(BUILD)/signoff/phe_top.bench
 	$(SIGNOFF_RUN) signoff/phe_slice.toml --only lock,design --out $(BUILD)/signoff/phe_slice.design
 
+# Each mutant rebuilds the whole design in the simulator, so they run wide.
+MUTANT_JOBS ?= 12
 mutants-signoff:
-	$(SIGNOFF_RUN) signoff/phe_top.toml --only mutants --out $(BUILD)/signoff/phe_top.mutants
+	$(SIGNOFF_RUN) signoff/phe_top.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/phe_top.mutants
 
 # What CI runs: RTL and bench, the slice through global placement with its
 # checks, equivalence of that netlist, and early sign-off of both levels

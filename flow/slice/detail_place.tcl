@@ -3,9 +3,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # Find ports that need a buffer
-# An input needs one where its net meets a cell other than a buffer or
-# inverter. Every output needs one of the output size, which alone drives the
-# port's net.
+# An input needs one unless its net meets one buffer alone. Every output needs
+# one of the output size, which alone drives the port's net.
 proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -20,11 +19,8 @@ proc unbuffered_ports {} {
       }
       continue
     }
-    foreach master $masters {
-      if {![regexp {^(BUF|INV)} $master]} {
-        lappend found $bterm
-        break
-      }
+    if {[llength $masters] != 1 || ![regexp {^BUF} [lindex $masters 0]]} {
+      lappend found $bterm
     }
   }
   return $found
@@ -69,6 +65,16 @@ puts "Ports buffered: $buffered"
 estimate_parasitics -placement
 detailed_placement
 set_dont_touch [get_cells $port_buffers]
+
+# Hold the port nets, so that later repairs hang no logic on them
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne "mclk"} {
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
 improve_placement
 check_placement -verbose
 check_macros $macro_grid_y
