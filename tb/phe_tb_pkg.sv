@@ -6,17 +6,24 @@ package phe_tb_pkg;
   localparam int ENTRIES = 32;
   localparam int ROWS = 128;
 
-  // request to match in the slice, counted from acceptance at the port
-  localparam int HINT_LAG = 3;
-  localparam int RSP_LAG = 4;
-  localparam int MATCH_TO_RSP = 2;
+  // pipeline, counted from acceptance at the port: match in cycle 3, hint allocation in cycle 4,
+  // response in cycle 5, first beat of an uncontended hit in cycle 7
+  localparam longint MATCH_LAG = 3;
+  localparam longint HINT_LAG = 4;
+  localparam longint RSP_LAG = 5;
+  localparam longint MATCH_TO_RSP = 2;
+  localparam int HIT_LATENCY = 7;
+
+  // a hint can be overtaken by later hints to its slice for two rounds of the steering
+  localparam longint REORDER_WINDOW = 16;
+  localparam int REORDER_MARGIN = 16;
 
   // read data takes effect in the slice between these cycles after the port
-  localparam int READ_LAG_MIN = 1;
-  localparam int READ_LAG_MAX = 4;
+  localparam longint READ_LAG_MIN = 1;
+  localparam longint READ_LAG_MAX = 4;
 
   // an allocation whose early read has not come by then is counted lost
-  localparam int READ_DEADLINE = 400;
+  localparam longint READ_DEADLINE = 400;
 
   typedef enum int {
     S_WAIT,
@@ -25,6 +32,9 @@ package phe_tb_pkg;
     S_RETURNING,
     S_DROPPED
   } state_t;
+
+  // requester and stream of one hint
+  typedef logic [REQUESTER_W+STREAM_W-1:0] owner_t;
 
   typedef enum int {
     STALE_NONE,
@@ -40,31 +50,24 @@ package phe_tb_pkg;
     return int'(fold);
   endfunction
 
-  // history row, 7-bit fold
+  // history row, 7-bit fold of bits 45:3
   function automatic int history_row(logic [LINE_ADDR_W-1:0] line);
     logic [6:0] fold;
-    fold = line[6:0] ^ line[13:7] ^ line[20:14] ^ line[27:21] ^ line[34:28] ^ line[41:35];
-    fold[3:0] = fold[3:0] ^ line[45:42];
+    fold = line[9:3] ^ line[16:10] ^ line[23:17] ^ line[30:24] ^ line[37:31] ^ line[44:38];
+    fold[0] = fold[0] ^ line[45];
     return int'(fold);
   endfunction
 
   // line address with a chosen home slice and history row
   function automatic logic [LINE_ADDR_W-1:0] make_line(int slice, int row, logic [LINE_ADDR_W-1:0] seed);
     logic [LINE_ADDR_W-1:0] line;
-    logic [LINE_ADDR_W-1:0] mix;
-    bit found;
-    // both folds keep the address parity, so a slice only reaches rows of its own parity
-    row = row ^ ((row ^ slice ^ (row >> 1) ^ (slice >> 1) ^ (row >> 2) ^ (slice >> 2) ^ (row >> 3) ^ (row >> 4) ^ (row >> 5) ^ (row >> 6)) & 1);
-    mix = seed;
-    found = 1'b0;
-    for (int attempt = 0; attempt < 1000 && !found; attempt++) begin
-      line = mix;
-      line[6:0] = 7'd0;
-      line[6:0] = 7'(row) ^ 7'(history_row(line));
-      found = home_slice(line) == slice;
-      mix = {mix[LINE_ADDR_W-8:0], 7'd0} ^ (mix >> 9) ^ 46'h2545_f491_4f6c;
-      mix[LINE_ADDR_W-1:7] = mix[LINE_ADDR_W-1:7] + 1;
-    end
+
+    // set the row with bits 9:3, then the slice with bits 2:0, which the row leaves out
+    line = seed;
+    line[9:3] = 7'd0;
+    line[9:3] = 7'(row) ^ 7'(history_row(line));
+    line[2:0] = 3'd0;
+    line[2:0] = 3'(slice) ^ 3'(home_slice(line));
     return line;
   endfunction
 
@@ -97,14 +100,18 @@ package phe_tb_pkg;
     return data;
   endfunction
 
+  // requester and stream of a hint flit
+  function automatic owner_t flit_owner(logic [FLIT_W-1:0] flit);
+    return flit[LINE_ADDR_W +: REQUESTER_W + STREAM_W];
+  endfunction
+
   // one line return the model expects
   class return_c;
     int lane;
     int id;
     logic [LINE_ADDR_W-1:0] line;
     int slice;
-    logic [REQUESTER_W-1:0] requester;
-    logic [STREAM_W-1:0] stream;
+    owner_t owners [$];
     bit data_known;
     logic [LINE_W-1:0] data;
     logic [DIR_W-1:0] dir;
@@ -121,12 +128,12 @@ package phe_tb_pkg;
     logic [LINE_ADDR_W-1:0] line;
     int index;
     state_t state;
-    logic [REQUESTER_W-1:0] requester;
-    logic [STREAM_W-1:0] stream;
+    owner_t owners [$];
     logic [DIR_W-1:0] dir;
     bit err;
     logic [LINE_W-1:0] data;
     longint alloc_cycle;
+    longint alloc_latest;
     bit certain;
     bit buffer_only;
     longint read_sent_cycle;
@@ -142,8 +149,7 @@ package phe_tb_pkg;
     longint read_cycle;
     logic [LINE_W-1:0] data;
     logic [DIR_W-1:0] dir;
-    logic [REQUESTER_W-1:0] requester;
-    logic [STREAM_W-1:0] stream;
+    owner_t owners [$];
   endclass
 
   // accepted hint waiting for its slice

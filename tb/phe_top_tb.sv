@@ -7,16 +7,18 @@ module phe_top_tb;
   import phe_pkg::*;
   import phe_tb_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 60000;
+  localparam longint WATCHDOG_CYCLES = 60000;
 
-  // readies are low from the cycle after mrst_n is sampled low
-  localparam int READY_RESET_EDGES = 1;
-
-  // reg_ack is low once the register-port reset has passed its synchronizer
-  localparam int ACK_RESET_EDGES = 3;
+  // The reset assertion is synchronized too, so the readies may stay high for
+  // up to four cycles after mrst_n is first sampled low, and reg_ack for up to
+  // four rclk cycles after rrst_n. The readies rise at most four cycles after
+  // mrst_n is sampled high.
+  localparam int READY_FALL_CYCLES = 4;
+  localparam int READY_RISE_CYCLES = 4;
+  localparam int ACK_FALL_CYCLES = 4;
 
   // outputs may still carry old work until the synchronized reset has acted
-  localparam int RESET_SETTLE_CYCLES = 6;
+  localparam longint RESET_SETTLE_CYCLES = longint'(READY_FALL_CYCLES) + 2;
   localparam real RCLK_PERIOD_NS = 10.0;
 
   // design ports
@@ -114,12 +116,6 @@ module phe_top_tb;
     end
   endfunction
 
-  // mrst_n as the design samples it
-  always @(posedge mclk) begin
-    mrst_at_edge = mrst_n;
-    mrst_low_edges = mrst_n ? 0 : mrst_low_edges + 1;
-  end
-
   // watchdog
   always @(negedge mclk) begin
     if (cycle > WATCHDOG_CYCLES && !finished) begin
@@ -147,6 +143,9 @@ module phe_top_tb;
   snoop_c snoops_out [SLICES][$];
   return_c returns_out [$];
   bit history_valid [SLICES][ROWS];
+  bit history_unsure [SLICES][ROWS];
+  hint_c hint_log [$];
+  longint hint_contention_cycle;
   logic [LINE_ADDR_W-1:0] history_line [SLICES][ROWS];
 
   // configuration as the model sees it
@@ -175,16 +174,23 @@ module phe_top_tb;
   longint count_beats;
   longint count_hits;
   int worst_hit_latency;
-  int worst_uncontended_latency;
   int hit_latency_samples;
-  bit measure_latency;
+  bit exact_latency;
 
   // reset bookkeeping
   longint mrst_low_cycle;
   logic mrst_at_edge;
   int mrst_low_edges;
+  int mrst_high_edges;
   bit mrst_seen_low;
   bit mrst_low_previous;
+
+  // mrst_n as the design samples it
+  always @(posedge mclk) begin
+    mrst_at_edge = mrst_n;
+    mrst_low_edges = mrst_n ? 0 : mrst_low_edges + 1;
+    mrst_high_edges = mrst_n ? mrst_high_edges + 1 : 0;
+  end
 
   // ------------------------------------------------------------------
   // Memory controller model
@@ -263,16 +269,22 @@ module phe_top_tb;
   endfunction
 
   // timeout window of an entry in WAIT or FILLED
+  // the timeout before the last change counts only if it could end the entry before that change
   function automatic longint timeout_earliest(entry_c entry);
-    int ticks;
-    ticks = model_timeout < model_timeout_old ? model_timeout : model_timeout_old;
-    return entry.alloc_cycle + longint'(ticks - 2) * TICK_CYCLES;
+    longint by_new;
+    longint by_old;
+    by_new = entry.alloc_cycle + (longint'(model_timeout) - 2) * longint'(TICK_CYCLES);
+    by_old = entry.alloc_cycle + (longint'(model_timeout_old) - 2) * longint'(TICK_CYCLES);
+    if (by_old < by_new && by_old <= model_timeout_change + 3 * longint'(TICK_CYCLES)) begin
+      return by_old;
+    end
+    return by_new;
   endfunction
 
   function automatic longint timeout_latest(entry_c entry);
     longint by_age;
-    by_age = entry.alloc_cycle + longint'(model_timeout + 2) * TICK_CYCLES;
-    if (entry.alloc_cycle < model_timeout_change && by_age < model_timeout_change + 3 * TICK_CYCLES) begin
+    by_age = entry.alloc_latest + (longint'(model_timeout) + 2) * longint'(TICK_CYCLES);
+    if (entry.alloc_latest < model_timeout_change && by_age < model_timeout_change + 3 * TICK_CYCLES) begin
       by_age = model_timeout_change + 3 * TICK_CYCLES;
     end
     return by_age;
@@ -286,6 +298,23 @@ module phe_top_tb;
   // Model: hint
   // ------------------------------------------------------------------
 
+  // Steering takes hints to one slice round robin over the lanes, so after two hints to one slice
+  // in one cycle, or a lane kept waiting, a hint can be overtaken by up to two rounds of later ones.
+  function automatic bit hint_reorder_possible(longint accept_cycle);
+    return hint_contention_cycle >= accept_cycle - REORDER_WINDOW;
+  endfunction
+
+  // two hints to one history row whose order the slice may swap
+  function automatic bit hint_row_conflict(hint_c other, hint_c hint);
+    logic [LINE_ADDR_W-1:0] line;
+    logic [LINE_ADDR_W-1:0] other_line;
+    line = hint.flit[LINE_ADDR_W-1:0];
+    other_line = other.flit[LINE_ADDR_W-1:0];
+    return other != hint && other_line != line && home_slice(other_line) == home_slice(line)
+      && history_row(other_line) == history_row(line)
+      && other.accept_cycle + REORDER_WINDOW >= hint.accept_cycle && hint.accept_cycle + REORDER_WINDOW >= other.accept_cycle;
+  endfunction
+
   function automatic void model_hint(hint_c hint);
     logic [LINE_ADDR_W-1:0] line;
     int slice;
@@ -295,19 +324,42 @@ module phe_top_tb;
     int certain_live;
     bit certain;
     bit buffer_risk;
+    bit reorder;
+    bit row_unsure;
     line = hint.flit[LINE_ADDR_W-1:0];
     slice = home_slice(line);
     row = history_row(line);
     if (!model_hint_enable) begin
       return;
     end
-    if (history_valid[slice][row] && history_line[slice][row] == line) begin
+
+    // hints to one slice may reach it in another order than the ports took them
+    reorder = hint_reorder_possible(hint.accept_cycle);
+    row_unsure = history_unsure[slice][row];
+    if (reorder) begin
+      foreach (hint_log[index]) begin
+        if (hint_row_conflict(hint_log[index], hint)) begin
+          row_unsure = 1'b1;
+        end
+      end
+      foreach (hints_in_flight[index]) begin
+        if (hint_row_conflict(hints_in_flight[index], hint)) begin
+          row_unsure = 1'b1;
+        end
+      end
+    end
+    hint_log.push_back(hint);
+    if (row_unsure) begin
+      model_inexact |= EVENTS'((1 << EV_HINT_REPEAT) | (1 << EV_HINT_LIVE) | (1 << EV_ALLOC) | (1 << EV_ALLOC_FULL) | (1 << EV_WBUF_DROP));
+    end
+    else if (history_valid[slice][row] && history_line[slice][row] == line) begin
       count_event(EV_HINT_REPEAT);
       return;
     end
     history_valid[slice][row] = 1'b1;
     history_line[slice][row] = line;
-    certain = 1'b1;
+    history_unsure[slice][row] = row_unsure && reorder;
+    certain = !row_unsure;
     live = find_entry(slice, line);
     if (live != null) begin
       if (!maybe_free(live) && !timeout_possible(live)) begin
@@ -322,11 +374,17 @@ module phe_top_tb;
         certain_live++;
       end
     end
-    if (certain_live >= ENTRIES) begin
-      count_event(EV_ALLOC_FULL);
+    if (certain_live >= ENTRIES && !reorder) begin
+      if (!row_unsure) begin
+        count_event(EV_ALLOC_FULL);
+      end
       return;
     end
-    if (entries[slice].size() >= ENTRIES) begin
+    if (certain_live >= ENTRIES) begin
+      model_inexact |= EVENTS'((1 << EV_ALLOC) | (1 << EV_ALLOC_FULL));
+      certain = 1'b0;
+    end
+    if (entries[slice].size() >= ENTRIES || (reorder && entries[slice].size() + REORDER_MARGIN >= ENTRIES)) begin
       certain = 1'b0;
     end
     buffer_risk = cycle <= last_beat1_cycle[slice] + 6;
@@ -338,13 +396,22 @@ module phe_top_tb;
     if (beat_line != null && beat_line.slice == slice) begin
       buffer_risk = 1'b1;
     end
+
+    // a hit whose response has not come yet may be reading the tracker macro now
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < demands_out[lane].size(); index++) begin
+        if (demands_out[lane][index].slice == slice && find_entry(slice, demands_out[lane][index].line) != null) begin
+          buffer_risk = 1'b1;
+        end
+      end
+    end
     entry = new();
     entry.line = line;
     entry.index = -1;
     entry.state = S_WAIT;
-    entry.requester = hint.flit[LINE_ADDR_W +: REQUESTER_W];
-    entry.stream = hint.flit[LINE_ADDR_W + REQUESTER_W +: STREAM_W];
+    entry.owners = {flit_owner(hint.flit)};
     entry.alloc_cycle = cycle;
+    entry.alloc_latest = cycle;
     entry.certain = certain && !buffer_risk;
     entry.buffer_only = certain && buffer_risk;
     entry.read_sent_cycle = -1;
@@ -381,6 +448,26 @@ module phe_top_tb;
     other = find_entry_index(slice, entry_index);
     if (!(other == null)) fail($sformatf("early read for slice %0d entry %0d, which still holds line %h", slice, entry_index, other == null ? 46'd0 : other.line));
     entry.index = entry_index;
+
+    // hints to one line that overlapped may each have allocated; one did, and the return tells whose
+    for (int index = entries[slice].size() - 1; index >= 0; index--) begin
+      other = entries[slice][index];
+      if (other != entry && other.line == line && other.index < 0) begin
+        foreach (other.owners[owner]) begin
+          entry.owners.push_back(other.owners[owner]);
+        end
+        if (other.alloc_cycle < entry.alloc_cycle) begin
+          entry.alloc_cycle = other.alloc_cycle;
+        end
+        if (other.alloc_latest > entry.alloc_latest) begin
+          entry.alloc_latest = other.alloc_latest;
+        end
+        if (other.buffer_only || other.state != entry.state) begin
+          model_inexact |= EVENTS'((1 << EV_ALLOC) | (1 << EV_WBUF_DROP) | (1 << EV_TIMEOUT) | (1 << EV_SNP_DROP));
+        end
+        entries[slice].delete(index);
+      end
+    end
     if (!entry.certain) begin
       entry.certain = 1'b1;
       count_event(EV_ALLOC);
@@ -413,8 +500,7 @@ module phe_top_tb;
           ghost.read_cycle = sent_cycle;
           ghost.data = data;
           ghost.dir = dir;
-          ghost.requester = entry.requester;
-          ghost.stream = entry.stream;
+          ghost.owners = entry.owners;
           ghosts.push_back(ghost);
           remove_entry(slice, entry);
         end
@@ -489,7 +575,7 @@ module phe_top_tb;
         if (snoop.wb) begin
 
           // a writeback matched by the cycle after the hit meets the entry before its read-out
-          if (strict_stale && snoop.accept_cycle + MATCH_TO_RSP <= entry.ret.hit_cycle + 1) begin
+          if (strict_stale && snoop.accept_cycle + MATCH_LAG <= entry.ret.hit_cycle + 1) begin
             count_event(EV_STALE);
             entry.ret.stale = STALE_BOTH;
           end
@@ -524,7 +610,7 @@ module phe_top_tb;
         end
       end
       else begin
-        if (snoops_out[slice][0].accept_cycle + MATCH_TO_RSP > cycle) begin
+        if (snoops_out[slice][0].accept_cycle + MATCH_LAG > cycle) begin
           break;
         end
         if (snoops_out[slice][0].accept_cycle > oldest_demand) begin
@@ -627,8 +713,7 @@ module phe_top_tb;
     ret.hit_cycle = match_cycle;
     ret.timed = 1'b0;
     if (ghost != null) begin
-      ret.requester = ghost.requester;
-      ret.stream = ghost.stream;
+      ret.owners = ghost.owners;
       ret.data = ghost.data;
       ret.dir = ghost.dir;
       ret.err = 1'b1;
@@ -638,8 +723,7 @@ module phe_top_tb;
       returns_out.push_back(ret);
       return;
     end
-    ret.requester = entry.requester;
-    ret.stream = entry.stream;
+    ret.owners = entry.owners;
     entry.ret = ret;
     if (entry.state == S_FILLED) begin
       ret.data = entry.data;
@@ -679,6 +763,11 @@ module phe_top_tb;
     // hints reach their slices
     while (hints_in_flight.size() > 0 && hints_in_flight[0].accept_cycle + HINT_LAG <= cycle) begin
       model_hint(hints_in_flight.pop_front());
+    end
+
+    // hints too old to be overtaken
+    while (hint_log.size() > 0 && hint_log[0].accept_cycle + 2 * REORDER_WINDOW < cycle) begin
+      void'(hint_log.pop_front());
     end
 
     // read data reaches its entry
@@ -745,6 +834,7 @@ module phe_top_tb;
       last_beat1_cycle[slice] = -100;
       for (int row = 0; row < ROWS; row++) begin
         history_valid[slice][row] = 1'b0;
+        history_unsure[slice][row] = 1'b0;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -752,12 +842,14 @@ module phe_top_tb;
     end
     ghosts.delete();
     hints_in_flight.delete();
+    hint_log.delete();
+    hint_contention_cycle = -1000;
     returns_out.delete();
     read_effects.delete();
     beat_line = null;
     model_hint_enable = 1'b1;
-    model_timeout = 8'h40;
-    model_timeout_old = 8'h40;
+    model_timeout = 'h40;
+    model_timeout_old = 'h40;
     model_timeout_change = 0;
     for (int index = 0; index < EVENTS; index++) begin
       model_events[index] = 0;
@@ -787,10 +879,13 @@ module phe_top_tb;
     bit in_reset;
     demand_c demand;
 
-    // readies stay low in reset
+    // readies low in reset, high again soon after it
     in_reset = !mrst_at_edge;
-    if (mrst_low_edges >= READY_RESET_EDGES) begin
-      if (!(hint_ready === '0 && dmd_ready === '0 && snp_ready === '0)) fail($sformatf("ready high while mrst_n is low (hint %b demand %b snoop %b)", hint_ready, dmd_ready, snp_ready));
+    if (mrst_low_edges > READY_FALL_CYCLES) begin
+      if (!(hint_ready === '0 && dmd_ready === '0 && snp_ready === '0)) fail($sformatf("ready high %0d cycles after mrst_n was sampled low (hint %b demand %b snoop %b)", mrst_low_edges, hint_ready, dmd_ready, snp_ready));
+    end
+    if (mrst_high_edges == READY_RISE_CYCLES) begin
+      if (!(hint_ready === '1 && dmd_ready === '1 && snp_ready === '1)) fail($sformatf("readies not all high %0d cycles after mrst_n was sampled high (hint %b demand %b snoop %b)", mrst_high_edges, hint_ready, dmd_ready, snp_ready));
     end
 
     // outputs of work in flight when the reset came are not checked
@@ -812,6 +907,7 @@ module phe_top_tb;
         end
         if (!(dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W] == DMD_ID_W'(demand.id))) fail($sformatf("response on lane %0d has id %0d, expected %0d", lane, dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W], demand.id));
         if (!(cycle - demand.accept_cycle >= RSP_LAG)) fail($sformatf("response on lane %0d after %0d cycles", lane, cycle - demand.accept_cycle));
+        if (exact_latency && !(cycle - demand.accept_cycle == RSP_LAG)) fail($sformatf("uncontended response on lane %0d after %0d cycles, expected %0d", lane, cycle - demand.accept_cycle, RSP_LAG));
         model_demand(demand, dmd_rsp_hit[lane]);
       end
       else begin
@@ -890,6 +986,7 @@ module phe_top_tb;
         if (int'(cycle - ret.accept_cycle) > worst_hit_latency) begin
           worst_hit_latency = int'(cycle - ret.accept_cycle);
         end
+        if (exact_latency && !(cycle - ret.accept_cycle == longint'(HIT_LATENCY))) fail($sformatf("uncontended hit lane %0d id %0d: beat 0 after %0d cycles, expected %0d", ret.lane, ret.id, cycle - ret.accept_cycle, HIT_LATENCY));
         hit_latency_samples++;
       end
     end
@@ -903,12 +1000,27 @@ module phe_top_tb;
     end
   endfunction
 
+  // requester and stream from one of the hints that may have allocated the entry
+  function automatic void check_owner(return_c ret, string name);
+    owner_t seen;
+    string expected;
+    seen = {ret_stream, ret_requester};
+    expected = "";
+    foreach (ret.owners[index]) begin
+      if (ret.owners[index] === seen) begin
+        ret.owners = {seen};
+        return;
+      end
+      expected = {expected, $sformatf(" %h/%h", ret.owners[index][REQUESTER_W +: STREAM_W], ret.owners[index][REQUESTER_W-1:0])};
+    end
+    fail($sformatf("%s: stream/requester %h/%h, expected one of%s", name, ret_stream, ret_requester, expected));
+  endfunction
+
   function automatic void check_beat(return_c ret, int beat);
     string name;
     name = $sformatf("line %h lane %0d id %0d beat %0d", ret.line, ret.lane, ret.id, beat);
     if (!(ret_data === ret.data[beat * BEAT_W +: BEAT_W])) fail($sformatf("%s: data differs", name));
-    if (!(ret_requester === ret.requester)) fail($sformatf("%s: requester %h, expected %h", name, ret_requester, ret.requester));
-    if (!(ret_stream === ret.stream)) fail($sformatf("%s: stream %h, expected %h", name, ret_stream, ret.stream));
+    check_owner(ret, name);
     if (!(ret_dir === ret.dir)) fail($sformatf("%s: dir %0d, expected %0d", name, ret_dir, ret.dir));
     if (!(ret_err === ret.err)) fail($sformatf("%s: err %b, expected %b", name, ret_err, ret.err));
     case (ret.stale)
@@ -936,10 +1048,10 @@ module phe_top_tb;
     line_by_tag[tag] = line;
     read.tag = tag;
     read.line = line;
-    read.due = cycle + read_latency + (read_latency_spread > 0 ? $urandom_range(read_latency_spread, 0) : 0);
+    read.due = cycle + longint'(read_latency) + (read_latency_spread > 0 ? longint'($urandom_range(read_latency_spread, 0)) : 0);
     read.serial = read_serial++;
     reads_pending.push_back(read);
-    credits_due.push_back(cycle + credit_delay);
+    credits_due.push_back(cycle + longint'(credit_delay));
   endfunction
 
   // controller inputs of the current cycle
@@ -1049,6 +1161,13 @@ module phe_top_tb;
     hint_c hint;
     demand_c demand;
     snoop_c snoop;
+    int hints_to_slice [SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      hints_to_slice[slice] = 0;
+    end
+    if (mrst_at_edge && hint_ready !== '1) begin
+      hint_contention_cycle = cycle;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
 
       // hints
@@ -1064,6 +1183,10 @@ module phe_top_tb;
           $display("cycle %0d: hint lane %0d line %h slice %0d", cycle, lane, hint.flit[LINE_ADDR_W-1:0], home_slice(hint.flit[LINE_ADDR_W-1:0]));
         end
         count_hints++;
+        hints_to_slice[home_slice(hint.flit[LINE_ADDR_W-1:0])]++;
+        if (hints_to_slice[home_slice(hint.flit[LINE_ADDR_W-1:0])] > 1) begin
+          hint_contention_cycle = cycle;
+        end
         model_hints_accepted++;
       end
 
@@ -1122,6 +1245,13 @@ module phe_top_tb;
   bit background;
   bit [SLICES-1:0] background_active;
   longint background_slot;
+
+  // full-rate traffic state
+  logic [LINE_ADDR_W-1:0] recent_line [SLICES];
+  bit recent_valid [SLICES];
+  logic [LINE_ADDR_W-1:0] ready_lines [$];
+  logic [LINE_ADDR_W-1:0] waiting_lines [$];
+  int next_row [SLICES];
 
   task automatic background_start(bit [SLICES-1:0] active);
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1198,18 +1328,23 @@ module phe_top_tb;
   logic [31:0] reg_command_wdata;
   logic [31:0] reg_result;
   int rrst_low_edges;
-  bit reg_ack_previous;
+  // Start as high, so that an acknowledge that is high from power-up is not taken for one that rose.
+  bit reg_ack_previous = 1'b1;
   bit mrst_n_rclk;
 
+  // rrst_n as the design samples it
+  always @(posedge rclk) begin
+    rrst_low_edges = rrst_n ? 0 : rrst_low_edges + 1;
+  end
+
   always @(negedge rclk) begin
-    // reg_ack stays low in reset
-    if (rrst_low_edges >= ACK_RESET_EDGES) begin
-      check(reg_ack === 1'b0, "reg_ack high while rrst_n is low");
+    // reg_ack low in reset
+    if (rrst_low_edges > ACK_FALL_CYCLES) begin
+      if (!(reg_ack === 1'b0)) fail($sformatf("reg_ack high %0d rclk cycles after rrst_n was sampled low", rrst_low_edges));
     end
     if (!mrst_n_rclk && !reg_ack_previous) begin
       check(reg_ack !== 1'b1, "reg_ack rose while mrst_n is low");
     end
-    rrst_low_edges = rrst_n ? 0 : rrst_low_edges + 1;
     mrst_n_rclk = mrst_n;
     reg_ack_previous = reg_ack === 1'b1;
   end
@@ -1419,11 +1554,6 @@ module phe_top_tb;
   // Full-rate traffic over a set of slices
   // ------------------------------------------------------------------
 
-  logic [LINE_ADDR_W-1:0] recent_line [SLICES];
-  bit recent_valid [SLICES];
-  logic [LINE_ADDR_W-1:0] ready_lines [$];
-  logic [LINE_ADDR_W-1:0] waiting_lines [$];
-  int next_row [SLICES];
   longint window_start;
   longint window_hints;
   longint window_demands;
@@ -1477,9 +1607,9 @@ module phe_top_tb;
       end
 
       // hint: one new line a cycle over all slices, repeats elsewhere
-      if (slot % SLICES == slice || !recent_valid[slice]) begin
+      if (slot % longint'(SLICES) == longint'(slice) || !recent_valid[slice]) begin
         line = fresh_line(slice, next_row[slice]);
-        next_row[slice] = (next_row[slice] + 2) % ROWS;
+        next_row[slice] = (next_row[slice] + 1) % ROWS;
         recent_line[slice] = line;
         recent_valid[slice] = 1'b1;
         waiting_lines.push_back(line);
@@ -1497,10 +1627,10 @@ module phe_top_tb;
         push_demand(order[lane], miss_line(slice));
       end
       if (use_target && home_slice(target) == slice && !target_is_demand) begin
-        push_snoop(order[lane], target, $urandom_range(1, 0));
+        push_snoop(order[lane], target, 1'($urandom_range(1, 0)));
       end
       else begin
-        push_snoop(order[lane], miss_line(slice), $urandom_range(1, 0));
+        push_snoop(order[lane], miss_line(slice), 1'($urandom_range(1, 0)));
       end
       lane++;
     end
@@ -1587,7 +1717,7 @@ module phe_top_tb;
     expect_count(8'h44, EV_RD_ERR, "READ_ERRORS");
     expect_count(8'h48, COUNT_OVERFLOWS, "CREDIT_OVERFLOWS");
     if (clear) begin
-      for (int addr = 8'h10; addr <= 8'h48; addr += 4) begin
+      for (int addr = 'h10; addr <= 'h48; addr += 4) begin
         reg_write_word(8'(addr), 32'hffff_ffff);
       end
       for (int index = 0; index < EVENTS; index++) begin
@@ -1597,7 +1727,7 @@ module phe_top_tb;
       model_reads_issued = 0;
       model_credit_overflows = 0;
       model_inexact = '0;
-      for (int addr = 8'h10; addr <= 8'h48; addr += 4) begin
+      for (int addr = 'h10; addr <= 'h48; addr += 4) begin
         reg_expect(8'(addr), 32'd0, "cleared counter");
       end
     end
@@ -1632,7 +1762,7 @@ module phe_top_tb;
     drain(3000);
     check(hints_rate > 7.99 && demands_rate > 7.99 && snoops_rate > 7.99, "request lanes below eight a cycle at full load");
     check(reads_rate > 0.98 && beats_rate > 0.98, "read lines or return beats below one a cycle at full load");
-    if (!(worst_hit_latency <= 7)) fail($sformatf("hit latency %0d at full load", worst_hit_latency));
+    if (!(worst_hit_latency <= HIT_LATENCY)) fail($sformatf("hit latency %0d at full load", worst_hit_latency));
   endtask
 
   // ------------------------------------------------------------------
@@ -1695,6 +1825,8 @@ module phe_top_tb;
     logic [LINE_ADDR_W-1:0] line_b [SLICES];
     int uncontended_hits;
 
+    // every request of this run is alone on its slice, so responses and hits come at the pipeline's latency
+    exact_latency = 1'b1;
     for (int slice = 0; slice < SLICES; slice++) begin
       line_a[slice] = fresh_line(slice, 10);
       line_z[slice] = fresh_line(slice, 20);
@@ -1735,7 +1867,7 @@ module phe_top_tb;
       lone_demand((slice + 5) % LANES, line_a[slice]);
     end
     for (int slice = 0; slice < SLICES; slice++) begin
-      push_snoop((slice + 2) % LANES, line_v[slice], slice % 2);
+      push_snoop((slice + 2) % LANES, line_v[slice], 1'(slice % 2));
       steps(6);
       lone_demand((slice + 6) % LANES, line_v[slice]);
     end
@@ -1774,7 +1906,7 @@ module phe_top_tb;
     uncontended_hits = hit_latency_samples;
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
     if (!(uncontended_hits == 3 * SLICES)) fail($sformatf("%0d uncontended hits measured, expected %0d", uncontended_hits, 3 * SLICES));
-    if (!(worst_hit_latency <= 7)) fail($sformatf("uncontended hit latency %0d, limit 7", worst_hit_latency));
+    if (!(worst_hit_latency <= HIT_LATENCY)) fail($sformatf("uncontended hit latency %0d, limit %0d", worst_hit_latency, HIT_LATENCY));
     check_counters(1'b0);
   endtask
 
@@ -1788,6 +1920,11 @@ module phe_top_tb;
     logic [31:0] value;
     int count;
     int first_lane;
+    int fall_func;
+    int rise_func;
+    int fall_scan;
+    int rise_scan;
+    bit last_lines [logic [LINE_ADDR_W-1:0]];
 
     reg_write_word(8'h04, 32'h80);
     reg_expect(8'h04, 32'h80, "TIMEOUT");
@@ -1802,13 +1939,30 @@ module phe_top_tb;
     for (int index = 0; index < 300; index++) begin
       full_rate_cycle(8'hff, longint'(index));
       step();
+      if (index >= 280) begin
+        foreach (recent_line[slice]) begin
+          last_lines[recent_line[slice]] = 1'b1;
+        end
+      end
     end
     check(ready_lines.size() > 0, "no filled line before the reset");
     old_filled = ready_lines[0];
     old_hinted = recent_line[home_slice(old_filled) == 0 ? 1 : 0];
     $display("cycle %0d: mrst_n low in mid-traffic", cycle);
     mrst_n = 1'b0;
-    steps(3);
+
+    // requests go on while the readies may still be high; the reset cancels every one
+    fall_func = 0;
+    for (int index = 0; index < READY_FALL_CYCLES + 1; index++) begin
+      full_rate_cycle(8'hff, 300 + longint'(index));
+      step();
+      foreach (recent_line[slice]) begin
+        last_lines[recent_line[slice]] = 1'b1;
+      end
+      if (fall_func == 0 && hint_ready === '0 && dmd_ready === '0 && snp_ready === '0) begin
+        fall_func = mrst_low_edges;
+      end
+    end
 
     // register read during the reset, acknowledged after it against reset values
     reg_command_write = 1'b0;
@@ -1816,7 +1970,7 @@ module phe_top_tb;
     reg_command_wdata = 32'd0;
     reg_done = 1'b0;
     reg_start = 1'b1;
-    steps(5);
+    steps(8);
 
     // the environment keeps its requests; the first after the reset are these
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1833,19 +1987,24 @@ module phe_top_tb;
 
     // first accepted in the first cycle with ready
     count = 0;
-    while (hint_queue[first_lane].size() > 0 || demand_queue[first_lane].size() > 0) begin
+    rise_func = 0;
+    while (hint_queue[first_lane].size() > 0 || demand_queue[first_lane].size() > 0 || snoop_queue[first_lane].size() > 0) begin
       step();
       count++;
-      check(count < 20, "no request accepted after mrst_n");
+      if (rise_func == 0 && hint_ready === '1 && dmd_ready === '1 && snp_ready === '1) begin
+        rise_func = mrst_high_edges;
+      end
+      if (!(count <= READY_RISE_CYCLES)) fail($sformatf("no request accepted %0d cycles after mrst_n rose", count));
     end
+    $display("cycle %0d: readies fell %0d and rose %0d cycles after mrst_n was sampled", cycle, fall_func, rise_func);
     $display("cycle %0d: first requests accepted %0d cycles after the release", cycle, count);
     while (!reg_done) begin
       step();
     end
     reg_done = 1'b0;
     if (!(reg_result === 32'h40)) fail($sformatf("TIMEOUT read during the reset returned %h, expected the reset value 40", reg_result));
-    model_timeout = 8'h40;
-    model_timeout_old = 8'h40;
+    model_timeout = 'h40;
+    model_timeout_old = 'h40;
 
     // the old line allocates again in entry 0 of its slice
     count = 0;
@@ -1855,6 +2014,16 @@ module phe_top_tb;
       check(count < 40, "hint after mrst_n issued no early read");
     end
     if (!(read_tag_of[old_hinted][ENTRY_W-1:0] == 0)) fail($sformatf("first allocation after mrst_n used entry %0d", read_tag_of[old_hinted][ENTRY_W-1:0]));
+
+    // the reset clears every history row, so the last lines hinted before it allocate again
+    last_lines.delete(old_hinted);
+    foreach (last_lines[line]) begin
+      push_hint(home_slice(line), line);
+    end
+    steps(60);
+    foreach (last_lines[line]) begin
+      if (!(read_issued(line))) fail($sformatf("line %h hinted before mrst_n did not allocate again after it", line));
+    end
     drain(400);
     reg_expect(8'h08, 32'd16, "CREDITS");
     check_counters(1'b0);
@@ -1862,6 +2031,35 @@ module phe_top_tb;
     // traffic again
     run_full_rate(8'hff, 100, 300);
     drain(3000);
+
+    // scan mode takes the reset synchronizer out of the path, two cycles each way
+    $display("cycle %0d: mrst_n in scan mode", cycle);
+    scan_mode = 1'b1;
+    step();
+    mrst_n = 1'b0;
+    fall_scan = 0;
+    while (fall_scan == 0) begin
+      step();
+      if (hint_ready === '0 && dmd_ready === '0 && snp_ready === '0) begin
+        fall_scan = mrst_low_edges;
+      end
+      check(mrst_low_edges < 10, "readies did not fall in scan mode");
+    end
+    steps(6);
+    mrst_n = 1'b1;
+    rise_scan = 0;
+    while (rise_scan == 0) begin
+      step();
+      if (hint_ready === '1 && dmd_ready === '1 && snp_ready === '1) begin
+        rise_scan = mrst_high_edges;
+      end
+      check(mrst_high_edges < 10, "readies did not rise in scan mode");
+    end
+    scan_mode = 1'b0;
+    $display("cycle %0d: in scan mode the readies fell %0d and rose %0d cycles after mrst_n was sampled", cycle, fall_scan, rise_scan);
+    if (!(fall_scan + 2 <= fall_func && rise_scan + 2 <= rise_func)) fail($sformatf("scan mode does not bypass the reset synchronizer (fall %0d, rise %0d)", fall_scan, rise_scan));
+    lone_hint(0, fresh_line(0, 5));
+    drain(400);
   endtask
 
   // ------------------------------------------------------------------
@@ -1887,7 +2085,7 @@ module phe_top_tb;
     steps(12);
     $display("cycle %0d: rrst_n low with a write in flight", cycle);
     rrst_n = 1'b0;
-    steps(55);
+    steps(75);
     rrst_n = 1'b1;
     $display("cycle %0d: rrst_n released", cycle);
     while (!reg_done) begin
@@ -1895,14 +2093,14 @@ module phe_top_tb;
     end
     reg_done = 1'b0;
     model_timeout_old = model_timeout;
-    model_timeout = 8'h66;
+    model_timeout = 'h66;
     model_timeout_change = cycle;
     reg_expect(8'h04, 32'h66, "TIMEOUT");
 
     // reset with no access, then one in the first cycle after it
     steps(30);
     rrst_n = 1'b0;
-    steps(55);
+    steps(75);
     reg_command_write = 1'b0;
     reg_command_addr = 8'h04;
     reg_done = 1'b0;
@@ -1914,6 +2112,26 @@ module phe_top_tb;
     reg_done = 1'b0;
     if (!(reg_result === 32'h66)) fail($sformatf("TIMEOUT read right after rrst_n returned %h", reg_result));
     reg_expect(8'h00, 32'h1, "CONTROL");
+
+    // reset while reg_ack is high, which must fall within the synchronizer's cycles
+    reg_command_write = 1'b0;
+    reg_command_addr = 8'h04;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    while (reg_ack !== 1'b1) begin
+      step();
+    end
+    $display("cycle %0d: rrst_n low with reg_ack high", cycle);
+    rrst_n = 1'b0;
+    steps(75);
+    check(reg_ack === 1'b0, "reg_ack still high in the register-port reset");
+    rrst_n = 1'b1;
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    if (!(reg_result === 32'h66)) fail($sformatf("TIMEOUT read across rrst_n returned %h", reg_result));
+    reg_expect(8'h04, 32'h66, "TIMEOUT");
     check(count_hints > 0, "no traffic");
     background_stop();
     drain(3000);
@@ -1944,6 +2162,29 @@ module phe_top_tb;
       step();
     end
     steps(2);
+  endtask
+
+  // four hints, snoops and demands on every lane, three of them to one slice, so every lane queue fills
+  task automatic full_lanes();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    $display("cycle %0d: every lane queue full", cycle);
+    // the fourth request of each lane goes to another slice, so it waits behind a full queue
+    for (int index = 0; index < 4 * LANES; index++) begin
+      lines.push_back(fresh_line(index < 3 * LANES ? 2 : 5, 40 + index));
+      push_hint(index % LANES, lines[index]);
+    end
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 400);
+    end
+    foreach (lines[index]) begin
+      push_snoop(index % LANES, lines[index], 1'(index % 2));
+    end
+    drain(400);
+    foreach (lines[index]) begin
+      check(line_entry(lines[index]) == null, "snooped line still held");
+      push_demand(index % LANES, lines[index]);
+    end
+    drain(400);
   endtask
 
   task automatic run_order();
@@ -2067,12 +2308,191 @@ module phe_top_tb;
     end
     drain(600);
     ret_ready_percent = 100;
+    full_lanes();
     check_counters(1'b0);
   endtask
 
   // ------------------------------------------------------------------
   // Run: collisions on macros, history, credits and timeouts
   // ------------------------------------------------------------------
+
+  // one hint a cycle into every slice, so line index and entry number agree
+  task automatic fill_in_order(logic [LINE_ADDR_W-1:0] lines [SLICES][ENTRIES]);
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_hint(slice, lines[slice][index]);
+      end
+      step();
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_filled(lines[slice][index], 600);
+      end
+    end
+  endtask
+
+  // every entry of every slice: read errors on demanded entries, a long life, then timeouts
+  task automatic every_entry();
+    logic [LINE_ADDR_W-1:0] lines [SLICES][ENTRIES];
+    logic [LINE_ADDR_W-1:0] all_lines [$];
+
+    // demand before data with read errors; each line is demanded once before its hint
+    $display("cycle %0d: every entry, demand before data with read errors", cycle);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        lines[slice][index] = fresh_line(slice, index);
+        hold_line[lines[slice][index]] = 1'b1;
+        error_line[lines[slice][index]] = 1'b1;
+      end
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_hint(slice, lines[slice][index]);
+      end
+      steps(5);
+    end
+    steps(20);
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        expect_state(lines[slice][index], S_WAIT, "allocation of every entry");
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+    end
+    steps(20);
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        release_line(lines[slice][index]);
+      end
+    end
+    drain(2000);
+
+    // every entry filled; the last four live through 56 more allocations in their slice, which must not age them
+    $display("cycle %0d: every entry, a long life and a hit", cycle);
+    reg_write_word(8'h04, 32'h80);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        lines[slice][index] = fresh_line(slice, 32 + index);
+      end
+    end
+    fill_in_order(lines);
+    for (int index = 0; index < ENTRIES - 4; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+    end
+    drain(2000);
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < ENTRIES - 4; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          lines[slice][index] = fresh_line(slice, 64 * (round + 1) + index);
+          push_hint(slice, lines[slice][index]);
+        end
+        step();
+      end
+      steps(4);
+      for (int index = 0; index < ENTRIES - 4; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_snoop(slice, lines[slice][index], 1'b0);
+        end
+        step();
+      end
+      drain(2000);
+    end
+    for (int index = ENTRIES - 4; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+    end
+    drain(400);
+    reg_write_word(8'h04, 32'h40);
+
+    // every entry times out at six ticks
+    $display("cycle %0d: every entry times out", cycle);
+    reg_write_word(8'h04, 32'h6);
+    all_lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        lines[slice][index] = fresh_line(slice, 64 + index);
+        all_lines.push_back(lines[slice][index]);
+      end
+    end
+    fill_in_order(lines);
+    steps(200);
+    foreach (all_lines[index]) begin
+      check(line_entry(all_lines[index]) == null, "model keeps a line past its timeout");
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+    end
+    drain(400);
+    reg_write_word(8'h04, 32'h40);
+    expect_count(8'h3C, EV_TIMEOUT, "TIMEOUTS");
+  endtask
+
+  // Two lines on one history row that differ in every other row bit: line B is line A inverted
+  // except for one kept bit, which leaves the row the same. A fault in any row bit then puts them
+  // on different rows, and A's second hint is taken for a repeat.
+  function automatic logic [LINE_ADDR_W-1:0] row_partner(logic [LINE_ADDR_W-1:0] line, int kept_bit);
+    logic [LINE_ADDR_W-1:0] partner;
+    partner = ~line;
+    partner[kept_bit] = line[kept_bit];
+    partner[2:0] = 3'd0;
+    partner[2:0] = 3'(home_slice(line)) ^ 3'(home_slice(partner));
+    return partner;
+  endfunction
+
+  task automatic row_bits();
+    logic [LINE_ADDR_W-1:0] line_a [SLICES];
+    logic [LINE_ADDR_W-1:0] line_b [SLICES];
+    logic [LINE_ADDR_W-1:0] lines [$];
+    longint first_read [SLICES];
+    int kept [2] = '{3, 10};
+    foreach (kept[pass]) begin
+      $display("cycle %0d: history rows, every row bit, bit %0d kept", cycle, kept[pass]);
+      lines.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        line_a[slice] = fresh_line(slice, 100 + pass);
+        line_b[slice] = row_partner(line_a[slice], kept[pass]);
+        check(history_row(line_b[slice]) == history_row(line_a[slice]) && home_slice(line_b[slice]) == slice, "row partner off its row");
+        lines.push_back(line_a[slice]);
+      end
+      fill_lines(lines);
+
+      // A leaves the tracker, B takes the row, then A again right behind B must allocate
+      for (int slice = 0; slice < SLICES; slice++) begin
+        first_read[slice] = read_issue_cycle[line_a[slice]];
+        push_snoop(slice, line_a[slice], 1'b0);
+      end
+      steps(8);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_hint(slice, line_b[slice]);
+      end
+      step();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_hint(slice, line_a[slice]);
+      end
+      steps(40);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!(read_issued(line_b[slice]) && read_issue_cycle[line_a[slice]] > first_read[slice])) fail($sformatf("slice %0d: hint for line %h right after line %h on its row did not allocate", slice, line_a[slice], line_b[slice]));
+        wait_filled(line_a[slice], 200);
+        wait_filled(line_b[slice], 200);
+        push_demand(slice, line_a[slice]);
+        push_demand((slice + 1) % LANES, line_b[slice]);
+        step();
+      end
+      drain(400);
+    end
+  endtask
 
   task automatic run_collide();
     logic [LINE_ADDR_W-1:0] lines [$];
@@ -2084,7 +2504,12 @@ module phe_top_tb;
     logic [LINE_ADDR_W-1:0] fill_two;
     logic [31:0] value;
     longint reads_before;
+    longint drops_before;
     int fill_worst;
+    int burst_slices [2] = '{6, 0};
+
+    every_entry();
+    row_bits();
 
     // allocation against a return read of the tracker macro
     $display("cycle %0d: allocation against a return read", cycle);
@@ -2110,36 +2535,39 @@ module phe_top_tb;
       drain(200);
     end
 
-    // a burst of allocations while returns run
-    $display("cycle %0d: burst of allocations during returns", cycle);
-    lines.delete();
-    for (int index = 0; index < 12; index++) begin
-      lines.push_back(fresh_line(6, 60 + index));
-    end
-    fill_lines(lines);
-    news.delete();
-    for (int index = 0; index < 16; index++) begin
-      news.push_back(fresh_line(6, 80 + index));
-    end
-    for (int index = 0; index < 16; index++) begin
-      if (index < 12) begin
-        push_demand(index % LANES, lines[index]);
+    // a burst of allocations while returns run, in two slices
+    foreach (burst_slices[burst]) begin
+      $display("cycle %0d: burst of allocations during returns in slice %0d", cycle, burst_slices[burst]);
+      drops_before = model_events[EV_WBUF_DROP];
+      lines.delete();
+      for (int index = 0; index < 12; index++) begin
+        lines.push_back(fresh_line(burst_slices[burst], 60 + index));
       end
-      push_hint((index + 3) % LANES, news[index]);
-      step();
-    end
-    drain(600);
-    steps(READ_DEADLINE);
-    $display("cycle %0d: %0d allocations of 16 kept, %0d dropped at the write buffer", cycle,
-      16 - model_events[EV_WBUF_DROP], model_events[EV_WBUF_DROP]);
-    expect_count(8'h24, EV_WBUF_DROP, "WBUF_DROPS");
-    foreach (news[index]) begin
-      if (read_issued(news[index])) begin
-        push_demand(index % LANES, news[index]);
-        steps(2);
+      fill_lines(lines);
+      news.delete();
+      for (int index = 0; index < 16; index++) begin
+        news.push_back(fresh_line(burst_slices[burst], 80 + index));
       end
+      for (int index = 0; index < 16; index++) begin
+        if (index < 12) begin
+          push_demand(index % LANES, lines[index]);
+        end
+        push_hint((index + 3) % LANES, news[index]);
+        step();
+      end
+      drain(600);
+      steps(int'(READ_DEADLINE));
+      $display("cycle %0d: %0d allocations of 16 kept, %0d dropped at the write buffer", cycle,
+        16 - (model_events[EV_WBUF_DROP] - drops_before), model_events[EV_WBUF_DROP] - drops_before);
+      expect_count(8'h24, EV_WBUF_DROP, "WBUF_DROPS");
+      foreach (news[index]) begin
+        if (read_issued(news[index])) begin
+          push_demand(index % LANES, news[index]);
+          steps(2);
+        end
+      end
+      drain(400);
     end
-    drain(400);
 
     // single and double fills around a hit
     $display("cycle %0d: fills around a hit", cycle);
@@ -2184,7 +2612,7 @@ module phe_top_tb;
         drain(200);
       end
     end
-    if (!(fill_worst <= 7)) fail($sformatf("hit latency %0d with fills around the hit", fill_worst));
+    if (!(fill_worst <= HIT_LATENCY)) fail($sformatf("hit latency %0d with fills around the hit", fill_worst));
 
     // two lines on one history row, and a write then a lookup on one row
     $display("cycle %0d: history row collisions", cycle);
@@ -2250,7 +2678,7 @@ module phe_top_tb;
       end
     end
     steps(80);
-    if (!(count_reads - reads_before == MC_CREDITS)) fail($sformatf("%0d reads issued with %0d credits", count_reads - reads_before, MC_CREDITS));
+    if (!(count_reads - reads_before == longint'(MC_CREDITS))) fail($sformatf("%0d reads issued with %0d credits", count_reads - reads_before, MC_CREDITS));
     reg_expect(8'h08, 32'd0, "CREDITS");
     credits_held = 1'b0;
     foreach (lines[index]) begin
@@ -2333,7 +2761,7 @@ module phe_top_tb;
 
   function automatic logic [LINE_ADDR_W-1:0] random_line();
     logic [LINE_ADDR_W-1:0] line;
-    line = {$urandom, $urandom};
+    line = LINE_ADDR_W'({$urandom, $urandom});
     line[LINE_ADDR_W-1] = 1'b0;
     return line;
   endfunction
@@ -2384,7 +2812,7 @@ module phe_top_tb;
           line = random_line();
           line[LINE_ADDR_W-1] = 1'b1;
         end
-        push_snoop(lane, line, $urandom_range(1, 0));
+        push_snoop(lane, line, 1'($urandom_range(1, 0)));
       end
     end
   endfunction
@@ -2472,7 +2900,7 @@ module phe_top_tb;
     end
     steps(2);
     for (int slice = 4; slice < 6; slice++) begin
-      push_snoop(slice, lines[slice], slice % 2);
+      push_snoop(slice, lines[slice], 1'(slice % 2));
     end
     drain(300);
 
@@ -2576,6 +3004,7 @@ module phe_top_tb;
     strict_stale = 1'b0;
     worst_hit_latency = 0;
     hit_latency_samples = 0;
+    exact_latency = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       demand_id_next[lane] = 0;
     end
