@@ -47,3 +47,11 @@ KLAYOUT_TECH = python3 $(FLOW_HOME)/util/generate_klayout_tech.py
 GDS_MERGE = GDS_ALLOW_EMPTY='$(6)' klayout -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(3)" \
   -rd seal_file= -rd layer_map= -rd out_file=$(5) -rd tech_file=$(4) -rm $(FLOW_HOME)/util/def2stream.py
 include tools/checks.mk
+include tools/power.mk
+
+# Top layout stages after placement
+# The top's detailed route is bounded in time, so the markers that it leaves
+# are judged by the stage's report and by sign-off, and the stage still saves
+# its database for the next one.
+LAYOUT_CHECKS_top_routed = placement power_grid clocked routed
+LAYOUT_CHECKS_top_final = placement power_grid clocked routed antennas
