@@ -90,8 +90,10 @@ if {$mode eq "func"} {
   set_port_budget $rclk_outside $rclk_chains 20 400 0 400
 
   # Resets
-  set_port_budget $mclk_outside {mrst_n} 0 0 0 0
-  set_port_budget $rclk_outside {rrst_n} 0 0 0 0
+  # Their delay is counted from the clock's edge at the port, not from the mean arrival at the registers,
+  # because the bound below is on the wire from the port and leaves the tree's latency out.
+  set_port_budget {-clock mclk} {mrst_n} 0 0 0 0
+  set_port_budget {-clock rclk} {rrst_n} 0 0 0 0
 
   # Each reset enters only its two-flop synchronizer in func, so it is an asynchronous input: one mclk
   # period bounds its wire from the port.

@@ -37,6 +37,9 @@ puts [format "place: arm closed to cells, x %.3f to %.3f, y %.3f to %.3f" \
 # Place the top's cells
 global_placement -timing_driven -density $place_density
 
+# Stitch scan chains by location
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # Repair slew, load and long wires
 # The test inputs are constant in func but switch in shift, so their nets get buffers too.
 estimate_parasitics -placement

@@ -49,3 +49,38 @@ set place_density 0.55
 # Signal wires get a repeater at least every 250 um, just above the stage length at which buffers on M4
 # and M5 give the least delay per micron (221 um); timing repair adds more where paths need them.
 set repeater_distance 250
+
+# Scan
+# The slices' chains pass through the top on scan_in and scan_out 0 to 31; the top's own mclk flops take
+# chains 32 to 39 and its rclk flops chain 40.
+set mclk_chain_numbers {32 33 34 35 36 37 38 39}
+set rclk_chain_number 40
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock trees
+# Port registers must sit within 30 ps of the mean clock arrival, so each tree's whole skew is held to that.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_fanout 16
+set clock_max_skew 30
+
+# Timing repair after the trees
+# Hold keeps 10 ps in hand for flat timing across the slices' edges; repair keeps 5% of each slew and
+# capacitance limit, since sign-off's extraction reads slews about 1% above the router's.
+set setup_margin 10
+set hold_margin 10
+set slew_margin 5
+set cap_margin 5
+
+# Routing
+# The global router takes a quarter of each layer's tracks off for the detailed router, as at placement.
+# Each detailed route stops after 15 minutes, whatever it has left.
+set route_adjustment 0.25
+set route_iterations 64
+set route_seconds 900
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -11,7 +11,7 @@ TOP_SETTINGS = flow/top/settings.tcl
 TOP_COMMON = flow/common/load.tcl flow/common/asap7.mk flow/top/wires.tcl $(TOP_SETTINGS) $(TOP_SDC) \
   tools/layout_stage.tcl tools/layout_stage_top.tcl
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-picture top-congestion top-check top-early top-early-placed \
+.PHONY: top-slice-views top-synth top-floorplan top-scan top-place top-picture top-congestion top-check top-early top-early-placed \
   top-clean
 
 # Fast corner of the kit
@@ -33,29 +33,39 @@ ASAP7_TYPICAL_CELL_LIBS = $(foreach vt,$(ASAP7_VT_LIST),$(call asap7_typical_lib
 # Slice trial views from the placed slice
 # Each corner is written in a session of its own, from the slice constraints without their driving cell.
 # Sign-off also wants a typical view of a hardened block.
-SLICE_VIEW_DB ?= $(BUILD)/phe_slice/5_place.odb
+SLICE_TRIAL_DB ?= $(BUILD)/phe_slice/5_place.odb
 SLICE_VIEW_SDC ?= constraints/phe_slice.sdc
-SLICE_VIEWS = $(TOP_BUILD)/slice_views
-SLICE_VIEW_LEF = $(SLICE_VIEWS)/phe_slice.lef
-SLICE_VIEW_SLOW_LIB = $(SLICE_VIEWS)/phe_slice_slow.lib
-SLICE_VIEW_FAST_LIB = $(SLICE_VIEWS)/phe_slice_fast.lib
-SLICE_VIEW_TYPICAL_LIB = $(SLICE_VIEWS)/phe_slice_typical.lib
+SLICE_TRIAL_VIEWS = $(TOP_BUILD)/slice_views
 slice_view = @echo "Slice view, $(1) corner"; \
-  FLOW_IN=$(SLICE_VIEW_DB) FLOW_SDC=$(SLICE_VIEWS)/views.sdc FLOW_LIBS="$(2)" FLOW_DONT_USE="$(ASAP7_DONT_USE)" \
-  FLOW_SETTINGS=flow/slice/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) VIEW_DIR=$(SLICE_VIEWS) \
-  FLOW_COMMON=flow/common $(call LAYOUT_RUN,$(SLICE_VIEWS)/$(1).log,flow/top/slice_views.tcl,plan) \
-  > /dev/null 2>&1 || (grep -E "ERROR|Error" $(SLICE_VIEWS)/$(1).log | tail -20; exit 1)
+  FLOW_IN=$(SLICE_TRIAL_DB) FLOW_SDC=$(SLICE_TRIAL_VIEWS)/views.sdc FLOW_LIBS="$(2)" FLOW_DONT_USE="$(ASAP7_DONT_USE)" \
+  FLOW_SETTINGS=flow/slice/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) VIEW_DIR=$(SLICE_TRIAL_VIEWS) \
+  FLOW_COMMON=flow/common $(call LAYOUT_RUN,$(SLICE_TRIAL_VIEWS)/$(1).log,flow/top/slice_views.tcl,plan) \
+  > /dev/null 2>&1 || (grep -E "ERROR|Error" $(SLICE_TRIAL_VIEWS)/$(1).log | tail -20; exit 1)
 
-top-slice-views: $(SLICE_VIEW_SLOW_LIB) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_TYPICAL_LIB)
-$(SLICE_VIEWS)/views.sdc: $(SLICE_VIEW_SDC)
+top-slice-views: $(addprefix $(SLICE_TRIAL_VIEWS)/phe_slice_,slow.lib fast.lib typical.lib)
+$(SLICE_TRIAL_VIEWS)/views.sdc: $(SLICE_VIEW_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-$(SLICE_VIEW_SLOW_LIB) $(SLICE_VIEW_LEF) &: $(SLICE_VIEW_DB) $(SLICE_VIEWS)/views.sdc flow/top/slice_views.tcl
+$(SLICE_TRIAL_VIEWS)/phe_slice_slow.lib $(SLICE_TRIAL_VIEWS)/phe_slice.lef &: $(SLICE_TRIAL_DB) \
+  $(SLICE_TRIAL_VIEWS)/views.sdc flow/top/slice_views.tcl
 	$(call slice_view,slow,$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS))
-$(SLICE_VIEW_FAST_LIB): $(SLICE_VIEW_DB) $(SLICE_VIEWS)/views.sdc flow/top/slice_views.tcl
+$(SLICE_TRIAL_VIEWS)/phe_slice_fast.lib: $(SLICE_TRIAL_DB) $(SLICE_TRIAL_VIEWS)/views.sdc flow/top/slice_views.tcl
 	$(call slice_view,fast,$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS))
-$(SLICE_VIEW_TYPICAL_LIB): $(SLICE_VIEW_DB) $(SLICE_VIEWS)/views.sdc flow/top/slice_views.tcl
+$(SLICE_TRIAL_VIEWS)/phe_slice_typical.lib: $(SLICE_TRIAL_DB) $(SLICE_TRIAL_VIEWS)/views.sdc flow/top/slice_views.tcl
 	$(call slice_view,typical,$(ASAP7_TYPICAL_CELL_LIBS) $(SLICE_MACRO_LIBS))
+
+# Slice views that the top is built with
+# The slice's final views once its flow has written them, else the trial views.
+SLICE_FINAL_VIEWS ?= $(BUILD)/phe_slice/final
+ifneq ($(wildcard $(SLICE_FINAL_VIEWS)/phe_slice_slow.lib),)
+SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+else
+SLICE_VIEWS ?= $(SLICE_TRIAL_VIEWS)
+endif
+SLICE_VIEW_LEF ?= $(SLICE_VIEWS)/phe_slice.lef
+SLICE_VIEW_SLOW_LIB ?= $(SLICE_VIEWS)/phe_slice_slow.lib
+SLICE_VIEW_FAST_LIB ?= $(SLICE_VIEWS)/phe_slice_fast.lib
+SLICE_VIEW_TYPICAL_LIB ?= $(SLICE_VIEWS)/phe_slice_typical.lib
 
 # Synthesis with the slices as black boxes
 # The slice's Liberty view comes last among the libraries, as the synthesis script wants macros.
@@ -85,8 +95,14 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(SLICE_VIEW_LEF) flow/top/floorpla
 	$(call top_stage,floorplan,$<,$@,grid)
 	@grep "^floorplan:" $(basename $@).log
 
+# Scan flops in place of the top's own flops
+top-scan: $(TOP_BUILD)/2_scan.odb
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/scan_swap.tcl $(TOP_COMMON)
+	$(call top_stage,scan_swap,$<,$@,grid)
+	@grep "^scan_swap:" $(basename $@).log
+
 TOP_PLACED = $(TOP_BUILD)/3_place.odb
-$(TOP_PLACED): $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl $(TOP_COMMON)
+$(TOP_PLACED): $(TOP_BUILD)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_COMMON)
 	$(call top_stage,place,$<,$@,placed)
 	@cat $(TOP_BUILD)/reports/place_summary.txt
 
@@ -120,3 +136,91 @@ top-early-placed: $(TOP_PLACED)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log $(TOP_BUILD)/*.def $(TOP_BUILD)/reports
+
+# Stages after placement, timed at both corners
+TOP_FAST_LIBS = $(ASAP7_FAST_CELL_LIBS) $(SLICE_VIEW_FAST_LIB)
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_CORNER_COMMON = $(TOP_COMMON) flow/top/corners.tcl flow/top/summary.tcl tools/layout_stage_corners.tcl
+top_corner_stage = @echo "Stage $(1) of $(TOP_TOP)"; mkdir -p $(TOP_BUILD)/reports; \
+  $(TOP_LAYOUT_ENV) $(5) FLOW_LIBS= FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
+  FLOW_FINAL=$(TOP_FINAL) FLOW_IN=$(2) FLOW_OUT=$(3) TOP_STAGE_SCRIPT=flow/top/$(1).tcl \
+  $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,tools/layout_stage_top.tcl,$(4)) > /dev/null 2>&1 && \
+  cat $(TOP_BUILD)/reports/$(1)_summary.txt || \
+  (rm -f $(3); grep -E "ERROR|Error|error|fail" $(basename $(3)).log | tail -20; exit 1)
+
+.PHONY: top-detail top-cts top-route top-final
+
+top-detail: $(TOP_BUILD)/6_detail_place.odb
+$(TOP_BUILD)/6_detail_place.odb: $(TOP_PLACED) flow/top/detail_place.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,detail_place,$<,$@,placed)
+
+# Clock trees and repair
+top-cts: $(TOP_BUILD)/8_shift_hold.odb
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,cts,$<,$@,clocked)
+$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/7_cts.odb flow/top/repair.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,repair,$<,$@,clocked)
+
+# Hold repair of the scan chains, under the shift constraints
+$(TOP_BUILD)/8_shift_hold.odb: $(TOP_BUILD)/8_repair.odb flow/top/shift_hold.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,shift_hold,$<,$@,clocked,SIGNOFF_MODE=shift)
+
+# Routing
+top-route: $(TOP_BUILD)/10_route.odb
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_shift_hold.odb flow/top/global_route.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,global_route,$<,$@,clocked)
+$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_global_route.odb flow/top/route.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,route,$<,$@,top_routed)
+
+# Fill, layout, netlist and parasitics
+TOP_FINAL_DEF = $(TOP_FINAL)/$(TOP_TOP).def
+$(TOP_BUILD)/11_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/10_route.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/11_final.odb,top_final)
+
+# GDS from the final DEF, the cells' layouts and the slices' layout
+# The memory macros inside the slices have no layout in the kit, so they stay empty cells.
+SLICE_GDS ?= $(BUILD)/phe_slice/final/phe_slice.gds
+TOP_GDS = $(TOP_FINAL)/$(TOP_TOP).gds
+$(TOP_FINAL)/klayout.lyt: $(TOP_FINAL_DEF)
+	$(KLAYOUT_TECH) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_VIEW_LEF) --reference-dir $(TOP_FINAL) > /dev/null
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_FINAL)/klayout.lyt $(SLICE_GDS)
+	@echo "GDS of $(TOP_TOP)"
+	@$(call GDS_MERGE,$(TOP_TOP),$(TOP_FINAL_DEF),$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(SLICE_GDS),$(TOP_FINAL)/klayout.lyt,$@,fake.*) > $(TOP_FINAL)/gds.log 2>&1 || \
+	  (rm -f $@; grep -E "ERROR" $(TOP_FINAL)/gds.log; exit 1)
+
+top-final: $(TOP_GDS) $(TOP_BUILD)/phe_top_routed.png
+
+# Picture of the routed top
+# The supply mesh over the whole die hides everything under it, so the picture leaves out M7 to M9.
+$(TOP_BUILD)/phe_top_routed.png: $(TOP_FINAL_DEF) flow/top/picture.tcl
+	PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_VIEW_LEF)" \
+	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_OUT=$@ $(PICTURE_RUN) flow/top/picture.tcl > $(@D)/picture_routed.log 2>&1
+
+# Slice views for the top's sign-off
+# Sign-off wants a typical view of a hardened block beside the slow and fast ones. Where the slice's final
+# views have none, one is written here from the slice's final layout and parasitics, beside copies of the
+# others, so that the four come from one layout.
+SLICE_BUILD_DIR ?= $(BUILD)/phe_slice
+ifeq ($(SLICE_VIEWS)$(wildcard $(SLICE_VIEWS)/phe_slice_typical.lib),$(SLICE_FINAL_VIEWS))
+TOP_SIGNOFF_VIEWS = $(TOP_BUILD)/slice_signoff_views
+$(TOP_SIGNOFF_VIEWS)/phe_slice_typical.lib: $(SLICE_VIEW_SLOW_LIB) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_LEF) \
+  flow/top/slice_typical_view.tcl
+	@mkdir -p $(@D)
+	cp $(SLICE_VIEW_SLOW_LIB) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_LEF) $(@D)/
+	@echo "Slice view, typical corner"
+	@FLOW_IN=$(SLICE_BUILD_DIR)/11_final.odb FLOW_SDC=$(SLICE_FINAL_VIEWS)/views.sdc \
+	  FLOW_LIBS="$(ASAP7_TYPICAL_CELL_LIBS) $(SLICE_MACRO_LIBS)" FLOW_DONT_USE="$(ASAP7_DONT_USE)" \
+	  FLOW_SETTINGS=flow/slice/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
+	  SLICE_SPEF=$(SLICE_FINAL_VIEWS)/phe_slice.spef VIEW_DIR=$(@D) \
+	  $(call LAYOUT_RUN,$(@D)/typical.log,flow/top/slice_typical_view.tcl,plan) > /dev/null 2>&1 || \
+	  (rm -f $@; grep -E "ERROR|Error" $(@D)/typical.log | tail -20; exit 1)
+else
+TOP_SIGNOFF_VIEWS = $(SLICE_VIEWS)
+endif
+
+# Quick sign-off of the routed top: timing and electrical limits
+top-signoff-quick: $(TOP_GDS) $(TOP_SIGNOFF_VIEWS)/phe_slice_typical.lib
+	$(SIGNOFF_RUN) signoff/phe_top.toml -D slice_views=$(TOP_SIGNOFF_VIEWS) -j $(TOOL_THREADS) --only slack,electrical \
+	  --out $(BUILD)/signoff_top_quick

@@ -1,0 +1,49 @@
+# Top finishing
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+set started [clock seconds]
+set final $::env(FLOW_FINAL)
+file mkdir $final
+
+# Fill every row gap
+# Plain fillers only: decap cells placed after routing can come too close to the wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# Check routing
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+
+# Check port buffers
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {mclk rclk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      error "finish: port [$bterm getName] meets [[$iterm getInst] getName] with no buffer between"
+    }
+  }
+}
+
+# Write database, layout and netlist before extraction, which drops the router's patches
+write_db $::env(FLOW_OUT)
+write_def $final/$::env(FLOW_TOP).def
+write_verilog -remove_cells [list TAPCELL_* FILLER*] $final/$::env(FLOW_TOP).v
+write_sdc $final/$::env(FLOW_TOP).sdc
+
+# Extract and time at both corners
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -pairs
+write_spef $final/$::env(FLOW_TOP).spef
+read_spef $final/$::env(FLOW_TOP).spef
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -digits 1 > $reports/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.txt
+report_clock_skew -digits 1 > $reports/final_skew.txt
+write_summary finish $started
