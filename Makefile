@@ -28,6 +28,15 @@ mutants-signoff:
 # checks, equivalence of that netlist, and early sign-off of both levels
 ci: bench-signoff mutants-signoff slice-place slice-check slice-eqcheck slice-early top-early
 
+# Pictures for the README, drawn from the latest placed or routed DEF
+.PHONY: pictures
+PICTURE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) build/phe_slice/final/phe_slice.lef
+pictures:
+	python3 scripts/layout_picture.py --def build/phe_slice/final/phe_slice.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/images/phe_slice.png --width 320
+	python3 scripts/layout_picture.py --def build/phe_top/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/images/phe_top.png --width 480
+
 include tools/tools.mk
 -include flow/slice/slice.mk
 -include flow/top/top.mk
