@@ -79,11 +79,12 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
      - Two fills in cycles 3 and 4 delay the read of a hit matched in cycle 2, and beat
        0 leaves in cycle 8.
      - medium
-     - A demand read wins. A colliding fill waits one cycle, and only a second fill
-       during that wait takes the port.
+     - A demand read wins. A colliding fill waits, and only a second fill during that
+       wait takes the port. With the notice on ``rd_next`` (B4) one waiting fill leaves
+       the hit at 7 cycles, and a read that a second fill displaces gives cycle 8.
      - ``+test=latency`` and ``+test=workload`` (worst hit 7 cycles), ``+test=collide``
-       (one and two fills around a hit). Listed miss against the plan's condition: with
-       the spare cycle used (B1), one colliding fill now gives cycle 8 (B4).
+       (one and two fills around a hit), ``make model`` (``pipeline_held_return_request``).
+       Listed miss: bench case for one waiting fill, to be added.
    * - R7
      - After a lone ``mrst_n`` in mid-traffic an entry is reallocated, the old read for
        its tag returns first, and a demand for the new line gets old data. Credits owed
@@ -242,11 +243,14 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
        the read-data register and a second fill arrives, the fill takes the macro port,
        and the grant finds no line ready for beat 0. Found by the pipeline model.
      - high
-     - ``ret_req`` is raised in the read cycle only when no fill is waiting, and one
-       cycle later otherwise. The first beat of such a hit comes in cycle 8.
-     - ``make model`` (``pipeline_early_return_request``, ``pipeline_three``). Listed
-       miss: the fills of ``+test=collide`` arrive outside this window, so no bench run
-       reaches cycle 8 yet.
+     - The read fan-out captures read data in a port register at the notch and sends
+       each slice ``rd_next`` one cycle before ``rd_valid``. ``ret_req`` is held back one
+       cycle only when a fill waits at the line read and ``rd_next`` shows a second one
+       arriving. One waiting fill then leaves the first beat in cycle 7, and a displaced
+       read gives cycle 8.
+     - ``make model`` (``pipeline_early_return_request``,
+       ``pipeline_held_return_request``, ``pipeline_three``). Listed miss: bench case for
+       one waiting fill, to be added.
    * - B5
      - The kit's abstract of ``fakeregfile_128x64`` starts its supply bars 48 nm from
        the macro edge, too close to its pins. Detailed routing of the slice stopped at

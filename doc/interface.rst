@@ -410,12 +410,12 @@ Latency and throughput
 ----------------------
 
 A demand that is not held in steering gets its response in cycle 5. A hit on a filled
-line is uncontended when the return port is free and no fill collides with the line
-read in its slice. ``ret_valid`` with beat 0 then comes in cycle 7, the limit, and beat
-1 in cycle 8. A fill collides when it waits in the slice's read-data register in the
-cycle in which the line is due to be read, as read data for that slice at the
-``mc_rd_*`` ports in cycle 2 of the demand does. The first beat then comes in cycle 8,
-and one cycle later for each further fill that takes the macro port from the read. A
+line is uncontended when the return port is free and no fill takes the macro port from
+the line read in its slice. ``ret_valid`` with beat 0 then comes in cycle 7, the limit,
+and beat 1 in cycle 8. One fill waiting at the line read does not delay the hit. The
+read loses the port only when a second fill arrives while one waits, as with read data
+for that slice at the ``mc_rd_*`` ports in cycles 1 and 2 of the demand. The first beat
+then comes in cycle 8, and one cycle later for each further fill that takes the port. A
 demand that hits an entry still waiting for its data gets its hit response in cycle 5,
 and the line follows after the data arrives. The testbench's ``latency`` run reports the
 worst uncontended hit as ``hit_latency_cycles``.
@@ -618,10 +618,10 @@ order is free and either outcome given is correct.
        is a repeat.
    * - A fill and a demand read at the line macros
      - Both succeed and the returned data is always the line as filled. The read wins,
-       and the fill waits one cycle in the slice's read-data input register. Only a
-       second fill arriving during that wait takes the port from the read. A fill
-       waiting when the line read is due holds the return request back one cycle, so the
-       first beat comes in cycle 8, and each fill that takes the port adds a cycle.
+       and the fill waits in the slice's read-data input register without delaying the
+       hit. Only a second fill arriving during that wait takes the port from the read,
+       which is then repeated in the next cycle. The first beat then comes in cycle 8,
+       and each further fill that takes the port adds a cycle.
    * - A demand near the read data for its entry
      - Whether the demand meets WAIT or FILLED does not change the outcome. With
        ``mc_rd_err`` the order is free. The demand either misses, or hits and returns

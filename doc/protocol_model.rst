@@ -19,7 +19,7 @@ it. A run fails when the verifier reports an error, when it does not finish with
 verifier threads (2). Each run leaves its model, verifier and log in ``build/model/``, and
 the log holds the full trace of any error.
 
-The target runs three configurations of the design and five seeded faults. A seeded run
+The target runs three configurations of the design and six seeded faults. A seeded run
 passes only when the verifier stops with the expected message.
 
 .. list-table::
@@ -38,13 +38,14 @@ passes only when the verifier stops with the expected message.
    * - ``pipeline``
      - 2 lines, 2 entries
      - no error, drains
-     - 118,017
-     - 65 s
+     - 115,749
+     - 77 s
    * - ``pipeline_three``
-     - 3 lines, 3 entries, one input a cycle, no snoops, no drain check
+     - 3 lines, 3 entries, one input a cycle, no snoops, early reads granted at once, no
+       drain check
      - no error
-     - 897,901
-     - 167 s
+     - 552,061
+     - 180 s
    * - ``protocol_no_rule_h``
      - as ``protocol``
      - two writers of one line
@@ -59,19 +60,25 @@ passes only when the verifier stops with the expected message.
      - as ``protocol``
      - stale line returned as a normal hit
      - stops at the error
-     - under 1 s
+     - 1 s
    * - ``pipeline_live_compare``
      - as ``pipeline``
      - hit vectors not one-hot
      - stops at the error
-     - 4 s
+     - 5 s
    * - ``pipeline_early_return_request``
-     - as ``pipeline_three``
+     - 3 lines, 3 entries, one input a cycle, no snoops
      - return grant without a line ready
      - stops at the error
-     - 10 s
+     - 23 s
+   * - ``pipeline_held_return_request``
+     - as ``pipeline``
+     - return request late for a line read
+     - stops at the error
+     - 9 s
 
-The whole target takes about five minutes, of which about one minute is compilation.
+The whole target took 5 minutes 51 seconds with the machine under load, of which about
+one minute is compilation.
 
 Message model
 -------------
@@ -108,13 +115,20 @@ Slice pipeline model
 --------------------
 
 ``model/phe_slice_pipeline.m`` moves one slice forward one clock cycle per step. Each step
-takes a hint, a demand, a snoop, read data, an early-read grant and a return grant as
-inputs, within the rules of the top that drives them. Its state is the slice's registers
-and tables: the input registers, the read-data input register, the hint stage with the
-history row (both lines share one row, so their hints alias), the entry states, the
-launcher queue, the request bus, the tracker write buffer, the return queue, the line read,
-the macro output and the line hold register. Ghost flags record whether each entry's line
-and tracker rows were written for its current allocation.
+takes a hint, a demand, a snoop, read data, ``rd_next``, an early-read grant and a return
+grant as inputs, within the rules of the top that drives them. ``rd_next`` is high only
+while a read is out or on the request bus, and read data follows it in the next step. Its
+state is the slice's registers and tables: the input registers, the read-data input
+register, the hint stage with the history row (both lines share one row, so their hints
+alias), the entry states, the launcher queue, the request bus, the tracker write buffer,
+the return queue, the line read, the macro output and the line hold register. Ghost flags
+record whether each entry's line and tracker rows were written for its current
+allocation.
+
+The model keeps ``rd_next`` only while a fill waits for a line read, the one case in
+which the slice looks at it. In every other cycle the next step's read data is chosen
+freely. That gives the same inputs with fewer states (115,749 in the two-entry run
+against 150,741 with ``rd_next`` kept in every cycle).
 
 The model checks the following:
 
@@ -126,12 +140,16 @@ The model checks the following:
 * every hit gets exactly one line return, and an entry is freed only when its line has left;
 * the launcher is never granted while empty, the read-data input register is never
   overwritten, and a return grant always finds its line ready for beat 0 in the next cycle;
+* ``ret_req`` is high in every cycle in which a line read keeps the macro port, so a fill
+  that only waits never delays a hit;
 * from every state the slice can drain (two-entry run only).
 
 The two-entry run cannot have three reads out, because a line holds at most one entry, so
 the read port conflict with two fills needs three lines and three entries. That run limits
-each cycle to one input and leaves out snoops and the drain check, which together would
-take over five minutes.
+each cycle to one input, grants each early read as soon as the top may, and leaves out
+snoops and the drain check, which together would take over five minutes. Prompt grants
+only remove orders in which an early read waits longer for its grant. The read data can
+still arrive any number of cycles after the read.
 
 Decisions
 ---------
@@ -166,12 +184,16 @@ Slice
 #. An entry becomes FILLED, or RETURNING from DEMANDED, in the cycle in which its line is
    written into the line macros. A demand that meets FILLED therefore always finds the line
    in the macros.
-#. A fill in the read-data input register waits while a line read holds the macro port. It
-   takes the port from the read only when new read data arrives in the same cycle, so
-   ``rd_valid`` steers the port in its own cycle. The read then repeats in the next cycle.
-#. ``ret_req`` is raised in the cycle of the line read only when the read-data input
-   register is empty in that cycle. Otherwise it is raised one cycle later, from the macro
-   output. This is the fix for the counterexample below.
+#. A fill in the read-data input register waits while a line read holds the macro port,
+   also when its entry is DROPPED and it writes nothing. It takes the port from the read
+   only when new read data arrives in the same cycle, so ``rd_valid`` steers the port in
+   its own cycle. The read then repeats in the next cycle.
+#. The top sends ``rd_next`` one cycle before ``rd_valid``. ``ret_req`` is raised in the
+   cycle of the line read unless a fill waits in the read-data input register in that
+   cycle and ``rd_next`` was high in the cycle before, which is exactly when the fill
+   takes the port. It is then raised in the next cycle, with the repeated read. This is
+   the fix for the ``pipeline_early_return_request`` counterexample below, and one
+   waiting fill does not delay the hit.
 #. The line hold register takes one line. The next line's macro read may start in the cycle
    in which beat 0 leaves, so lines can follow each other at one beat per cycle.
 #. An entry stays RETURNING until beat 1 has left the slice and is freed in that cycle. A
@@ -203,8 +225,8 @@ Counterexamples and tests
 -------------------------
 
 The design passes in every configuration. The counterexamples below come from the seeded
-faults and from the line return rule as first written. Each one names the testbench run
-that must cover it.
+faults, two of which are earlier versions of the return request rule. Each one names the
+testbench run that must cover it.
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +258,19 @@ that must cover it.
      - ``collide``
    * - ``pipeline_early_return_request``
      - Entries 0, 1 and 2 have reads out. Entry 0 fills and a demand hits it in cycle 2.
-       Read data for entry 1 arrives in cycle 2 and for entry 2 in cycle 3. In cycle 3 the
-       fill for entry 1 takes the port from the line read, yet ``ret_req`` is already high.
-       The grant comes in cycle 4 and beat 0 must leave in cycle 5, but the line is read
-       only in cycle 4 and is ready for cycle 6.
+       Read data for entry 1 arrives in cycle 2, with ``rd_next`` high, and for entry 2 in
+       cycle 3. In cycle 3 the fill for entry 1 takes the port from the line read, yet a
+       ``ret_req`` that ignores the fills is already high. The grant comes in cycle 4 and
+       beat 0 must leave in cycle 5, but the line is read only in cycle 4 and is ready
+       for cycle 6.
      - ``latency``, ``collide``
+   * - ``pipeline_held_return_request``
+     - Entries 0 and 1 have reads out. A demand hits entry 0 in cycle 2, in which its fill
+       is written, and read data for entry 1 arrives in the same cycle with ``rd_next``
+       low. In cycle 3 the line is read and the fill for entry 1 only waits, but a
+       ``ret_req`` held back for any waiting fill is low, so the first beat would leave a
+       cycle late (cycle 8 at the ports).
+     - ``collide`` (bench case for one waiting fill, to be added)
 
 The runs ``workload`` and ``random`` must keep the assertions that every demand gets exactly
 one response, every hit exactly one line return and every read its data, which are the

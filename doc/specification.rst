@@ -125,7 +125,8 @@ The top contains the following units.
      - Round-robin merge of the slices' early reads onto the controller's credit-based
        request channel, one a cycle
    * - ``phe_read_fanout``
-     - Read data from the notch to the slices, one register for each side of the notch
+     - Read data from the notch to the slices through a port register and one register
+       for each side of the notch, with ``rd_next`` one cycle ahead of ``rd_valid``
    * - ``phe_return_merge``
      - Round-robin merge of line returns, two beats a line without interleaving, into an
        east output queue of four beats (an arrival register and a three-slot store), and
@@ -156,7 +157,8 @@ Slice boundary
 --------------
 
 Slice outputs come straight from registers, and most slice inputs go straight to
-registers. ``wake`` and ``rd_valid`` also drive clock-gate enables. ``req_grant`` and
+registers. ``wake`` and ``rd_valid`` also drive clock-gate enables, and ``rd_next`` goes
+through a few gates into the ``ret_req`` register. ``req_grant`` and
 ``ret_grant`` pop their queues and select what the request-bus and return registers
 load, which takes about 340 ps of the slice's budget on the return data (run S4). The
 slice acts on its ``mrst_n`` synchronously, because the top sends it the reset that it
@@ -177,8 +179,9 @@ has already synchronized.
        the OR of the three steered valids and opens the gate of the slice input
        registers early in the cycle.
    * - ``rd_*``
-     - One read line for one cycle, only to the slice named by the tag. There is no
-       back-pressure, and the slice must take a line in any cycle.
+     - One read line for one cycle, only to the slice named by the tag. ``rd_next`` is
+       high in the cycle before ``rd_valid``. There is no back-pressure, and the slice
+       must take a line in any cycle.
    * - ``req_valid``, ``req_more``, ``req_grant``, ``req_bus_*``
      - ``req_valid`` is high while the launcher queue is not empty and ``req_more``
        while it holds two or more. The top's grant lasts one cycle. A slice granted in
@@ -248,13 +251,22 @@ cycle.
 
 The slice reads the line macros in cycle 4 without waiting for the grant, and holds the
 line in registers if the grant comes late. A hit is uncontended when the return port is
-free and no fill collides with its line read, and its first beat then comes in cycle 7,
-the limit given in :doc:`interface`. A fill that is waiting in the slice's read-data
-register in cycle 4 holds ``ret_req`` back by one cycle, and the first beat comes in
-cycle 8. The request waits because a second fill arriving in that cycle would take the
-macro port from the line read, and a grant must never find its line missing. Each fill
-that does take the port delays the beat by one more cycle. A lane that loses steering
-keeps its request at its head, and each lane is served in order.
+free and no fill takes the macro port from its line read, and its first beat then comes
+in cycle 7, the limit given in :doc:`interface`. A fill that waits in the slice's
+read-data register in cycle 4 does not delay the hit, because the read wins the port and
+the fill is written later. Only a second fill arriving while the first waits takes the
+port, because the register is needed for the new line. The read then repeats in cycle 5,
+and the first beat comes in cycle 8. Each further fill that takes the port delays the
+beat by one more cycle.
+
+``ret_req`` for cycle 4 is registered at the end of cycle 3, and a grant must never find
+its line missing. The slice therefore has to know in cycle 3 whether a second fill will
+arrive in cycle 4. The top gives it that notice on ``rd_next``, one cycle before
+``rd_valid``. The slice holds ``ret_req`` back only when a fill will be waiting at the
+line read and ``rd_next`` is high, and raises it with the repeated read in cycle 5.
+
+A lane that loses steering keeps its request at its head, and each lane is served in
+order.
 
 The plan steered a request in cycle 1 straight into the slice input register and kept
 one cycle under the latency limit for a repeater stage. Placement of the top showed that
@@ -275,10 +287,16 @@ state in one cycle (run T9).
 
 The hint path continues after allocation. The launcher is a queue of entry numbers,
 ``ENTRIES`` deep. The arbiter grants one slice a cycle, round robin, and only while it
-holds a credit. The controller's read data is captured at the notch in one register for
-each side (the west side serves slices 0, 1, 4, 5, 6 and 7, the east side slices 2 and
-3). Each register loads only a line for its own side and passes it to the one slice
-named by the tag in the next cycle.
+holds a credit. The controller's read data is captured at the notch in a plain port
+register on the ungated clock, because the port budget leaves no time for a clock-gate
+enable decoded from ``mc_rd_valid``. In the next cycle ``rd_next`` goes to the slice
+named by the tag, and the line moves into one register for each side (the west side
+serves slices 0, 1, 4, 5, 6 and 7, the east side slices 2 and 3), which loads only a
+line for its own slices. In the cycle after that the slice sees ``rd_valid`` with the
+line and captures it in its read-data register. Read data at the ports in cycle t
+therefore reaches the slice in cycle t+2, one cycle later than a single side register
+would bring it. No latency limit covers that path, and the extra cycle gives the slice
+its notice on ``rd_next``.
 
 Entries and memories
 --------------------
@@ -553,8 +571,8 @@ where the paths to the six slices 0, 1, 4, 5, 6 and 7 cross it.
      - Count
    * - Steered lanes, six slices of 172 (``wake``, hint, demand and snoop)
      - 1,032
-   * - Read data bus of the west side with six ``rd_valid``
-     - 528
+   * - Read data bus of the west side with six ``rd_valid`` and six ``rd_next``
+     - 534
    * - Return bus, OR-merged, with ``ret_req`` and ``ret_grant`` of six slices
      - 303
    * - Early-read bus, OR-merged, with ``req_valid``, ``req_more`` and ``req_grant``
@@ -568,7 +586,7 @@ where the paths to the six slices 0, 1, 4, 5, 6 and 7 cross it.
    * - Scan, six slices of 8
      - 48
    * - Total
-     - 2,142
+     - 2,148
 
 M2, M4 and M6 have pitches of 36, 48 and 64 nm, which is 64 tracks per um, or about 56
 after the rails and supply straps. The plan took about half of those as usable, 28 wires

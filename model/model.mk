@@ -12,7 +12,7 @@ model:
 	$(MODEL_RUN) protocol model/phe_protocol.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) pass
 	$(MODEL_RUN) pipeline model/phe_slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) pass
 	$(MODEL_RUN) pipeline_three model/phe_slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) pass \
-	  LINES=3 ENTRIES=3 SINGLE_INPUT=1 CHECK_DRAIN=0
+	  LINES=3 ENTRIES=3 SINGLE_INPUT=1 CHECK_DRAIN=0 PROMPT_GRANT=1
 	$(MODEL_RUN) protocol_no_rule_h model/phe_protocol.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) \
 	  "two writers of one line" FAULT=1
 	$(MODEL_RUN) protocol_demand_passes_snoop model/phe_protocol.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) \
@@ -23,3 +23,5 @@ model:
 	  "hit vectors one-hot" FAULT=2
 	$(MODEL_RUN) pipeline_early_return_request model/phe_slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) \
 	  "return grant without a line ready" LINES=3 ENTRIES=3 SINGLE_INPUT=1 FAULT=1
+	$(MODEL_RUN) pipeline_held_return_request model/phe_slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) $(MODEL_SECONDS) \
+	  "return request late for a line read" FAULT=3

@@ -4,7 +4,8 @@ const
   LINES: 2;
   ENTRIES: 2;
 
-  -- 0 is the design; seeded faults: 1 early return request, 2 live compare skips DROPPED
+  -- 0 is the design; seeded faults: 1 return request that ignores fills, 2 live compare skips
+  -- DROPPED, 3 return request held for any waiting fill (ignores rd_next)
   FAULT: 0;
 
   -- 1 limits each cycle to one hint, demand or fill, with no snoops (used with three entries)
@@ -12,6 +13,9 @@ const
 
   -- 0 leaves out the drain check, which takes too long with three entries
   CHECK_DRAIN: 1;
+
+  -- 1 grants each early read as soon as the top may (used with three entries)
+  PROMPT_GRANT: 0;
 
 type
   Line: 0..LINES-1;
@@ -45,6 +49,9 @@ var
   snoop_line: Line;
   fill_valid: boolean;
   fill_entry: EntryIndex;
+
+  -- rd_next, read data arrives in the next cycle (kept only while the slice looks at it)
+  fill_next: boolean;
 
   -- hint pipeline and history row
   allocate_valid: boolean;
@@ -158,9 +165,9 @@ end;
 -- One clock cycle of the slice
 
 procedure cycle(hint_in: LineInput; demand_in: LineInput; snoop_in: LineInput;
-                fill_in: EntryInput; request_grant: boolean; return_grant: boolean);
+                fill_in: EntryInput; next_in: boolean;
+                request_grant: boolean; return_grant: boolean);
 var fill_stays: boolean;
-var fill_needs_port: boolean;
 var read_stalled: boolean;
 var tracker_port_busy: boolean;
 var buffer_draining: boolean;
@@ -177,6 +184,13 @@ var new_read: boolean;
 var f: EntryIndex;
 begin
   launch_before := launch_count;
+
+  -- decide the macro port
+  fill_stays := fill_valid & read_valid & fill_in = 0;
+  read_stalled := fill_valid & read_valid & fill_in != 0;
+  if read_valid & !read_stalled then
+    assert return_request "return request late for a line read";
+  end;
 
   -- match snoop first
   if snoop_valid then
@@ -216,19 +230,13 @@ begin
   end;
 
   -- then read data from the input register
-  fill_stays := false;
-  read_stalled := false;
   if fill_valid then
     f := fill_entry;
     assert entry[f].read = READ_ARRIVED "fill for an entry without a read";
-    fill_needs_port := entry[f].state = WAIT | entry[f].state = DEMANDED;
-    if fill_needs_port & read_valid & fill_in = 0 then
-      fill_stays := true;
-    else
+    if !fill_stays then
       entry[f].read := READ_NONE;
-      if fill_needs_port then
+      if entry[f].state = WAIT | entry[f].state = DEMANDED then
         entry[f].line_written := true;
-        read_stalled := read_valid;
       end;
       switch entry[f].state
       case WAIT:
@@ -410,23 +418,39 @@ begin
   granted_before := request_grant;
   line_ready := output_valid | hold = HOLD_WAITING;
   return_request_before := return_request;
-  return_request := line_ready | (read_valid & (FAULT = 1 | !fill_valid));
+  return_request := line_ready | (read_valid & (FAULT = 1 | !(fill_valid & (FAULT = 3 | next_in))));
+
+  -- rd_next matters only with a fill waiting for a line read
+  if read_valid & fill_valid then
+    fill_next := next_in;
+  else
+    undefine fill_next;
+  end;
 end;
 
 -- Inputs of one cycle
 
 ruleset hint_in: LineInput; demand_in: LineInput; snoop_in: LineInput;
-        fill_in: EntryInput; request_grant: boolean; return_grant: boolean do
+        fill_in: EntryInput; next_in: boolean;
+        request_grant: boolean; return_grant: boolean do
   rule "clock"
-    (fill_in = 0 | entry[fill_in - 1].read = READ_OUT)
+    (isundefined(fill_next)
+     ? fill_in = 0 | entry[fill_in - 1].read = READ_OUT
+     : (fill_next ? fill_in != 0 & entry[fill_in - 1].read = READ_OUT : fill_in = 0))
+    -- rd_next is offered only where the slice can look at it in the next cycle
+    & (!next_in
+       | (fill_in != 0
+          & (fill_valid | (!read_valid & (return_count > 0 | demand_valid)))
+          & (bus_valid | exists e: EntryIndex do entry[e].read = READ_OUT & fill_in != e + 1 end)))
     & (SINGLE_INPUT = 0
        | (snoop_in = 0
           & (hint_in != 0 ? 1 : 0) + (demand_in != 0 ? 1 : 0) + (fill_in != 0 ? 1 : 0) <= 1))
     & (!request_grant | (request_before & (!granted_before | request_more_before)))
+    & (PROMPT_GRANT = 0 | request_grant = (request_before & (!granted_before | request_more_before)))
     & (!return_grant | (return_request_before & grant_age = 2))
   ==>
   begin
-    cycle(hint_in, demand_in, snoop_in, fill_in, request_grant, return_grant);
+    cycle(hint_in, demand_in, snoop_in, fill_in, next_in, request_grant, return_grant);
   end;
 end;
 
@@ -442,6 +466,7 @@ begin
   demand_valid := false;
   snoop_valid := false;
   fill_valid := false;
+  undefine fill_next;
   allocate_valid := false;
   history_valid := false;
   buffer_valid := false;
