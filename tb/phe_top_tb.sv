@@ -176,6 +176,9 @@ module phe_top_tb;
   int worst_hit_latency;
   int hit_latency_samples;
   bit exact_latency;
+  bit hit_timed;
+  longint demand_accept_cycle [logic [LINE_ADDR_W-1:0]];
+  longint beat0_cycle [logic [LINE_ADDR_W-1:0]];
 
   // reset bookkeeping
   longint mrst_low_cycle;
@@ -711,7 +714,7 @@ module phe_top_tb;
     ret.stale = STALE_NONE;
     ret.accept_cycle = demand.accept_cycle;
     ret.hit_cycle = match_cycle;
-    ret.timed = 1'b0;
+    ret.timed = hit_timed;
     if (ghost != null) begin
       ret.owners = ghost.owners;
       ret.data = ghost.data;
@@ -970,6 +973,7 @@ module phe_top_tb;
       check_beat(ret, 0);
       beat_line = ret;
       beat_stale0 = ret_stale;
+      beat0_cycle[ret.line] = cycle;
 
       // entry freed by its read-out
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -982,7 +986,7 @@ module phe_top_tb;
       end
 
       // hit latency
-      if (ret.filled_at_hit) begin
+      if (ret.filled_at_hit && ret.timed) begin
         if (int'(cycle - ret.accept_cycle) > worst_hit_latency) begin
           worst_hit_latency = int'(cycle - ret.accept_cycle);
         end
@@ -1219,6 +1223,7 @@ module phe_top_tb;
         demand.slice = home_slice(demand.line);
         demand.accept_cycle = cycle;
         demands_out[lane].push_back(demand);
+        demand_accept_cycle[demand.line] = cycle;
         if (trace) begin
           $display("cycle %0d: demand lane %0d id %0d line %h", cycle, lane, demand.id, demand.line);
         end
@@ -1505,6 +1510,16 @@ module phe_top_tb;
 
   function automatic bit read_issued(logic [LINE_ADDR_W-1:0] line);
     return read_issue_cycle.exists(line);
+  endfunction
+
+  // read out at the controller and due, so releasing it sends it in the next cycle
+  function automatic bit read_due(logic [LINE_ADDR_W-1:0] line);
+    foreach (reads_pending[index]) begin
+      if (reads_pending[index].line == line) begin
+        return reads_pending[index].due <= cycle;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1817,6 +1832,107 @@ module phe_top_tb;
     steps(14);
   endtask
 
+  // Read data at mc_rd_* in cycle t of a demand is in the port register in cycle t + 1, reaches the
+  // slice in t + 2 from its side register, and sits in the slice's read-data register in t + 3. The hit
+  // is matched in cycle 3 and reads its line in cycle 4, so a fill at t = 1 is the only one that waits
+  // at the read, and a second fill at t = 2 arrives while it waits and takes the port. That pair alone
+  // gives beat 0 in cycle 8. Every other case must give cycle 7.
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_LAST = 4;
+
+  // one hit in every slice with one or two fills for other waiting entries at a fixed offset
+  task automatic fill_sweep(int fills, int offset, int row_base);
+    logic [LINE_ADDR_W-1:0] hit_line [SLICES];
+    logic [LINE_ADDR_W-1:0] fill_line [SLICES][2];
+    int expected;
+    int latency;
+    int count;
+    string seen;
+
+    // hint the hit line and the fill lines, holding the fills at the controller
+    for (int slice = 0; slice < SLICES; slice++) begin
+      hit_line[slice] = fresh_line(slice, row_base);
+      push_hint(slice, hit_line[slice]);
+      for (int index = 0; index < fills; index++) begin
+        fill_line[slice][index] = fresh_line(slice, row_base + 1 + index);
+        hold_line[fill_line[slice][index]] = 1'b1;
+        push_hint(slice, fill_line[slice][index]);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_filled(hit_line[slice], 300);
+      for (int index = 0; index < fills; index++) begin
+        count = 0;
+        while (!read_due(fill_line[slice][index])) begin
+          step();
+          count++;
+          if (!(count < 300)) fail($sformatf("fill line %h never became due at the controller", fill_line[slice][index]));
+        end
+      end
+    end
+
+    // hit each slice alone, its fills released around the demand
+    expected = (fills == 2 && offset == 1) ? HIT_LATENCY + 1 : HIT_LATENCY;
+    hit_timed = fills == 1;
+    seen = "";
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (offset < 0) begin
+        for (int index = 0; index < fills; index++) begin
+          release_line(fill_line[slice][index]);
+        end
+        steps(-offset);
+        push_demand($urandom_range(LANES - 1, 0), hit_line[slice]);
+      end
+      else begin
+        push_demand($urandom_range(LANES - 1, 0), hit_line[slice]);
+        steps(offset);
+        for (int index = 0; index < fills; index++) begin
+          release_line(fill_line[slice][index]);
+        end
+      end
+      count = 0;
+      while (!beat0_cycle.exists(hit_line[slice])) begin
+        step();
+        count++;
+        if (!(count < 40)) fail($sformatf("slice %0d: hit line %h did not return", slice, hit_line[slice]));
+      end
+      steps(6);
+
+      // the fills came at the intended offsets
+      for (int index = 0; index < fills; index++) begin
+        if (!(data_sent_cycle.exists(fill_line[slice][index]) && data_sent_cycle[fill_line[slice][index]] - demand_accept_cycle[hit_line[slice]] == longint'(offset) + longint'(index))) begin
+          fail($sformatf("slice %0d: fill %0d not sent at offset %0d of the demand", slice, index, offset + index));
+        end
+      end
+      latency = int'(beat0_cycle[hit_line[slice]] - demand_accept_cycle[hit_line[slice]]);
+      if (!(latency == expected)) fail($sformatf("slice %0d: hit with %0d fills from offset %0d, beat 0 after %0d cycles, expected %0d", slice, fills, offset, latency, expected));
+      seen = {seen, $sformatf(" %0d", latency)};
+    end
+    drain(200);
+    if (fills == 1) begin
+      $display("cycle %0d: one fill from offset %0d, beat 0 after%s cycles", cycle, offset, seen);
+    end
+    else begin
+      $display("cycle %0d: two fills from offset %0d, beat 0 after%s cycles", cycle, offset, seen);
+    end
+
+    // demand the filled lines, which must return as filled
+    hit_timed = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < fills; index++) begin
+        push_demand((slice + index) % LANES, fill_line[slice][index]);
+        step();
+      end
+    end
+    drain(300);
+    hit_timed = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < fills; index++) begin
+        if (!(beat0_cycle.exists(fill_line[slice][index]))) fail($sformatf("slice %0d: filled line %h did not return", slice, fill_line[slice][index]));
+      end
+    end
+  endtask
+
   task automatic run_latency();
     logic [LINE_ADDR_W-1:0] line_a [SLICES];
     logic [LINE_ADDR_W-1:0] line_z [SLICES];
@@ -1903,9 +2019,17 @@ module phe_top_tb;
     end
     drain(400);
 
+    // one fill, then two in consecutive cycles, at every offset around the hit
+    $display("cycle %0d: fills for other entries around a hit", cycle);
+    for (int fills = 1; fills <= 2; fills++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        fill_sweep(fills, offset, 3 * (offset - SWEEP_FIRST) + 30 * fills);
+      end
+    end
+
     uncontended_hits = hit_latency_samples;
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
-    if (!(uncontended_hits == 3 * SLICES)) fail($sformatf("%0d uncontended hits measured, expected %0d", uncontended_hits, 3 * SLICES));
+    if (!(uncontended_hits == (3 + SWEEP_LAST - SWEEP_FIRST + 1) * SLICES)) fail($sformatf("%0d uncontended hits measured, expected %0d", uncontended_hits, (3 + SWEEP_LAST - SWEEP_FIRST + 1) * SLICES));
     if (!(worst_hit_latency <= HIT_LATENCY)) fail($sformatf("uncontended hit latency %0d, limit %0d", worst_hit_latency, HIT_LATENCY));
     check_counters(1'b0);
   endtask
@@ -3005,6 +3129,7 @@ module phe_top_tb;
     worst_hit_latency = 0;
     hit_latency_samples = 0;
     exact_latency = 1'b0;
+    hit_timed = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       demand_id_next[lane] = 0;
     end
