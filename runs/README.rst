@@ -1,0 +1,202 @@
+Runs
+====
+
+Every layout run that decided something has a record in this folder. The table lists them all, failed
+ones too. Figures are at the slow corner (ASAP7 SS, 0.63 V, 100 C) with 5% derates on cells and nets and
+the specification's uncertainty (33 ps setup, 8 ps hold), ideal clocks before the clock tree, and
+propagated clocks after it. Slices have ENTRIES = 32 from run S5 on. Overflow is global-route overflow in
+tracks. DRC is the router's marker count. Area is standard-cell area in um2 (without macros, taps and
+fill) and, for a slice, the utilization over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S2
+     - slice, placement (40 entries)
+     - +23.6
+     - 0
+     - -8.1 (ideal)
+     -
+     -
+     - 3,832
+     - :doc:`slice_size`
+   * - S3
+     - slice, placement (40 entries)
+     - +9.2
+     - 0
+     - -8.6 (ideal)
+     -
+     -
+     - 3,841
+     - :doc:`slice_size`
+   * - S4
+     - slice, placement (40 entries)
+     - +31.8
+     - 0
+     - -8.9 (ideal)
+     -
+     -
+     - 3,859
+     - :doc:`slice_size`
+   * - S5
+     - slice, placement (32 entries)
+     - +29.6
+     - 0
+     - -6.9 (ideal)
+     -
+     -
+     - 3,266 (56.2%)
+     - :doc:`slice_size`
+   * - S6
+     - slice, detailed route
+     - +16.6
+     - 0
+     - +39.1
+     - 0
+     - 331
+     - 3,717 (60.0%)
+     - :doc:`slice_route`
+   * - S7
+     - slice, GDS and views
+     - +27.6
+     - 0
+     - +36.3
+     - 0
+     - 0
+     - 3,716 (60.0%)
+     - :doc:`slice_route`
+   * - S8
+     - slice, GDS and views
+     - +25.4
+     - 0
+     - +30.1
+     - 0
+     - 0
+     - 3,740 (60.2%)
+     - :doc:`slice_route`
+   * - S9
+     - slice, GDS and views
+     - +36.2
+     - 0
+     - +28.6 / +8.5
+     - 0
+     - 0
+     - 3,796 (60.7%)
+     - :doc:`slice_signoff`
+   * - S10
+     - slice, GDS and views
+     - +40.2
+     - 0
+     - +33.0 / +6.6
+     - 0
+     - 0
+     - 3,791 (60.6%)
+     - :doc:`slice_signoff`
+   * - S11
+     - slice, GDS and views, whole sign-off
+     - +37.6 (sign-off)
+     - 0
+     - +1.1 fast (sign-off)
+     - 0
+     - 0
+     - 3,835 (61.0%)
+     - :doc:`slice_signoff`
+   * - T1
+     - top, global route (spine 80 um)
+     - -327
+     - -15.7
+     - -20 (ideal)
+     - 122,812
+     -
+     -
+     - :doc:`top_spine`
+   * - T2
+     - top, global route (spine 80 um)
+     - -605
+     - -487
+     - -20 (ideal)
+     - 82,404
+     -
+     -
+     - :doc:`top_steering`
+   * - T3
+     - top, global route (spine 120 um)
+     - -455
+     - -131
+     - -20 (ideal)
+     - 1,310
+     -
+     -
+     - :doc:`top_spine`
+   * - T4
+     - top, global route (spine 100 um)
+     - -395
+     - -103
+     - -20 (ideal)
+     - 8,481
+     -
+     -
+     - :doc:`top_spine`
+   * - T5
+     - top, global route (spine 120 um)
+     - -474
+     - -86.3
+     - -20 (ideal)
+     - 1,094
+     -
+     -
+     - :doc:`top_spine`
+   * - T7
+     - top, global route (spine 120 um, register stage)
+     - -423
+     - -41.2
+     - -20 (ideal)
+     - 32,190
+     -
+     -
+     - :doc:`top_steering`
+   * - T9
+     - top, global route (spine 140 um)
+     - -250
+     - -60.9
+     - -20 (ideal)
+     - 1,090 (spine)
+     -
+     -
+     - :doc:`top_steering`
+   * - T10
+     - top, global route (arm closed, repair)
+     - +60.7
+     - 0
+     - -19.4 (ideal)
+     - 75 edges
+     - -
+     - -
+     - :doc:`top_route`
+   * - T11
+     - top, global route
+     - +77.0 (+51.0 routed)
+     - 0
+     - -20 (ideal)
+     - 73 edges
+     - -
+     - -
+     - :doc:`top_route`
+   * - T13
+     - top, detailed route (stopped)
+     - -104.8 (global route)
+     - -4.06
+     - -69.7 fast
+     - 81 edges
+     - 241,003
+     - 9,489
+     - :doc:`top_route`

@@ -1,0 +1,49 @@
+Slice sign-off runs (S8 to S11)
+===============================
+
+The first whole sign-off run of the slice (on S8, 29.6 minutes, 4.9 GB at most) failed ``bench``,
+``coverage``, ``mutants``, ``gatesim``, ``ir``, ``clocks`` and ``record``. The function checks failed on a
+testbench and RTL that were changing during the run, and ``record`` because no row of the slice existed in
+``runs/signoff.csv``. The layout failures were these::
+
+  clocks       port skew 63.8 ps against 55.6; clock-pin slew 147 ps against 60 on 59 pins
+  ir           VDD 1.16%, VSS 0.81% against 0.6%
+
+The tree builder had left clock gates with 47, 19 and 15 registers without a tree, and the single small
+buffer behind each could not drive them. From S9 a gate with more than 16 loads gets a BUFx12, and
+``clocks`` passed. S10 keeps 5% of the slew and capacitance limits in ``repair_design``.
+
+The drop was worst at the tracker macro, whose thin M4 supply bars were joined by single M4 to M5 cuts. S11
+has M5 and M6 straps every 2.7 um for each supply (5.4 um before), M5 straps every 0.54 um over the tracker
+and every 2.16 um over the other macros, and every M6 strap is a supply pin. It also runs ``repair_design``
+again after timing repair, sizes every output with its own BUFx6f for the 25 fF that slices 6 and 7 drive
+across M7 at the top, and spreads the pins over the whole edge (at most 104 in any 10 um, 185 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S8
+     - S11
+   * - IR drop VDD / VSS
+     - 1.16% / 0.81%
+     - 0.267% / 0.243%
+   * - Setup slack, sign-off (ps)
+     - +34.2
+     - +37.6
+   * - Hold slack, sign-off, fast (ps)
+     - +9.7
+     - +1.1
+   * - Worst slew (ps, limit 320)
+     - 320.8
+     - 271
+   * - Power of the workload (mW)
+     - not measured
+     - 32.0 (macros 25.7)
+
+The whole sign-off run on S11 (36 minutes) failed only ``mutants`` (23 of 30 caught in the draw over all
+modules), ``gatesim`` (every run from the all-ones start stopped at cycle 0 on the bench's check that
+``reg_ack`` does not rise in reset, which judged the power-up value) and ``record``. Every layout, timing and
+deck check passed, and coverage reached 100% of lines and branches. Hold at the fast corner is only +1.1 ps,
+on ``rd_valid`` into the line macro's address pins: the flow read +5.0 ps after its own extraction, so the
+10 ps margin is spent in routing. This has not been repaired.
