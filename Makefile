@@ -42,3 +42,4 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/power.mk

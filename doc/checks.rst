@@ -173,3 +173,97 @@ The check was seen to fail on ``tests/cases/slvt_over_limit.v``, a small netlist
 cells of which 3 are SLVT (30.0%), beside 4 tap cells and a macro that are left out::
 
    make slvt-check SLVT_SLICE_NETLISTS=tests/cases/slvt_over_limit.v
+
+Power ratios
+------------
+
+``make power-ratios`` measures the standard-cell power of the three testbench runs that the
+specification names, on the routed slices, and holds two ratios to the specification's limits:
+idle at most 15% of full load, and quarter load at most 35% of full load. It also checks that no
+memory macro of an idle slice has a read or write enable asserted. Sign-off measures the power of
+one workload only, so neither ratio nor the enables are judged there. The results go to
+``build/power/ratios.txt``.
+
+The check works in four steps:
+
+#. The routed netlist and parasitics of ``phe_slice`` are copied from ``build/phe_slice/final/``
+   to ``build/power/input/``. A copy is renewed only when its source has changed.
+#. The top-level testbench is built with the top as RTL and each of the eight slice instances as
+   the routed netlist, with cell models made from the kit's typical Liberty files and the models
+   of ``sim/``. A counter block is added to a copy of the netlist. It samples every net of the
+   slice a quarter period after each ``mclk`` edge, so glitches are not counted, as in sign-off's
+   power, and counts toggles and high samples over the run's steady window.
+#. The runs ``+test=workload``, ``+test=quarter`` and ``+test=idle`` are simulated, each to its
+   end, and each must end with ``BENCH PASS``. The window is the 1,600 cycles over which the
+   workload and quarter runs measure their rates, and cycles 200 to 1,800 of the idle run, in
+   which only the register port and the timers are active.
+#. OpenSTA reads the slice netlist, its parasitics, ``constraints/phe_slice.sdc`` (functional
+   mode, propagated clocks) and the typical-corner Liberty files, which sign-off's power also
+   uses. For each slice instance it reads that instance's activity, written as SAIF from the
+   counts, and reports power. Standard-cell power is the sum of the sequential, combinational
+   and clock groups. Macro power is reported apart.
+
+The memory enables are checked in the simulation. From the end of each slice's reset, the bench
+samples ``ce_in`` of the line and tracker macros, and ``ren_in`` and ``wen_in`` of the history
+register file, at every ``mclk`` edge. It checks every slice in the idle run and slices 2 to 7
+(the six idle ones) in the quarter run. A single asserted sample fails the check.
+
+The check fails when either ratio is over its limit, when an enable is asserted in an idle slice,
+when a run does not pass its bench or has no window, or when the activity file covers fewer than
+95% of a slice's pins. A check that cannot run (no routed slice, a failed build) fails.
+
+Run it with::
+
+   make power-ratios
+
+It builds the simulation once (about 20 minutes on 3 cores, almost all of it the compilation of
+the eight slices' netlists), then runs the three simulations (about 20 seconds each) and three
+power analyses (about 7 minutes each, most of it reading the parasitics) side by side, using
+``POWER_THREADS`` (3) processes. Later calls build again only when the netlist, the testbench or
+the RTL changed. Give another routed slice with ``POWER_NETLIST=FILE POWER_SPEF=FILE``, and another
+output folder with ``POWER_OUT=FOLDER``.
+
+On the current routed slice the check passes. All 1,600-cycle windows ran at the rates of the
+specification (8 hints, demands and snoops a cycle at full load, 2 in the quarter run), every run
+passed its bench on the routed netlist, and the activity covered every pin of every slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Run
+     - Standard cells (mW)
+     - Of which clock (mW)
+     - Macros (mW)
+     - Against full load
+   * - Full load
+     - 47.39
+     - 7.70
+     - 101.03
+     - 100%
+   * - Quarter load
+     - 12.76
+     - 2.18
+     - 28.35
+     - 26.9% (limit 35%)
+   * - Idle
+     - 0.76
+     - 0.34
+     - 4.13
+     - 1.6% (limit 15%)
+
+The figures are the sums over the eight slices. A slice at full rate takes 5.1 to 6.5 mW in
+standard cells, a closed slice about 0.095 mW. In the quarter run, slices 4 to 7 take 0.31 mW
+against 0.09 mW for slices 2 and 3, because the read data for slices 0 and 1 also switches the
+input buffers of slices 4 to 7, which share the west side's read bus with them. No memory enable was asserted in any idle slice (2,991
+cycles checked in the idle run, 1,834 in the quarter run).
+
+The macro figures come from the fakeram Liberty files, which have a typical view only, and are
+therefore estimates. The top level is not in the figures yet: its routed netlist is not read by
+this check, so the ratios cover the eight slices only, and ``ratios.txt`` says so.
+
+The check was seen to fail on a run in which the idle window was taken from the quarter run and
+every slice of that run was declared idle::
+
+   make power-ratios POWER_OUT=build/power/cases/busy_idle POWER_SIM=build/power/sim \
+     POWER_TEST_idle=quarter POWER_IDLE_SLICES_quarter=ff

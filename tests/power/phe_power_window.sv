@@ -2,20 +2,16 @@
 module phe_power_window;
 
   string test_name;
-  string mark;
-  string activity_file;
   int window_cycles;
   int idle_start;
   bit window_open;
+  bit counting;
   longint start_cycle;
 
-  // run settings and activity file
+  // run settings
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
-    end
-    if (!$value$plusargs("power_mark=%s", mark)) begin
-      mark = "none";
     end
     if (!$value$plusargs("power_cycles=%d", window_cycles)) begin
       window_cycles = 1600;
@@ -24,18 +20,8 @@ module phe_power_window;
       idle_start = 200;
     end
     window_open = 1'b0;
+    counting = 1'b0;
     start_cycle = 0;
-
-    // The simulator counts toggles from the start of the run to its end, so
-    // every run that writes activity starts the file at time 0 and ends at
-    // one edge of the window; two such runs give the window by difference.
-    if (mark != "none") begin
-      if (!$value$plusargs("power_activity=%s", activity_file)) begin
-        activity_file = "activity.saif";
-      end
-      $dumpfile(activity_file);
-      $dumpvars(0, phe_top_tb.dut);
-    end
   end
 
   // open the window where the run opens its own
@@ -43,18 +29,14 @@ module phe_power_window;
     if (!window_open && phe_top_tb.bench_running && phe_top_tb.cycle > 0) begin
       if (test_name == "idle" ? phe_top_tb.cycle == idle_start : phe_top_tb.window_start == phe_top_tb.cycle) begin
         window_open = 1'b1;
+        counting = 1'b1;
         start_cycle = phe_top_tb.cycle;
-        $display("POWER WINDOW START cycle %0d time %0t", phe_top_tb.cycle, $time);
-        if (mark == "start") begin
-          $finish;
-        end
+        $display("POWER WINDOW START cycle %0d time %0t", phe_top_tb.cycle, $realtime);
       end
     end
-    else if (window_open && phe_top_tb.cycle == start_cycle + window_cycles) begin
-      $display("POWER WINDOW END cycle %0d time %0t", phe_top_tb.cycle, $time);
-      if (mark == "end") begin
-        $finish;
-      end
+    else if (counting && phe_top_tb.cycle == start_cycle + window_cycles) begin
+      counting = 1'b0;
+      $display("POWER WINDOW END cycle %0d time %0t", phe_top_tb.cycle, $realtime);
     end
   end
 

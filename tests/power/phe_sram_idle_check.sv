@@ -8,6 +8,7 @@ module phe_sram_idle_check (
   logic [7:0] idle_slices;
   longint cycles_checked;
   longint cycles_asserted;
+  bit reset_seen;
 
   // slice of this macro from its instance path
   initial begin
@@ -23,11 +24,15 @@ module phe_sram_idle_check (
     end
     cycles_checked = 0;
     cycles_asserted = 0;
+    reset_seen = 1'b0;
   end
 
-  // sample on the free-running clock once the slice is out of reset
+  // sample on the free-running clock once the slice has left its reset
   always @(posedge phe_top_tb.mclk) begin
-    if (slice >= 0 && idle_slices[slice] && phe_top_tb.dut.slice_reset_n[slice]) begin
+    if (slice >= 0 && phe_top_tb.dut.slice_reset_n[slice] === 1'b0) begin
+      reset_seen = 1'b1;
+    end
+    if (slice >= 0 && idle_slices[slice] && reset_seen && phe_top_tb.dut.slice_reset_n[slice] === 1'b1) begin
       cycles_checked++;
       if (enable !== 1'b0) begin
         if (cycles_asserted < 5) begin
