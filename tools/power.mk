@@ -11,5 +11,3 @@ POWER_SIM_RUN = $(1)/Vphe_top_tb $(2) +verilator+rand+reset+2 +verilator+seed+1
 
 # Power analysis (OpenSTA), settings from the environment
 POWER_STA = sta -no_splash -exit
-
-# Targets of the power check
