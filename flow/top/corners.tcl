@@ -21,3 +21,7 @@ set reports $::env(FLOW_BUILD)/reports
 # The platform's clock wire value (51 ohm/um) is that of the low layers; the
 # tree's long wires run on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
+
+# Keep a free site beside every cell
+# Each stage that legalizes cells sets the padding again.
+set_placement_padding -global -left $cell_padding -right $cell_padding

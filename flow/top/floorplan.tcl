@@ -235,11 +235,17 @@ proc spread_pins {names layer side from to edge} {
     $count $layer $side $edge $from $to [llength $slots]]
 }
 
-# Pins on the north edge over slices 1 and 2
-# Only M7 may cross a slice, so these pins drop to the spine on M7.
-set north_x0 [lindex $column_x 1]
-set north_x1 [expr {[lindex $column_x 2] + $slice_width}]
-set north_ports [concat {mclk mrst_n scan_en scan_mode} [ports_by_lane {hint_valid hint_ready hint_flit snp_valid snp_ready snp_addr snp_wb}]]
+# Pins on the north edge over the whole north row
+# Only M7 may cross a slice, so these pins drop to the spine on M7. Held over slices 1 and 2, the 924 pins
+# came down into 250 um of the spine, and the lane queues and steering packed under them were more than
+# the router could part. They now take the whole width of the north row, lane by lane from west to east,
+# so each lane's queue sits under its own pins, with the clock, reset and test pins in the middle.
+set north_x0 [lindex $column_x 0]
+set north_x1 [expr {[lindex $column_x 3] + $slice_width}]
+set lane_ports [ports_by_lane {hint_valid hint_ready hint_flit snp_valid snp_ready snp_addr snp_wb}]
+set half [expr {[llength $lane_ports] / 2}]
+set north_ports [concat [lrange $lane_ports 0 [expr {$half - 1}]] {mclk mrst_n scan_en scan_mode} \
+  [lrange $lane_ports $half end]]
 spread_pins $north_ports $north_pin_layer north $north_x0 $north_x1 $die_height
 
 # Pins on the notch edges

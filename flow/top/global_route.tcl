@@ -7,7 +7,9 @@ set started [clock seconds]
 # Route on the grid
 # The few overflowing gcell edges left after placement are left to the
 # detailed router; the count is in the summary.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
 # Repair timing on global route wires

@@ -35,6 +35,7 @@ puts [format "place: arm closed to cells, x %.3f to %.3f, y %.3f to %.3f" \
   {*}[lmap value [list $arm_x0 $arm_x1 $arm_y0 $arm_y1] { expr {$value / double($dbu)} }]]
 
 # Place the top's cells
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -timing_driven -density $place_density
 
 # Stitch scan chains by location

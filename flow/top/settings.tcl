@@ -43,7 +43,11 @@ set pin_length 0.4
 set notch_pin_gap 0.2
 
 # Placement
-set place_density 0.55
+# The top's cells fill about 13% of the spine's rows, but at 0.55 the steering and the lane queues piled
+# under the north pins and the router could not part their wires there, so the spine's cells are spread
+# at 0.30. Every cell keeps one free site on each side, so the router reaches the M1 pins of dense cells.
+set place_density 0.30
+set cell_padding 1
 
 # Repair
 # Signal wires get a repeater at least every 250 um, just above the stage length at which buffers on M4
@@ -76,9 +80,14 @@ set slew_margin 5
 set cap_margin 5
 
 # Routing
-# The global router takes a quarter of each layer's tracks off for the detailed router, as at placement.
+# The global router leaves part of each layer's tracks to the detailed router, more on M2 and M3, where the
+# cells' pins and rails take room that the grid does not see. A flat quarter on every layer filled M2 and
+# M3 in the spine, and most of the detailed router's shorts were there. M7 keeps almost all its tracks,
+# since over the slices it has no pins or cells under it: slices 6 and 7 need most of M7 over slices 4
+# and 5 for their 1,092 pins each, and at 0.20 the rest of their wires went down the channel between
+# the columns and shorted at its mouth.
 # Each detailed route stops after 15 minutes, whatever it has left.
-set route_adjustment 0.25
+set route_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.20 M6 0.20 M7 0.05}
 set route_iterations 64
 set route_seconds 900
 
