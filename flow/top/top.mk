@@ -126,11 +126,11 @@ top-check: $(TOP_PLACED)
 
 # Early sign-off on the synthesized netlist (what CI builds of the top), with the
 # slice's trial views; and on the placed DEF
-top-early: $(TOP_NETLIST)
+top-early: $(TOP_NETLIST) $(SLICE_VIEW_LEF) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_TYPICAL_LIB)
 	$(SIGNOFF_RUN) signoff/phe_top.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP_NETLIST) \
 	  --out $(BUILD)/signoff/phe_top.early
 
-top-early-placed: $(TOP_PLACED)
+top-early-placed: $(TOP_PLACED) $(SLICE_VIEW_LEF) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_TYPICAL_LIB)
 	$(SIGNOFF_RUN) signoff/phe_top.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP_BUILD)/placed.def \
 	  --out $(BUILD)/signoff/phe_top.early_placed
 
