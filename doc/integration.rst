@@ -52,7 +52,7 @@ controller requests to its west edge. It holds taps but no other cells.
    * - Ports
      - Edge
    * - ``hint_*``, ``snp_*``
-     - North, over slices 1 and 2, on M7
+     - North, over the whole north row, on M7, each lane's pins together
    * - ``dmd_*``, ``ret_*``
      - East, at the spine, on M4 and M6
    * - ``mc_req_*``

@@ -489,8 +489,11 @@ or a channel.
      - South-east, under the east half of the spine, with no cells, rows or wires
 
 Each slice has all its pins on the edge that faces the spine. Slices 6 and 7 are reached
-on M7 over slices 4 and 5. Hint and snoop pins sit on the north edge over slices 1 and
-2, and their wires drop on M7 to the middle of the spine. Demand and return pins sit on
+on M7 over slices 4 and 5. Hint and snoop pins sit on the north edge on M7, spread over
+the whole north row with each lane's pins together, and their wires drop over the north
+slices into the spine. The plan put them over slices 1 and 2 alone, but the steering then
+piled up under them and detailed routing of run T13 stopped at 241,003 markers; spread
+over the row, run T14b routed (see runs/top_route.rst). Demand and return pins sit on
 the east edge at the spine, and the register port on the west edge at the spine. Read
 data reaches both halves in one pipeline stage, because the inner corner of the notch is
 near the middle of the spine. Plain channels between slices are 11.66 um wide between
