@@ -34,7 +34,7 @@ PICTURE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) build/ph
 pictures:
 	python3 scripts/layout_picture.py --def build/phe_slice/final/phe_slice.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/phe_slice.png --width 320
-	python3 scripts/layout_picture.py --def build/phe_top/placed.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	python3 scripts/layout_picture.py --def build/phe_top/final/phe_top.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/phe_top.png --width 480
 
 include tools/tools.mk
