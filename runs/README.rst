@@ -200,3 +200,21 @@ fill) and, for a slice, the utilization over the core.
      - 241,003
      - 9,489
      - :doc:`top_route`
+   * - T14a
+     - top, detailed route
+     - -
+     - -
+     - -
+     - 7,796
+     - 247
+     - -
+     - :doc:`top_route`
+   * - T14b
+     - top, GDS (extracted)
+     - -66.8
+     - -0.491
+     - +6.7 fast
+     - 5,483
+     - 235
+     - -
+     - :doc:`top_route`

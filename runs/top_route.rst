@@ -42,5 +42,38 @@ on M2, 37,199 on M6, 35,692 on M4 and 34,241 on M3. They lie in the spine betwee
 packed (see the picture in the README: standard cells cover 12.9% of the top's rows, but the cells pile up
 under those pins). The mclk tree reaches 302 to 616 ps, because the slices' clock pins must be reached about
 290 ps early, and the demand port registers are clocked 157 ps after the mean arrival at the fast corner,
-which gives the -69.7 ps of hold. Neither is fixed. The next attempt spreads the north pins over the whole
-north edge, lowers the spine's placement density and keeps M2 and M3 from filling.
+which gives the -69.7 ps of hold. Neither is fixed. 
+
+Run T14 read T13's congestion report by 40 um square: the overflow sat under the north row at x = 200 to
+320 um, y = 320 to 400 um (about 52,000 tracks), and T13's global route looked nearly clean only because
+156 nets had given up their rules (83,704 tracks of overflow in all). T14 spreads the 920 hint and snoop pins
+over the whole north row on M7, each lane together, places the top's cells at a density of 0.30 (0.55 before)
+with one free site on each side, and sets global-route adjustments of 0.60 on M2, 0.45 on M3, 0.20 on M4 to
+M6 and, in T14b, 0.05 on M7 over the slices. T14a left eight rd_data nets of slice 6 shorted together at the
+mouth of the channel between slices 4 and 5, which extraction refused; T14b routed with no short between nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (tracks)
+     - Router markers, passes 1 / 2 / 3 / 4 / 5 / end
+   * - T13
+     - 83,704
+     - 313,613 / 241,003 / stopped
+   * - T14a
+     - 7,796
+     - 10,256 / 5,205 / 4,021 / 788 / 633 / 247
+   * - T14b
+     - 5,483
+     - 9,428 / 4,246 / 3,238 / 705 / 572 / 235
+
+The 235 markers of T14b are 144 shorts and cut spacings where a north pin's access via lands in the north
+slice's M6 obstruction (all at y = 491.78 to 491.94 um, T13 had the same kind), and 91 "port not drawn" on
+the M9 supply ports. After extraction setup misses by 66.8 ps (TNS -491 ps), from slices 5, 6 and 7 into
+the return merge's arrival register, and hold at the fast corner is +6.7 ps. A quick sign-off run
+(``--only slack,electrical``) was stopped after the func corners, because each timing session took about
+nine minutes: it read setup -69.9 ps at SS, hold +17.6 ps at SS and +6.3 ps at FF, and 59 slew violations,
+worst on ``u_slice_7/snp_addr[30]`` (556 ps against 320), an input of slice 7 driven across slice 5 on M7.
+Not yet tried: longer M7 pins so that their access vias land outside the slices' M6 obstruction, supply
+ports drawn on the M9 strap metal, and a placement of the arrival register nearer the south-west slices.
