@@ -7,11 +7,15 @@ export BUILD
 all: help
 
 help:
-	@echo "make bench       testbench runs on the RTL"
-	@echo "make model       protocol models"
-	@echo "make slice-place slice partition through global placement"
-	@echo "make top-place   top level through global placement"
-	@echo "make ci          what CI runs"
+	@echo "make ci            what CI runs (lock, design, bench and mutants sign-off, the slice to placement, equivalence, early sign-off)"
+	@echo "make model         protocol models"
+	@echo "make slice-final   the slice to GDS; make slice-views for its LEF and Liberty"
+	@echo "make top-final     the top to GDS"
+	@echo "make views         the hand-off views of both levels"
+	@echo "make checks        scan shift, four-state and SLVT checks"
+	@echo "make power-ratios  idle and quarter-load power against full load"
+	@echo "make pictures      the README pictures"
+	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
 
 # Sign-off of the RTL and testbench
 .PHONY: bench-signoff mutants-signoff ci
@@ -27,6 +31,18 @@ mutants-signoff:
 # What CI runs: RTL and bench, the slice through global placement with its
 # checks, equivalence of that netlist, and early sign-off of both levels
 ci: bench-signoff mutants-signoff slice-place slice-check slice-eqcheck slice-early top-early
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+.PHONY: views signoff
+views: slice-final slice-views top-final
+	@ls -l build/phe_slice/final build/phe_top/final
+
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own checks. Its failures are the next work.
+signoff: views
+	$(SIGNOFF_RUN) signoff/phe_slice.toml --out $(BUILD)/signoff/phe_slice
+	$(SIGNOFF_RUN) signoff/phe_top.toml --out $(BUILD)/signoff/phe_top
+	$(MAKE) checks power-ratios
 
 # Pictures for the README, drawn from the latest placed or routed DEF
 .PHONY: pictures
