@@ -110,6 +110,15 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 3,835 (61.0%)
      - :doc:`slice_signoff`
+   * - S12
+     - slice, GDS and views, whole sign-off (read-data look-ahead)
+     - +23.6 (sign-off)
+     - 0
+     - +8.3 fast (sign-off)
+     - 0
+     - 0
+     - 3,760 (60.7%)
+     - :doc:`slice_signoff`
    * - T1
      - top, global route (spine 80 um)
      - -327
