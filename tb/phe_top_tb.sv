@@ -2311,6 +2311,122 @@ module phe_top_tb;
     drain(400);
   endtask
 
+  // directed cases in slice 0, which is empty after the reset
+  task automatic slice_zero_cases();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] row_line;
+    logic [LINE_ADDR_W-1:0] first_line;
+    logic [LINE_ADDR_W-1:0] second_line;
+    logic [LINE_ADDR_W-1:0] demanded [$];
+    int count;
+
+    // fill entries 0 to 4 in order, then free them
+    $display("cycle %0d: slice 0, the line of a freed entry 4 hinted again", cycle);
+    for (int index = 0; index < 5; index++) begin
+      lines.push_back(fresh_line(0, 20 + index));
+      push_hint(0, lines[index]);
+      step();
+    end
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+      check(read_tag_of[lines[index]] == TAG_W'(index), "slice 0 did not allocate its lowest free entry");
+    end
+    foreach (lines[index]) begin
+      push_snoop(0, lines[index], 1'b0);
+      step();
+    end
+    drain(200);
+
+    // Another line takes the history row first, so the hint must pass the live-entry compare and allocate.
+    row_line = fresh_line(0, 24);
+    push_hint(0, row_line);
+    wait_filled(row_line, 300);
+    data_sent_cycle.delete(lines[4]);
+    read_issue_cycle.delete(lines[4]);
+    push_hint(0, lines[4]);
+    wait_filled(lines[4], 300);
+
+    // snoop lines that freed entries still name
+    push_snoop(1, lines[2], 1'b0);
+    step();
+    push_snoop(1, lines[3], 1'b1);
+    drain(200);
+
+    // two hints in consecutive cycles, the first hinted again after its entry is freed
+    $display("cycle %0d: slice 0, a repeat of the first of two hints in consecutive cycles", cycle);
+    first_line = fresh_line(0, 30);
+    second_line = fresh_line(0, 31);
+    push_hint(0, first_line);
+    step();
+    push_hint(0, second_line);
+    wait_filled(first_line, 300);
+    wait_filled(second_line, 300);
+    push_snoop(2, first_line, 1'b0);
+    drain(200);
+    read_issue_cycle.delete(first_line);
+    push_hint(0, first_line);
+    drain(200);
+    steps(20);
+    check(!read_issued(first_line), "repeated hint issued an early read");
+
+    // read data for a filled entry must leave its line as it was
+    $display("cycle %0d: slice 0, read data for a filled entry, then a demand", cycle);
+    inject_bogus_tag = read_tag_of[second_line];
+    inject_bogus_read = 1'b1;
+    steps(10);
+    push_demand(3, second_line);
+    drain(200);
+
+    // free the lines still held
+    push_snoop(2, row_line, 1'b0);
+    step();
+    push_snoop(2, lines[4], 1'b0);
+    drain(200);
+
+    // every entry demanded before its data, then written back
+    $display("cycle %0d: slice 0, a writeback on every entry while it is demanded", cycle);
+    for (int index = 0; index < ENTRIES; index++) begin
+      demanded.push_back(fresh_line(0, 40 + index));
+      hold_line[demanded[index]] = 1'b1;
+      push_hint(0, demanded[index]);
+      step();
+    end
+    count = 0;
+    foreach (demanded[index]) begin
+      while (!read_issued(demanded[index])) begin
+        step();
+        count++;
+        if (!(count < 300)) fail($sformatf("line %h got no early read", demanded[index]));
+      end
+      check(read_tag_of[demanded[index]] == TAG_W'(index), "slice 0 did not allocate its lowest free entry");
+    end
+    foreach (demanded[index]) begin
+      push_demand(index % LANES, demanded[index]);
+    end
+    count = 0;
+    foreach (demanded[index]) begin
+      while (!(line_entry(demanded[index]) != null && line_entry(demanded[index]).state == S_DEMANDED)) begin
+        step();
+        count++;
+        if (!(count < 300)) fail($sformatf("line %h not demanded", demanded[index]));
+      end
+    end
+    foreach (demanded[index]) begin
+      push_snoop(index % LANES, demanded[index], 1'b1);
+    end
+    while (!lanes_empty() || snoops_out[0].size() > 0) begin
+      step();
+    end
+    steps(8);
+    foreach (demanded[index]) begin
+      release_line(demanded[index]);
+    end
+    drain(600);
+
+    // every counter exact after these cases
+    check_counters(1'b1);
+  endtask
+
   task automatic run_order();
     logic [LINE_ADDR_W-1:0] lines [$];
     logic [LINE_ADDR_W-1:0] x_line;
@@ -2322,6 +2438,7 @@ module phe_top_tb;
     logic [LINE_ADDR_W-1:0] c_line [4];
 
     strict_stale = 1'b1;
+    slice_zero_cases();
 
     // three snoops to slice 3 in one cycle, the last a writeback of a filled line, a demand one cycle later
     $display("cycle %0d: three snoops to one slice, demand one cycle later", cycle);
