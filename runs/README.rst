@@ -111,7 +111,7 @@ fill) and, for a slice, the utilization over the core.
      - 3,835 (61.0%)
      - :doc:`slice_signoff`
    * - S12
-     - slice, GDS and views, whole sign-off (read-data look-ahead)
+     - slice, GDS and views, whole sign-off: SIGNOFF PASS (read-data look-ahead)
      - +23.6 (sign-off)
      - 0
      - +8.3 fast (sign-off)

@@ -55,3 +55,10 @@ alone is its load, and the port nets are held from then on. The whole sign-off r
 ``runs/signoff.csv``) passed 26 checks, ``gatesim`` included after the bench stopped judging the power-up value
 of ``reg_ack``, and failed only ``mutants``, again 23 of 30. Setup is +23.6 ps and hold +8.3 ps at the fast
 corner, IR drop 0.267%, and the workload's power 32.0 mW.
+
+A second whole run on S12, after the bench gained directed slice-0 cases (27 of 30 and 19 of 20 mutants
+caught), gave::
+
+  SIGNOFF PASS phe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``.

@@ -11,8 +11,8 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 
 *The top after routing (run T14b), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey.*
 
-**Status: not signed off.** The slice passes every check of the sign-off command but mutants; the top is
-routed to GDS with 235 router markers and misses setup by 67 ps. The figures below come from run S12 (the slice,
+**Status: not signed off.** The slice partition is signed off (SIGNOFF PASS, run S12); the top is routed to
+GDS with 235 router markers, misses setup by 67 ps and has not had a whole sign-off run. The figures below come from run S12 (the slice,
 RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T14b (the top, flow of commit `f7dee51`); each names
 its run, and the records are in [runs/](runs/README.rst).
 
@@ -29,7 +29,7 @@ its run, and the records are in [runs/](runs/README.rst).
 | Quarter load against full load | at most 35% | 26.9% (slices only) | `make power-ratios` on S11 |
 | SRAM enables in an idle slice | none | none in 40 enables over 2,991 idle cycles | `make power-ratios` on S11 |
 | Static IR drop | 3% at 1.25 times full load: 1.8% top, 0.6% slice at full load | slice 0.267% (sign-off); top not run | S12 |
-| Sign-off of the slice | SIGNOFF PASS | 26 checks pass, `mutants` fails (23 of 30) | S12 |
+| Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%) | S12 |
 | Sign-off of the top | SIGNOFF PASS | lock, design, bench, mutants (28 of 30, 17 of 20) and coverage (100%) pass; layout checks not run whole | T14b |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
 | Top size | about 16,000 instances | 35,777 synthesized, 73,247 routed | T14b |
@@ -45,13 +45,12 @@ Closed:
 - the self-checking testbench: ten runs that pass in the simulator and in Verilator, with sign-off's bench,
   coverage (100% of lines and branches) and mutants (28 of 30, 17 of 20) passing at the top;
 - both levels placed with setup met at the slow corner (slice +29.6 ps in S5, top +77.0 ps in T11);
-- the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast), netlist and SPEF, passing every
-  layout, timing, deck and function check of the sign-off command except mutants;
+- the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast), netlist and SPEF, signed off by
+  the sign-off command (SIGNOFF PASS on S12);
 - the top routed to GDS (T14b), and its own scan chains stitched;
 - the scan-shift (slice), four-state, SLVT and power-ratio checks (`make checks power-ratios`).
 
 Open, each listed in [signoff/pending](signoff/pending):
-- the slice's mutants: 23 of 30 caught in the draw inside `u_slice_0` (bar 26);
 - the top's layout: 235 router markers, setup -66.8 ps from slices 5 to 7 into the return merge, 59 slew
   violations on slice 7's inputs across slice 5, and no whole sign-off run yet;
 - flat timing across the hierarchy and the IR map at 1.25 times full load: no script yet;
