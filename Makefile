@@ -30,7 +30,7 @@ mutants-signoff:
 
 # What CI runs: RTL and bench, the slice through global placement with its
 # checks, equivalence of that netlist, and early sign-off of both levels
-ci: bench-signoff mutants-signoff slice-place slice-check slice-eqcheck slice-early top-early
+ci: bench-signoff mutants-signoff slice-place slice-check slice-equivalence slice-early top-early
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 .PHONY: views signoff

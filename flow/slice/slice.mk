@@ -13,7 +13,7 @@ SLICE_COMMON = flow/common/load.tcl flow/common/checks.tcl flow/common/asap7.mk 
 SLICE_SIGNOFF = signoff/phe_slice.toml
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-grid slice-place slice-picture slice-check \
-  slice-eqcheck slice-early slice-clean
+  slice-equivalence slice-early slice-clean
 
 # Synthesis
 # Scan flops come later by swap, so synthesis keeps to plain flops.
@@ -73,7 +73,7 @@ SLICE_EQUIV = $(SLICE_BUILD)/equivalence
 $(SLICE_BUILD)/placed_equivalence.v: $(SLICE_PLACED) flow/slice/equivalence_netlist.tcl
 	$(call slice_stage,equivalence_netlist,$(SLICE_BUILD)/placed.v,$@)
 
-slice-eqcheck: $(SLICE_BUILD)/placed_equivalence.v
+slice-equivalence: $(SLICE_BUILD)/placed_equivalence.v
 	@rm -rf $(SLICE_EQUIV) && mkdir -p $(SLICE_EQUIV)/inputs
 	@$(call EQUIV_REF,$(SLICE_TOP),$(SLICE_SLOW_LIBS),scan_out,$(SLICE_EQUIV)/inputs/reference.v,$(SLICE_RTL)) \
 	  > $(SLICE_EQUIV)/reference.log 2>&1 || (tail $(SLICE_EQUIV)/reference.log; exit 1)
