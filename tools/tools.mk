@@ -48,6 +48,7 @@ GDS_MERGE = GDS_ALLOW_EMPTY='$(6)' klayout -zz -rd design_name=$(1) -rd in_def=$
   -rd seal_file= -rd layer_map= -rd out_file=$(5) -rd tech_file=$(4) -rm $(FLOW_HOME)/util/def2stream.py
 include tools/checks.mk
 include tools/power.mk
+include tools/ir_map.mk
 
 # Top layout stages after placement
 # The top's detailed route is bounded in time, so the markers that it leaves
