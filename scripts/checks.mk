@@ -2,7 +2,7 @@
 
 CHECKS_BUILD = $(BUILD)/checks
 
-.PHONY: checks scan-check xcheck slvt-check
+.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check
 
 checks: scan-check xcheck slvt-check
 
@@ -39,6 +39,65 @@ scan-check: $(SCAN_BUILD)/cells.v
 	grep -q "^SCAN SHIFT PASS" $(SCAN_BUILD)/shift.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "SCAN CHECK FAIL"; exit 1; fi; \
 	echo "SCAN CHECK PASS"
+
+# Scan shift simulation of the routed top with the routed slice netlist inside
+# Both netlists are copied before the run because the flows may rewrite them
+# meanwhile. The build's time and the memory of its largest process go to
+# build_time.txt.
+TOP_SCAN_NETLIST ?= $(BUILD)/phe_top/final/phe_top.v
+TOP_SCAN_SLICE_NETLIST ?= $(BUILD)/phe_slice/final/phe_slice.v
+TOP_SCAN_BUILD ?= $(CHECKS_BUILD)/top_scan
+TOP_SCAN_BENCH = tests/scan/phe_top_scan_shift_tb.sv
+
+top-scan-check: $(SCAN_BUILD)/cells.v
+	@for file in "$(TOP_SCAN_NETLIST)" "$(TOP_SCAN_SLICE_NETLIST)"; do \
+	  test -f "$$file" || { echo "TOP SCAN CHECK FAIL: no netlist '$$file'"; exit 1; }; \
+	done
+	@echo "Top scan check of $(TOP_SCAN_NETLIST) with $(TOP_SCAN_SLICE_NETLIST)"
+	@mkdir -p $(TOP_SCAN_BUILD)
+	@cmp -s $(TOP_SCAN_NETLIST) $(TOP_SCAN_BUILD)/phe_top.v || cp $(TOP_SCAN_NETLIST) $(TOP_SCAN_BUILD)/phe_top.v
+	@cmp -s $(TOP_SCAN_SLICE_NETLIST) $(TOP_SCAN_BUILD)/phe_slice.v || \
+	  cp $(TOP_SCAN_SLICE_NETLIST) $(TOP_SCAN_BUILD)/phe_slice.v
+	@rm -f $(TOP_SCAN_BUILD)/chains.txt
+	@status=0; \
+	python3 scripts/scan_chains.py --netlist $(TOP_SCAN_BUILD)/phe_top.v --block $(TOP_SCAN_BUILD)/phe_slice.v \
+	  --cells $(SCAN_BUILD)/cells.v --plusargs $(TOP_SCAN_BUILD)/chains.txt \
+	  --clock-gates $(TOP_SCAN_BUILD)/clock_gates.v > $(TOP_SCAN_BUILD)/trace.log 2>&1 || status=1; \
+	grep -E "^(Module|Chain|Chained|FAULT|SCAN)" $(TOP_SCAN_BUILD)/trace.log; \
+	test -s $(TOP_SCAN_BUILD)/chains.txt || \
+	  { tail -5 $(TOP_SCAN_BUILD)/trace.log; echo "TOP SCAN CHECK FAIL: no trace"; exit 1; }; \
+	echo "Building the shift simulation"; \
+	/usr/bin/time -f "%e s, largest process %M kB" -o $(TOP_SCAN_BUILD)/build_time.txt \
+	  $(call SHIFT_SIM_BUILD,phe_top_scan_shift_tb,$(TOP_SCAN_BUILD)/obj,rtl/common/phe_pkg.sv $(SCAN_BUILD)/cells.v \
+	  $(TOP_SCAN_BUILD)/clock_gates.v $(SCAN_CLOCK_GATE) $(wildcard sim/macros/*.sv) $(TOP_SCAN_BUILD)/phe_slice.v \
+	  $(TOP_SCAN_BUILD)/phe_top.v $(TOP_SCAN_BENCH)) \
+	  > $(TOP_SCAN_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(TOP_SCAN_BUILD)/build.log; echo "TOP SCAN CHECK FAIL: no simulation"; exit 1; }; \
+	echo "Build: $$(cat $(TOP_SCAN_BUILD)/build_time.txt)"; \
+	$(call SHIFT_SIM_RUN,phe_top_scan_shift_tb,$(TOP_SCAN_BUILD)/obj,$$(cat $(TOP_SCAN_BUILD)/chains.txt)) \
+	  > $(TOP_SCAN_BUILD)/shift.log 2>&1 || status=1; \
+	grep -E "^(Shifting|chain|TOP SCAN)" $(TOP_SCAN_BUILD)/shift.log; \
+	grep -q "^TOP SCAN SHIFT PASS" $(TOP_SCAN_BUILD)/shift.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "TOP SCAN CHECK FAIL"; exit 1; fi; \
+	echo "TOP SCAN CHECK PASS"
+
+# The top scan check on a copy of the top netlist with one chain cut
+# It passes when the check fails and names the cut chain.
+TOP_SCAN_CUT_CHAIN ?= 37
+TOP_SCAN_CUT_BUILD = $(TOP_SCAN_BUILD)/cut
+
+top-scan-check-broken: $(SCAN_BUILD)/cells.v
+	@test -f "$(TOP_SCAN_NETLIST)" || { echo "TOP SCAN BROKEN CASE FAIL: no netlist '$(TOP_SCAN_NETLIST)'"; exit 1; }
+	@mkdir -p $(TOP_SCAN_CUT_BUILD)
+	@python3 tests/cases/scan_chain_cut.py --netlist $(TOP_SCAN_NETLIST) --cells $(SCAN_BUILD)/cells.v \
+	  --chain $(TOP_SCAN_CUT_CHAIN) --out $(TOP_SCAN_CUT_BUILD)/phe_top_cut.v
+	@if $(MAKE) --no-print-directory top-scan-check TOP_SCAN_NETLIST=$(TOP_SCAN_CUT_BUILD)/phe_top_cut.v \
+	  TOP_SCAN_BUILD=$(TOP_SCAN_CUT_BUILD) > $(TOP_SCAN_CUT_BUILD)/check.log 2>&1; then \
+	  cat $(TOP_SCAN_CUT_BUILD)/check.log; echo "TOP SCAN BROKEN CASE FAIL: the check passed a cut chain"; exit 1; fi
+	@grep -E "FAULT|FAIL" $(TOP_SCAN_CUT_BUILD)/check.log
+	@grep -q "^chain $(TOP_SCAN_CUT_CHAIN) (.*): FAIL" $(TOP_SCAN_CUT_BUILD)/check.log || \
+	  { echo "TOP SCAN BROKEN CASE FAIL: the check did not name chain $(TOP_SCAN_CUT_CHAIN)"; exit 1; }
+	@echo "TOP SCAN BROKEN CASE PASS: the check fails on chain $(TOP_SCAN_CUT_CHAIN)"
 
 # Four-state run of the RTL from an unknown start through both resets
 # XCHECK_ROOT is the folder that holds the RTL named in design.json.
