@@ -7,7 +7,7 @@ export BUILD
 all: help
 
 help:
-	@echo "make ci            what CI runs (lock, design, bench and mutants sign-off, the slice to placement, equivalence, early sign-off)"
+	@echo "make ci            what CI runs (lock, design, bench, coverage and mutants sign-off, the slice to placement, equivalence, early sign-off)"
 	@echo "make model         protocol models"
 	@echo "make slice-final   the slice to GDS; make slice-views for its LEF and Liberty"
 	@echo "make top-final     the top to GDS"
@@ -18,9 +18,10 @@ help:
 	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
 
 # Sign-off of the RTL and testbench
+# Coverage runs beside the bench from RTL freeze on, in about the same four minutes.
 .PHONY: bench-signoff mutants-signoff ci
 bench-signoff:
-	$(SIGNOFF_RUN) signoff/phe_top.toml --only lock,design,bench --out $(BUILD)/signoff/phe_top.bench
+	$(SIGNOFF_RUN) signoff/phe_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/phe_top.bench
 	$(SIGNOFF_RUN) signoff/phe_slice.toml --only lock,design --out $(BUILD)/signoff/phe_slice.design
 
 # Each mutant rebuilds the whole design in the simulator, so they run wide.
@@ -59,3 +60,5 @@ include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/ir_map.mk
+-include scripts/flat_timing.mk
