@@ -3,11 +3,18 @@
 POWER_THREADS ?= 3
 
 # Gate-level bench (Verilator): $(call POWER_SIM_BUILD,sources and options,build folder)
+# The compiler's light optimisation keeps the build of the routed top and
+# slices near 17 minutes on 3 threads; each run still takes about half a minute.
 POWER_SIM_BUILD = verilator --binary --timing -j $(POWER_THREADS) --top-module phe_top_tb --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique $(1) -Mdir $(2)
+  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(1) -Mdir $(2)
 
 # One run from a random start: $(call POWER_SIM_RUN,build folder,plusargs)
 POWER_SIM_RUN = $(1)/Vphe_top_tb $(2) +verilator+rand+reset+2 +verilator+seed+1
 
-# Power analysis (OpenSTA), settings from the environment
-POWER_STA = sta -no_splash -exit
+# Power analysis (laypnr, one thread): $(call POWER_ANALYSIS,script,messages let pass)
+# Settings come from the environment. The slice's timing view has no power of
+# its own, and a slice with two inputs on one net gets a warning of its model:
+# both pass at the top, where the slices are timing views.
+POWER_ANALYSIS = laypnr --no-guess $(addprefix --allow ,$(2)) -threads 1 -no_init -exit $(1)
+POWER_TOP_ALLOWED = STA-3792 STA-9720
