@@ -4,7 +4,10 @@ POWER_OUT ?= $(BUILD)/power
 POWER_SLICE_FINAL ?= $(BUILD)/phe_slice/final
 POWER_NETLIST ?= $(POWER_SLICE_FINAL)/phe_slice.v
 POWER_SPEF ?= $(POWER_SLICE_FINAL)/phe_slice.spef
+POWER_SLICE_LIB ?= $(POWER_SLICE_FINAL)/phe_slice_typical.lib
 POWER_TOP_FINAL ?= $(BUILD)/phe_top/final
+POWER_TOP_NETLIST ?= $(POWER_TOP_FINAL)/phe_top.v
+POWER_TOP_SPEF ?= $(POWER_TOP_FINAL)/phe_top.spef
 POWER_PERIOD_NS = 1.111
 POWER_WORKLOADS = workload quarter idle
 POWER_PROBES = tests/power/phe_power_window.sv tests/power/phe_sram_idle_check.sv tests/power/phe_power_binds.sv
@@ -27,20 +30,24 @@ POWER_IDLE_SLICES_workload = 00
 POWER_IDLE_SLICES_quarter = fc
 POWER_IDLE_SLICES_idle = ff
 
-POWER_TOP_NOTE = $(if $(wildcard $(POWER_TOP_FINAL)/phe_top.v),routed netlist in $(POWER_TOP_FINAL) is not read by this check yet; the ratios cover the eight slices only,not routed yet (no $(POWER_TOP_FINAL)/phe_top.v); the ratios cover the eight slices only)
-
 .PHONY: power-ratios power-runs power-inputs
 .SECONDARY:
 
-# Copy the routed slice
-# The slice flow may rewrite its outputs meanwhile, so every step reads a copy,
+# Copy the routed slice and top
+# The flows may rewrite their outputs meanwhile, so every step reads a copy,
 # renewed only when the source changed.
+power_copy = cmp -s $(1) $(POWER_INPUT)/$(2) || cp $(1) $(POWER_INPUT)/$(2)
 power-inputs:
-	@test -f $(POWER_NETLIST) && test -f $(POWER_SPEF) || \
-	  (echo "POWER RATIOS FAIL: no routed slice ($(POWER_NETLIST), $(POWER_SPEF))"; exit 1)
+	@test -f $(POWER_NETLIST) && test -f $(POWER_SPEF) && test -f $(POWER_SLICE_LIB) || \
+	  (echo "POWER RATIOS FAIL: no routed slice ($(POWER_NETLIST), $(POWER_SPEF), $(POWER_SLICE_LIB))"; exit 1)
+	@test -f $(POWER_TOP_NETLIST) && test -f $(POWER_TOP_SPEF) || \
+	  (echo "POWER RATIOS FAIL: no routed top ($(POWER_TOP_NETLIST), $(POWER_TOP_SPEF))"; exit 1)
 	@mkdir -p $(POWER_INPUT)
-	@cmp -s $(POWER_NETLIST) $(POWER_INPUT)/phe_slice.v || cp $(POWER_NETLIST) $(POWER_INPUT)/phe_slice.v
-	@cmp -s $(POWER_SPEF) $(POWER_INPUT)/phe_slice.spef || cp $(POWER_SPEF) $(POWER_INPUT)/phe_slice.spef
+	@$(call power_copy,$(POWER_NETLIST),phe_slice.v)
+	@$(call power_copy,$(POWER_SPEF),phe_slice.spef)
+	@$(call power_copy,$(POWER_SLICE_LIB),phe_slice_typical.lib)
+	@$(call power_copy,$(POWER_TOP_NETLIST),phe_top.v)
+	@$(call power_copy,$(POWER_TOP_SPEF),phe_top.spef)
 
 # Cell models for the simulator
 $(POWER_SIM)/cells.v: flow/common/asap7.mk
@@ -48,12 +55,16 @@ $(POWER_SIM)/cells.v: flow/common/asap7.mk
 	@echo "Cell models from Liberty"
 	@$(call CELL_MODELS,$(POWER_CELL_LIBS),$@) > $(@D)/cells.log 2>&1 || (rm -f $@; tail -20 $(@D)/cells.log; exit 1)
 
-# Bench with the routed slices and their activity counters
-$(POWER_SIM)/files.f: $(POWER_INPUT)/phe_slice.v $(POWER_SIM)/cells.v tb/phe_top_tb.f scripts/power_ratios.py
-	@python3 scripts/power_ratios.py prepare --netlist $(POWER_INPUT)/phe_slice.v --cells $(POWER_SIM)/cells.v \
-	  --bench-list tb/phe_top_tb.f --more $(POWER_PROBES) --period-ns $(POWER_PERIOD_NS) --out $(@D)
-$(POWER_SIM)/clock_gates.v $(POWER_SIM)/phe_slice.v $(POWER_SIM)/nets.txt: $(POWER_SIM)/files.f
-$(POWER_SIM)/obj/Vphe_top_tb: $(POWER_SIM)/files.f $(POWER_SIM)/phe_slice.v $(POWER_SIM)/clock_gates.v $(POWER_BENCH) \
+# Bench with the routed top and slices and their activity counters
+$(POWER_SIM)/files.f: $(POWER_INPUT)/phe_slice.v $(POWER_INPUT)/phe_top.v $(POWER_SIM)/cells.v tb/phe_top_tb.f \
+  scripts/power_ratios.py
+	@python3 scripts/power_ratios.py prepare --netlist $(POWER_INPUT)/phe_slice.v \
+	  --top-netlist $(POWER_INPUT)/phe_top.v --cells $(POWER_SIM)/cells.v \
+	  --bench-list tb/phe_top_tb.f --more $(POWER_PROBES) --out $(@D)
+$(POWER_SIM)/clock_gates.v $(POWER_SIM)/phe_slice.v $(POWER_SIM)/phe_top.v $(POWER_SIM)/nets.txt \
+  $(POWER_SIM)/top_nets.txt: $(POWER_SIM)/files.f
+$(POWER_SIM)/obj/Vphe_top_tb: $(POWER_SIM)/files.f $(POWER_SIM)/phe_slice.v $(POWER_SIM)/phe_top.v \
+  $(POWER_SIM)/clock_gates.v $(POWER_BENCH) \
   $(POWER_PROBES) tests/power/phe_power.vlt
 	@echo "Building the gate-level bench"
 	@$(call POWER_SIM_BUILD,tests/power/phe_power.vlt -f $<,$(@D)) > $(POWER_SIM)/build.log 2>&1 || \
@@ -70,22 +81,28 @@ $(POWER_RUNS)/%.log: $(POWER_SIM)/obj/Vphe_top_tb
 	  +power_activity=$(POWER_OUT)/counts/$* +idle_slices=$(POWER_IDLE_SLICES_$*)) > $@.part 2>&1; \
 	  grep -E "^(POWER WINDOW|FIGURE|BENCH|SRAM ENABLE ASSERTED)" $@.part | head -20; mv $@.part $@
 
-# Activity of each slice instance over the window
+# Activity of each slice instance and of the top over the window
 $(POWER_OUT)/activity/%/done: $(POWER_RUNS)/%.log
 	@mkdir -p $(@D)
 	@python3 scripts/power_ratios.py activity --netlist $(POWER_INPUT)/phe_slice.v --nets $(POWER_SIM)/nets.txt \
+	  --top-netlist $(POWER_INPUT)/phe_top.v --top-nets $(POWER_SIM)/top_nets.txt \
 	  --log $< --counts $(POWER_OUT)/counts/$* --out $(@D)
 	@touch $@
 
-# Power of the eight slice instances for one workload
-$(POWER_OUT)/power/%/done: $(POWER_OUT)/activity/%/done $(POWER_INPUT)/phe_slice.spef scripts/power_slices.tcl \
-  constraints/phe_slice.sdc
+# Power of the eight slice instances and of the top for one workload
+$(POWER_OUT)/power/%/done: $(POWER_OUT)/activity/%/done $(POWER_INPUT)/phe_slice.spef $(POWER_INPUT)/phe_top.spef \
+  $(POWER_INPUT)/phe_slice_typical.lib scripts/power_slices.tcl scripts/power_top.tcl constraints/phe_slice.sdc \
+  constraints/phe_top.sdc
 	@mkdir -p $(@D)
-	@echo "Power of the slices, $*"
+	@echo "Power of the slices and the top, $*"
 	@POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_INPUT)/phe_slice.v POWER_TOP=phe_slice \
 	  POWER_SPEF=$(POWER_INPUT)/phe_slice.spef POWER_SDC=constraints/phe_slice.sdc POWER_ACTIVITY=$(<D) \
 	  POWER_INSTANCES="$(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))" POWER_OUT=$(@D) \
-	  $(POWER_STA) scripts/power_slices.tcl > $(@D)/sta.log 2>&1 || (tail -20 $(@D)/sta.log; exit 1)
+	  $(call POWER_ANALYSIS,scripts/power_slices.tcl) > $(@D)/slices.log 2>&1 || (tail -20 $(@D)/slices.log; exit 1)
+	@POWER_LIBS="$(POWER_CELL_LIBS) $(POWER_INPUT)/phe_slice_typical.lib" POWER_NETLIST=$(POWER_INPUT)/phe_top.v \
+	  POWER_SPEF=$(POWER_INPUT)/phe_top.spef POWER_SDC=constraints/phe_top.sdc POWER_ACTIVITY=$(<D) POWER_OUT=$(@D) \
+	  $(call POWER_ANALYSIS,scripts/power_top.tcl,$(POWER_TOP_ALLOWED)) > $(@D)/top.log 2>&1 || \
+	  (tail -20 $(@D)/top.log; exit 1)
 	@touch $@
 
 power-runs: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/power/$(workload)/done)
@@ -94,4 +111,4 @@ power-runs: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/power/$(workload)
 power-ratios: power-inputs
 	@$(MAKE) --no-print-directory -j $(POWER_THREADS) power-runs
 	@python3 scripts/power_ratios.py report --power $(POWER_OUT)/power --runs $(POWER_RUNS) \
-	  --top-note "$(POWER_TOP_NOTE)" --out $(POWER_OUT)/ratios.txt
+	  --top-netlist $(POWER_TOP_NETLIST) --out $(POWER_OUT)/ratios.txt

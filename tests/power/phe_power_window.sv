@@ -6,6 +6,7 @@ module phe_power_window;
   int idle_start;
   bit window_open;
   bit counting;
+  bit sample;
   longint start_cycle;
 
   // run settings
@@ -21,7 +22,15 @@ module phe_power_window;
     end
     window_open = 1'b0;
     counting = 1'b0;
+    sample = 1'b0;
     start_cycle = 0;
+  end
+
+  // Sampling a quarter period after each clock edge leaves glitches uncounted,
+  // as in sign-off's power; the counters of the netlists run on each change of sample.
+  always @(phe_top_tb.mclk) begin
+    #(phe_top_tb.period_ns / 4.0);
+    sample = !sample;
   end
 
   // open the window where the run opens its own

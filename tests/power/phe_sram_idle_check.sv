@@ -27,12 +27,28 @@ module phe_sram_idle_check (
     reset_seen = 1'b0;
   end
 
+  // reset of this macro's slice, at the slice's own port
+  logic slice_reset_n;
+  always_comb begin
+    case (slice)
+      0: slice_reset_n = phe_top_tb.dut.u_slice_0.mrst_n;
+      1: slice_reset_n = phe_top_tb.dut.u_slice_1.mrst_n;
+      2: slice_reset_n = phe_top_tb.dut.u_slice_2.mrst_n;
+      3: slice_reset_n = phe_top_tb.dut.u_slice_3.mrst_n;
+      4: slice_reset_n = phe_top_tb.dut.u_slice_4.mrst_n;
+      5: slice_reset_n = phe_top_tb.dut.u_slice_5.mrst_n;
+      6: slice_reset_n = phe_top_tb.dut.u_slice_6.mrst_n;
+      7: slice_reset_n = phe_top_tb.dut.u_slice_7.mrst_n;
+      default: slice_reset_n = 1'bx;
+    endcase
+  end
+
   // sample on the free-running clock once the slice has left its reset
   always @(posedge phe_top_tb.mclk) begin
-    if (slice >= 0 && phe_top_tb.dut.slice_reset_n[slice] === 1'b0) begin
+    if (slice >= 0 && slice_reset_n === 1'b0) begin
       reset_seen = 1'b1;
     end
-    if (slice >= 0 && idle_slices[slice] && reset_seen && phe_top_tb.dut.slice_reset_n[slice] === 1'b1) begin
+    if (slice >= 0 && idle_slices[slice] && reset_seen && slice_reset_n === 1'b1) begin
       cycles_checked++;
       if (enable !== 1'b0) begin
         if (cycles_asserted < 5) begin
