@@ -12,8 +12,8 @@ help:
 	@echo "make slice-final   the slice to GDS; make slice-views for its LEF and Liberty"
 	@echo "make top-final     the top to GDS"
 	@echo "make views         the hand-off views of both levels"
-	@echo "make checks        scan shift, four-state and SLVT checks"
-	@echo "make power-ratios  idle and quarter-load power against full load"
+	@echo "make checks        scan shift at both levels, four-state, SLVT and flat timing checks"
+	@echo "make power-ratios  idle and quarter-load power against full load; make ir-map after it"
 	@echo "make pictures      the README pictures"
 	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
 
@@ -44,6 +44,7 @@ signoff: views
 	$(SIGNOFF_RUN) signoff/phe_slice.toml --out $(BUILD)/signoff/phe_slice
 	$(SIGNOFF_RUN) signoff/phe_top.toml --out $(BUILD)/signoff/phe_top
 	$(MAKE) checks power-ratios
+	$(MAKE) ir-map
 
 # Pictures for the README, drawn from the latest placed or routed DEF
 .PHONY: pictures

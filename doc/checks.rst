@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-Sign-off does not trace scan chains, run a four-state simulation or count threshold-voltage
-flavours, so three short checks of the project cover these. Each is a make target, prints its
-progress, and ends with a line that says PASS or FAIL. A check that cannot run (a missing
-netlist, a failed build) fails. Generated files go to ``build/checks/``. ``make checks`` runs
-all three.
+Sign-off does not trace scan chains, run a four-state simulation, count threshold-voltage
+flavours, time the two levels flat, or measure power ratios and IR drop at the specification's
+load, so short checks of the project cover these. Each is a make target, prints its progress,
+and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
+failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
+checks`` runs the first five; ``make signoff`` runs them all after the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -17,12 +18,24 @@ all three.
    * - ``make scan-check``
      - Routed slice netlist, else the placed one
      - About a minute, almost all of it the build of the simulation
+   * - ``make top-scan-check``
+     - Routed top and slice netlists
+     - About 12 minutes for the build, 13 s once built
    * - ``make xcheck``
      - RTL of ``design.json``, macro and clock-gate models of ``sim/``
      - A few seconds
    * - ``make slvt-check``
      - Newest netlist or DEF of each level
      - A few seconds
+   * - ``make flat-timing``
+     - Routed top and slice netlists and SPEF
+     - About 3 minutes for four sessions
+   * - ``make power-ratios``
+     - Routed top and slice netlists and SPEF, the testbench
+     - About 18 minutes from clean
+   * - ``make ir-map``
+     - Routed top and slice databases, the full-load activity of ``make power-ratios``
+     - About 2 minutes
 
 The checks read build outputs but never start a stage of the layout flow. Build the netlists
 first (``make slice-place``, ``make top-place`` or later stages).
@@ -39,10 +52,13 @@ The check works in two steps:
 
 #. The netlist is traced from each ``scan_in`` port through buffers and inverters to the scan
    input of the next flop, and from that flop's output onwards, until it reaches the chain's
-   ``scan_out`` port. The trace fails when a chain forks, stops or loops, when a scan flop is
-   on no chain, or when a flop has no scan input. It gives each chain's length and whether the
-   chain inverts. Because the kit's scan flop has only an inverted output, a chain inverts when
-   it has an odd number of flops and inverters.
+   ``scan_out`` port. A lockup latch on the way is passed through and adds no shift. The trace
+   fails when a chain forks, stops, loops or ends at another chain's ``scan_out``, when a scan
+   flop is on no chain, or when a flop has no scan input. It gives each chain's length and
+   whether the chain inverts. Because the kit's scan flop has only an inverted output, a chain
+   inverts when it has an odd number of flops and inverters. The clock input of every flop on a
+   chain is traced back through buffers, inverters and clock gates to an input port, and the
+   trace fails when a chain's flops are not all on one clock.
 #. The netlist is simulated with cell models made from the kit's Liberty files, the behavioural
    models of the macros and the model of the clock gate, at 10 ns with ``scan_en`` high. A
    random pattern runs through all four chains at once, 128 bits longer than the longest chain.
@@ -61,6 +77,81 @@ was tied low. Make that netlist and run the check on it with::
 
 The trace reports that chain 2 ends after the flop ahead of the cut, and the simulation reports
 that the output of chain 2 never repeats its input, while the other three chains pass.
+
+Top scan shift
+~~~~~~~~~~~~~~
+
+``make top-scan-check`` tests the 41 scan chains of ``phe_top`` on the routed top netlist with
+the routed slice netlist inside. It takes ``build/phe_top/final/phe_top.v`` and
+``build/phe_slice/final/phe_slice.v`` and copies both to ``build/checks/top_scan/`` before
+reading them. Give other files with ``TOP_SCAN_NETLIST=FILE`` and
+``TOP_SCAN_SLICE_NETLIST=FILE``. A missing netlist fails the check. It is not part of
+``make checks`` because its build takes about 12 minutes.
+
+The two steps are those of the slice check:
+
+#. The slice netlist is traced first. The top netlist is then traced from each of its
+   ``scan_in`` ports, as many as the port is wide. Where a chain enters a slice instance on
+   ``scan_in[c]`` it goes on from that instance's ``scan_out[c]``, with the length and the
+   inversion of slice chain ``c`` added. The slice's clock port is followed to the top's clock
+   ports, so a chain fails when it holds both ``mclk`` and ``rclk`` flops. The trace also fails
+   when a top scan flop or one of the 32 slice chains is on no top chain.
+#. ``tests/scan/phe_top_scan_shift_tb.sv`` holds ``scan_en`` and ``scan_mode`` high and both
+   resets released, and shifts each chain with the clock the trace found: ``mclk`` every 10 ns
+   and ``rclk`` every 14 ns. Because the two periods differ, a flop on the wrong clock breaks
+   its chain's pattern. Random bits run through all chains at once, 256 bits longer than the
+   longest chain. The bench prints one line per chain and ends with ``TOP SCAN SHIFT PASS``,
+   or ``TOP SCAN SHIFT FAIL`` with the numbers of the failed chains.
+
+On the routed top of run T14b every chain passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Flops
+     - Polarity
+   * - 0 to 31
+     - ``mclk``
+     - 1,131, all in the slice
+     - inverting
+   * - 32
+     - ``mclk``
+     - 1,072
+     - not inverting
+   * - 33 to 39
+     - ``mclk``
+     - 1,071
+     - inverting
+   * - 40
+     - ``rclk``
+     - 55
+     - inverting
+
+The simulation build reads about 184,000 cell instances. With ``CHECK_THREADS=4`` it took 11.5
+minutes: 9 minutes of conversion, mostly on one thread, and 2.5 minutes of compilation. Its
+largest process used 3.5 GB. The shift itself runs in under a second. The build is skipped when
+neither netlist has changed since the last run.
+
+``make top-scan-check-broken`` shows that the check fails on a broken chain. It ties low the
+scan input of the 500th flop of chain 37 in a copy of the top netlist
+(``tests/cases/scan_chain_cut.py``), runs the check on that copy in
+``build/checks/top_scan/cut/``, and passes only when the check fails and names chain 37. Choose
+another chain with ``TOP_SCAN_CUT_CHAIN=N``. The trace reports that chain 37 stops after the
+flop ahead of the cut, and the simulation that chain 37 never repeats its input.
+
+The check was also seen to fail on a copy in which the 21st flop of chain 40 (``rclk``) was
+moved onto chain 39 (``mclk``)::
+
+   python3 tests/cases/scan_chain_clock_mix.py --netlist build/phe_top/final/phe_top.v \
+     --cells build/checks/scan/cells.v --out build/checks/cases/phe_top_clock_mix.v
+   make top-scan-check TOP_SCAN_NETLIST=build/checks/cases/phe_top_clock_mix.v \
+     TOP_SCAN_BUILD=build/checks/cases/top_scan
+
+The trace reports that chain 39 is clocked by ``mclk`` and ``rclk``, and the simulation that
+chain 39 never repeats its input.
 
 Four-state reset
 ----------------
@@ -178,92 +269,247 @@ Power ratios
 ------------
 
 ``make power-ratios`` measures the standard-cell power of the three testbench runs that the
-specification names, on the routed slices, and holds two ratios to the specification's limits:
-idle at most 15% of full load, and quarter load at most 35% of full load. It also checks that no
-memory macro of an idle slice has a read or write enable asserted. Sign-off measures the power of
-one workload only, so neither ratio nor the enables are judged there. The results go to
-``build/power/ratios.txt``.
+specification names, on the routed top with the routed slices inside it, and holds two ratios to
+the specification's limits: idle at most 15% of full load, and quarter load at most 35% of full
+load, both on the sum of the eight slices and the top. It also checks that no memory macro of an
+idle slice has a read or write enable asserted. Sign-off measures the power of one workload only,
+so neither ratio nor the enables are judged there. The results go to ``build/power/ratios.txt``.
 
 The check works in four steps:
 
-#. The routed netlist and parasitics of ``phe_slice`` are copied from ``build/phe_slice/final/``
-   to ``build/power/input/``. A copy is renewed only when its source has changed.
-#. The top-level testbench is built with the top as RTL and each of the eight slice instances as
-   the routed netlist, with cell models made from the kit's typical Liberty files and the models
-   of ``sim/``. A counter block is added to a copy of the netlist. It samples every net of the
-   slice a quarter period after each ``mclk`` edge, so glitches are not counted, as in sign-off's
-   power, and counts toggles and high samples over the run's steady window.
+#. The routed netlist, parasitics and typical timing view of ``phe_slice`` are copied from
+   ``build/phe_slice/final/``, and the routed netlist and parasitics of ``phe_top`` from
+   ``build/phe_top/final/``, to ``build/power/input/``. A copy is renewed only when its source
+   has changed.
+#. The top-level testbench is built with the routed top netlist in place of the RTL top and the
+   routed slice netlist for each of its eight slice instances, with cell models made from the
+   kit's typical Liberty files and the models of ``sim/``. A counter block is added to a copy of
+   each netlist. It samples every net a quarter period after each ``mclk`` edge, so glitches are
+   not counted, as in sign-off's power, and counts toggles and high samples over the run's
+   steady window. The ``rclk`` nets of the top change far less often than they are sampled, so
+   their counts are exact too.
 #. The runs ``+test=workload``, ``+test=quarter`` and ``+test=idle`` are simulated, each to its
    end, and each must end with ``BENCH PASS``. The window is the 1,600 cycles over which the
    workload and quarter runs measure their rates, and cycles 200 to 1,800 of the idle run, in
    which only the register port and the timers are active.
-#. OpenSTA reads the slice netlist, its parasitics, ``constraints/phe_slice.sdc`` (functional
-   mode, propagated clocks) and the typical-corner Liberty files, which sign-off's power also
-   uses. For each slice instance it reads that instance's activity, written as SAIF from the
-   counts, and reports power. Standard-cell power is the sum of the sequential, combinational
-   and clock groups. Macro power is reported apart.
+#. The layout tool's timer reads the slice netlist, its parasitics, ``constraints/phe_slice.sdc``
+   (functional mode, propagated clocks) and the typical-corner Liberty files, which sign-off's
+   power also uses. For each slice instance it reads that instance's activity, written as SAIF
+   from the counts, and reports power. It then reads the top netlist with the slices as their
+   typical timing view, the top's parasitics and ``constraints/phe_top.sdc`` (functional mode,
+   propagated clocks), reads the top's activity and reports power. Standard-cell power is the
+   sum of the sequential, combinational and clock groups. Macro power of the slices is reported
+   apart. At the top the slice instances fall in the macro group: that group holds only the
+   switching of the top's nets driven by slice outputs, which is left out, because each slice's
+   figure already loads its outputs with the 25 fF of the slice's constraints.
 
-The memory enables are checked in the simulation. From the end of each slice's reset, the bench
-samples ``ce_in`` of the line and tracker macros, and ``ren_in`` and ``wen_in`` of the history
-register file, at every ``mclk`` edge. It checks every slice in the idle run and slices 2 to 7
-(the six idle ones) in the quarter run. A single asserted sample fails the check.
+The memory enables are checked in the simulation. From the end of each slice's reset, seen at
+the slice's ``mrst_n`` port, the bench samples ``ce_in`` of the line and tracker macros, and
+``ren_in`` and ``wen_in`` of the history register file, at every ``mclk`` edge. It checks every
+slice in the idle run and slices 2 to 7 (the six idle ones) in the quarter run. A single asserted
+sample fails the check.
 
 The check fails when either ratio is over its limit, when an enable is asserted in an idle slice,
 when a run does not pass its bench or has no window, or when the activity file covers fewer than
-95% of a slice's pins. A check that cannot run (no routed slice, a failed build) fails.
+95% of the pins of a slice or of the top. A check that cannot run (no routed slice or top, a
+failed build) fails.
 
 Run it with::
 
    make power-ratios
 
-It builds the simulation once (about 20 minutes on 3 cores, almost all of it the compilation of
-the eight slices' netlists), then runs the three simulations (about 20 seconds each) and three
-power analyses (about 7 minutes each, most of it reading the parasitics) side by side, using
-``POWER_THREADS`` (3) processes. Later calls build again only when the netlist, the testbench or
-the RTL changed. Give another routed slice with ``POWER_NETLIST=FILE POWER_SPEF=FILE``, and another
-output folder with ``POWER_OUT=FOLDER``.
+It builds the simulation once (about 17 minutes on 3 cores: 8 minutes to convert the netlists,
+9 to compile them), then runs the three simulations (about 30 seconds each) and the power
+analyses (about 30 seconds a workload) side by side, using ``POWER_THREADS`` (3) processes. A
+clean run took 18 minutes. Later calls build again only when a netlist, the testbench or the RTL
+changed. Give another routed top with ``POWER_TOP_FINAL=FOLDER`` (the folder holds
+``phe_top.v`` and ``phe_top.spef``), another routed slice with ``POWER_NETLIST=FILE
+POWER_SPEF=FILE POWER_SLICE_LIB=FILE``, and another output folder with ``POWER_OUT=FOLDER``.
 
-On the current routed slice the check passes. All 1,600-cycle windows ran at the rates of the
-specification (8 hints, demands and snoops a cycle at full load, 2 in the quarter run), every run
-passed its bench on the routed netlist, and the activity covered every pin of every slice.
+On the routed slice and the top of run T14b the check passes. All 1,600-cycle windows ran at the
+rates of the specification (8 hints, demands and snoops a cycle at full load, 2 in the quarter
+run), every run passed its bench on the routed netlists, and the activity covered every pin of
+every slice and of the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 20 20 18
+   :widths: 20 16 16 16 16 16
 
    * - Run
-     - Standard cells (mW)
-     - Of which clock (mW)
-     - Macros (mW)
+     - Slices' cells (mW)
+     - Top's cells (mW)
+     - Total cells (mW)
+     - Slices' macros (mW)
      - Against full load
    * - Full load
-     - 47.39
-     - 7.70
-     - 101.03
+     - 47.47
+     - 60.13
+     - 107.60
+     - 101.33
      - 100%
    * - Quarter load
-     - 12.76
-     - 2.18
-     - 28.35
-     - 26.9% (limit 35%)
+     - 12.78
+     - 21.28
+     - 34.06
+     - 28.43
+     - 31.7% (limit 35%)
    * - Idle
      - 0.76
-     - 0.34
+     - 4.55
+     - 5.31
      - 4.13
-     - 1.6% (limit 15%)
+     - 4.9% (limit 15%)
 
-The figures are the sums over the eight slices. A slice at full rate takes 5.1 to 6.5 mW in
-standard cells, a closed slice about 0.095 mW. In the quarter run, slices 4 to 7 take 0.31 mW
+The top takes more than the eight slices together at full load. Its clock tree takes 6.02 mW at
+full load and 2.29 mW when idle, half of the top's idle figure; most of the rest of the idle
+figure (1.95 mW) is the internal power of the top's registers, whose clocks run while their data
+holds. The quarter run keeps 3.32 mW of clock, and its combinational power (13.38 mW) is a third
+of the full-load figure (41.56 mW). A slice at full rate takes 5.1 to 6.5 mW
+in standard cells, a closed slice about 0.095 mW. In the quarter run, slices 4 to 7 take 0.31 mW
 against 0.09 mW for slices 2 and 3, because the read data for slices 0 and 1 also switches the
-input buffers of slices 4 to 7, which share the west side's read bus with them. No memory enable was asserted in any idle slice (2,991
-cycles checked in the idle run, 1,834 in the quarter run).
+input buffers of slices 4 to 7, which share the west side's read bus with them. No memory enable
+was asserted in any idle slice (2,992 cycles checked in the idle run, 1,835 in the quarter run).
 
 The macro figures come from the fakeram Liberty files, which have a typical view only, and are
-therefore estimates. The top level is not in the figures yet: its routed netlist is not read by
-this check, so the ratios cover the eight slices only, and ``ratios.txt`` says so.
+therefore estimates.
 
 The check was seen to fail on a run in which the idle window was taken from the quarter run and
-every slice of that run was declared idle::
+every slice of that run was declared idle: the idle ratio came to 31.7%, and ten enables of
+slices 0 and 1 were asserted in each run::
 
    make power-ratios POWER_OUT=build/power/cases/busy_idle POWER_SIM=build/power/sim \
      POWER_TEST_idle=quarter POWER_IDLE_SLICES_quarter=ff
+
+IR map
+------
+
+``make ir-map`` computes the static IR drop of both supply rails at 1.25 times full-load power and
+holds the sum of the top's and the slice's drop to 3% of the 0.7 V supply (21 mV) on each rail.
+It uses the power grid analysis of the layout tool on the routed databases,
+``build/phe_top/11_final.odb`` and ``build/phe_slice/11_final.odb``, in the typical corner. The
+results go to ``build/checks/ir_map/``: ``summary.txt`` and a map of each rail,
+``ir_map_VDD.png`` and ``ir_map_VSS.png``.
+
+The slices are not flattened into the top. Each slice instance in the top draws its whole current
+through its supply pins, and the slice is analysed once on its own with ideal sources on its M6
+pins, one every 10.8 um along each pin, the pitch of the top's M7 straps that land on them. The
+worst drop at a slice is the top's drop at that slice plus the slice's own worst drop. The two runs
+take about two minutes together, where a flat grid of 1.4 million instances would not fit the
+time of a check.
+
+The load is set instance by instance:
+
+* Slice cells take the activity of the testbench's full-load run from ``make power-ratios``
+  (``build/power/activity/workload/``). Each slice instance gets its own measured power in the
+  top. The slice is analysed alone with the activity of the slice that takes the most power.
+* Memory macros take the specification's estimates: 5 mW for each 64x256, 2 mW for the 128x64
+  register file and 1 mW for the 64x28, 13 mW for each slice.
+* The top's own cells have no simulated activity yet. Every pin that is not a clock toggles in
+  10% of the cycles (``IR_TOP_ACTIVITY``). On the slice the same default gives 11.6 mW against
+  6.6 mW measured, so the top's load is likely overstated.
+
+Every power is then multiplied by ``IR_SCALE`` (1.25). The top is fed from bumps on a 50 um grid
+(``IR_BUMP_PITCH``), 25 um square (``IR_BUMP_SIZE``), that join the M9 straps under them. VDD and
+VSS bumps alternate like a checkerboard, so each rail has a bump every 70.7 um along the
+diagonals. A bump site whose centre lies in the notch, which is blocked on M9, gets no bump.
+
+The summary also gives each level's drop against its share from the sign-off limits, which is
+1.8% for the top and 0.6% for the slice at full load (2.25% and 0.75% at 1.25 times). A level over
+its share is noted but does not fail the check on its own.
+
+The check fails when the sum is over the limit on either rail, and when it cannot run: a missing
+database, parasitics file or activity, a rail with no sources, an instance set with no power, an
+error of the tool, or a line of its reports or output files that the check cannot read.
+
+On the routed slice and the top of run T14b the check passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 24 18
+
+   * - Rail
+     - Top alone
+     - Slice alone
+     - Sum, worst slice
+     - Limit
+   * - VDD
+     - 6.27 mV (0.90%)
+     - 2.02 mV (0.29%)
+     - 8.29 mV (1.18%), slice 0
+     - 21 mV (3%)
+   * - VSS
+     - 6.08 mV (0.87%)
+     - 1.81 mV (0.26%)
+     - 7.89 mV (1.13%), slice 6
+     - 21 mV (3%)
+
+The load at 1.25 times is 229 mW: 189 mW in the eight slices and 40 mW in the top's own cells.
+The top's worst drop on VDD is at slice 0 in the north-west corner, which has bumps on two sides
+only. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
+the notch and black squares the bumps of that rail. Grey has no instance pin.
+
+Point the check at another top database with ``IR_TOP_DB=FILE IR_TOP_FINAL=FOLDER`` (the folder
+holds ``phe_top.spef``). The check was seen to fail with bumps at four times the pitch, where the
+top has 2 VDD bumps and 1 VSS bump and VSS drops 51.9%::
+
+   make ir-map IR_BUMP_PITCH=200 IR_OUT=build/checks/ir_map/fail_demo
+
+Flat timing
+-----------
+
+Sign-off times the top with each slice as a block, by the slice's Liberty view. ``make
+flat-timing`` times the routed top and the eight routed slices as one flat design instead, so
+that paths across a slice's edge are timed cell by cell on both sides, and gives the clock
+arrival at the registers of both levels.
+
+Each corner and mode is a session of its own, one after the other, on 2 threads: slow and
+fast, each in ``func`` and ``shift``. A session reads:
+
+* the kit's cell Liberty of its corner only and the memory macros' Liberty
+* the routed netlists ``phe_top.v`` and ``phe_slice.v``, linked as ``phe_top``
+* the top's SPEF, and the slice's SPEF once for each instance (``read_spef -path u_slice_N``)
+* ``constraints/phe_top.sdc`` with ``SIGNOFF_MODE`` set to the mode, and every clock propagated
+
+The routed files are copied to ``build/checks/flat_timing/input/`` first, so a layout run that
+rewrites them meanwhile cannot mix two versions between sessions.
+
+The slice's constraints carry no false, multicycle or bounded paths, so no exception has to be
+moved to the slice instances; the check stops if one appears there. It carries over the slice's
+10% derate of the memory macros, which have a typical view only. The 5% derates and the
+uncertainties are those of the top's constraints, which match the slice's.
+
+The top's port budgets count from the mean clock arrival at the top's own registers, as at the
+top's sign-off, where the slices are blocks. Read flat, the constraints would take the mean
+over the slices' registers too, which arrive about 70 ps earlier at the slow corner, and every
+port budget would move by about 57 ps. The check therefore gives each budget the top register
+nearest the top's mean; ``FLAT_PORT_REFERENCE=flat`` keeps the mean over both levels.
+
+Every driver must have parasitics. A driver whose output has no net or no load (unused adder
+carries, unused read bits of the macros) has nothing to time and is listed in
+``unannotated.txt`` but allowed; any other, or a partly annotated one, fails the check.
+
+For each corner and mode the check gives setup and hold WNS, TNS and the number of failing
+endpoints for each path group, the five worst paths of each kind and the five worst across a
+slice's edge (``report.txt``, full paths in ``setup_paths.txt`` and ``hold_paths.txt``). For
+``mclk`` and ``rclk`` it gives the arrival at every register clock pin of both levels, flops
+and macros, midway between early and late: least, mean and most (the insertion delay), their
+spread, and ``report_clock_skew`` for setup and hold. Neither limit file nor sign-off's timing
+rules bound skew or insertion delay of the flat design, so these are figures only; the check
+fails if either limit file gains such a key, until the check applies it. The summary goes to
+``build/checks/flat_timing/summary.txt``.
+
+It passes only when every session ran to its end and every path group has setup and hold slack
+of 0 or more at every corner and mode. A missing file, a link error, a driven net without
+parasitics, an unclocked register, a Tcl error or a crash fails it. The last line is ``FLAT
+TIMING PASS`` or ``FLAT TIMING FAIL:`` with the reasons, and make stops on a failure.
+
+Run it with::
+
+   make flat-timing
+
+It reads ``build/phe_top/final`` and ``build/phe_slice/final`` by default. Give another top with
+``FLAT_TOP_FINAL=FOLDER`` (or each file with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
+``FLAT_SLICE_NETLIST``, ``FLAT_SLICE_SPEF``), another output folder with ``FLAT_OUT=FOLDER``, and
+the top's view-based figures to compare with ``FLAT_VIEW_SUMMARY=FILE`` (by default the top's
+``reports/finish_summary.txt`` beside its final folder). A session takes about 40 seconds and
+1.6 GB.
