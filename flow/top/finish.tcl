@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 set started [clock seconds]
 set final $::env(FLOW_FINAL)
+set name $::env(FLOW_STAGE_NAME)
 file mkdir $final
 
 # Fill every row gap
@@ -14,7 +15,7 @@ check_placement -verbose
 check_supplies
 
 # Check routing
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+detailed_route -check_only -output_drc $reports/${name}_drc.rpt
 
 # Check port buffers
 foreach bterm [$block getBTerms] {
@@ -39,11 +40,12 @@ write_sdc $final/$::env(FLOW_TOP).sdc
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -pairs
 write_spef $final/$::env(FLOW_TOP).spef
-read_spef $final/$::env(FLOW_TOP).spef
+read_spef -corner slow $final/$::env(FLOW_TOP).spef
+read_spef -corner fast $final/$::env(FLOW_TOP).spef
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.txt
+  -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $reports/final_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.txt
-report_clock_skew -digits 1 > $reports/final_skew.txt
-write_summary finish $started
+  -digits 1 > $reports/${name}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_limits.txt
+report_clock_skew -digits 1 > $reports/${name}_skew.txt
+write_summary $name $started

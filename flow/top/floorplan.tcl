@@ -167,7 +167,7 @@ proc ports_by_lane {buses} {
 # Spread ports along one edge
 # Pins go on every second track of the layer between from and to, skipping the supply straps there.
 proc spread_pins {names layer side from to edge} {
-  global tech block dbu pin_length notch_pin_gap
+  global tech block dbu pin_length notch_pin_gap pin_strap_reach
   set layer_object [$tech findLayer $layer]
   set width [expr {[$layer_object getWidth] / double($dbu)}]
   set clearance [expr {4 * [$layer_object getPitch] / double($dbu)}]
@@ -178,7 +178,14 @@ proc spread_pins {names layer side from to edge} {
     left  { set across [list [expr {$edge - $notch_pin_gap - $pin_length}] [expr {$edge - $notch_pin_gap}]] }
   }
 
-  # Collect the straps that cross the pin band
+  # Collect the straps that cross the pin band or the first stretch of its wires
+  # The mesh's M7 straps stop about 2 um short of the north edge, yet a pin beside one of them leaves a wire
+  # that must step off its track past the strap's end, inside the slice's M6 obstruction.
+  switch $side {
+    north { set reach [list [expr {[lindex $across 0] - $pin_strap_reach}] [lindex $across 1]] }
+    up    { set reach [list [lindex $across 0] [expr {[lindex $across 1] + $pin_strap_reach}]] }
+    left  { set reach [list [expr {[lindex $across 0] - $pin_strap_reach}] [lindex $across 1]] }
+  }
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -187,8 +194,8 @@ proc spread_pins {names layer side from to edge} {
         if {[$box getTechLayer] ne $layer_object} continue
         set box_along [expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
         set box_across [expr {$vertical ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
-        if {[lindex $box_across 1] / double($dbu) < [lindex $across 0]} continue
-        if {[lindex $box_across 0] / double($dbu) > [lindex $across 1]} continue
+        if {[lindex $box_across 1] / double($dbu) < [lindex $reach 0]} continue
+        if {[lindex $box_across 0] / double($dbu) > [lindex $reach 1]} continue
         lappend straps [lmap value $box_along { expr {$value / double($dbu)} }]
       }
     }

@@ -62,3 +62,32 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+
+# Clip supply pins to the die
+# The grid's pin shapes keep the straps' first length, past the die, and the router then finds no metal
+# under the part outside (91 markers, "port not drawn"), so each pin shape is cut back as its strap was.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    set clipped 0
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {[list $x0 $y0 $x1 $y1] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set clipped 1
+      }
+      lappend shapes [list [$box getTechLayer] $x0 $y0 $x1 $y1]
+    }
+    if {!$clipped} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+  }
+}

@@ -41,6 +41,7 @@ set read_pin_layer M5
 set request_pin_layer M4
 set pin_length 0.4
 set notch_pin_gap 0.2
+set pin_strap_reach 20.0
 
 # Placement
 # The top's cells fill about 13% of the spine's rows, but at 0.55 the steering and the lane queues piled
@@ -90,6 +91,12 @@ set cap_margin 5
 set route_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.20 M6 0.20 M7 0.05}
 set route_iterations 64
 set route_seconds 900
+
+# Repair on the routed layout
+# The extracted layout is repaired with a small margin, since the next extraction reads the changed nets
+# within a few picoseconds of the estimates that the repair used.
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

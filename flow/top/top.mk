@@ -141,11 +141,11 @@ top-clean:
 TOP_FAST_LIBS = $(ASAP7_FAST_CELL_LIBS) $(SLICE_VIEW_FAST_LIB)
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_CORNER_COMMON = $(TOP_COMMON) flow/top/corners.tcl flow/top/summary.tcl tools/layout_stage_corners.tcl
-top_corner_stage = @echo "Stage $(1) of $(TOP_TOP)"; mkdir -p $(TOP_BUILD)/reports; \
+top_corner_stage = @echo "Stage $(or $(6),$(1)) of $(TOP_TOP)"; mkdir -p $(TOP_BUILD)/reports; \
   $(TOP_LAYOUT_ENV) $(5) FLOW_LIBS= FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
-  FLOW_FINAL=$(TOP_FINAL) FLOW_IN=$(2) FLOW_OUT=$(3) TOP_STAGE_SCRIPT=flow/top/$(1).tcl \
+  FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_STAGE_NAME=$(or $(6),$(1)) TOP_STAGE_SCRIPT=flow/top/$(1).tcl \
   $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,tools/layout_stage_top.tcl,$(4)) > /dev/null 2>&1 && \
-  cat $(TOP_BUILD)/reports/$(1)_summary.txt || \
+  cat $(TOP_BUILD)/reports/$(or $(6),$(1))_summary.txt || \
   (rm -f $(3); grep -E "ERROR|Error|error|fail" $(basename $(3)).log | tail -20; exit 1)
 
 .PHONY: top-detail top-cts top-route top-final
@@ -172,10 +172,16 @@ $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_shift_hold.odb flow/top/global_r
 $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_global_route.odb flow/top/route.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,route,$<,$@,top_routed)
 
+# Repair against the extraction, on the routed layout, in func and then hold in shift
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_route.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=func)
+$(TOP_BUILD)/12_eco_shift.odb: $(TOP_BUILD)/11_eco.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=shift,eco_shift)
+
 # Fill, layout, netlist and parasitics
 TOP_FINAL_DEF = $(TOP_FINAL)/$(TOP_TOP).def
-$(TOP_BUILD)/11_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/10_route.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
-	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/11_final.odb,top_final)
+$(TOP_BUILD)/13_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/12_eco_shift.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/13_final.odb,top_final,FLOW_FINAL=$(TOP_FINAL),final)
 
 # GDS from the final DEF, the cells' layouts and the slices' layout
 # The memory macros inside the slices have no layout in the kit, so they stay empty cells.

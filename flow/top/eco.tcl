@@ -1,0 +1,78 @@
+# Top repair on the routed layout
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+set started [clock seconds]
+set name $::env(FLOW_STAGE_NAME)
+
+# Time the routed layout as extracted
+# Estimates at global route read the long wires that cross the slices as slower and the gated clock
+# branches as later than extraction does, so repair there leaves slew misses and hold buffers that the
+# extracted layout does not need. Each round here repairs against a new extraction, routes the changed
+# nets again and is taken back if it made timing worse.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -pairs -for_timing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_before.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_hold_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${name}_limits_before.txt
+puts [format "%s: before repair, setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" $name \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+
+# Mend the slew misses net by net
+# The routed-timing repair calls the design repair for any slew miss, and that repair also buffers some
+# 5,600 nets into or over the slices for sharper edges, which no limit asks for: the round that routed its
+# 7,500 buffers lost 210 ps of setup and was taken back. Here only the nets that miss a limit on the
+# extraction may change: every other net and cell is held while the design repair runs.
+proc limit_violators {} {
+  set report [file join $::reports eco_limit_pins.txt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  set open_nets [dict create]
+  foreach pin [limit_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    dict set open_nets [get_full_name $net] 1
+  }
+  puts "$name: [dict size $open_nets] nets miss a slew or capacitance limit"
+  if {[dict size $open_nets]} {
+    set held_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $open_nets [$net getName]]} continue
+      lappend held_nets [$net getName]
+    }
+    set_dont_touch $held_nets
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    global_route -end_incremental
+    unset_dont_touch $held_nets
+    detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+      -output_drc $reports/${name}_slew_route_drc.rpt -verbose 1
+    extract_parasitics -pairs -for_timing
+    puts [format "%s: after the slew repair, setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" $name \
+      [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+  }
+}
+
+# Repair setup and hold, route and extract in rounds
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design \
+  -extract_args {-pairs} -route_args [list -droute_end_iter $route_iterations -droute_time_limit $route_seconds]
+
+# Report and save
+extract_parasitics -pairs -for_timing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${name}_limits.txt
+write_summary $name $started
+write_db $::env(FLOW_OUT)
