@@ -404,9 +404,8 @@ The load is set instance by instance:
   top. The slice is analysed alone with the activity of the slice that takes the most power.
 * Memory macros take the specification's estimates: 5 mW for each 64x256, 2 mW for the 128x64
   register file and 1 mW for the 64x28, 13 mW for each slice.
-* The top's own cells have no simulated activity yet. Every pin that is not a clock toggles in
-  10% of the cycles (``IR_TOP_ACTIVITY``). On the slice the same default gives 11.6 mW against
-  6.6 mW measured, so the top's load is likely overstated.
+* The top's own cells take the activity of the same run (``phe_top.saif``), 61.0 mW at full load
+  on run T15.
 
 Every power is then multiplied by ``IR_SCALE`` (1.25). The top is fed from bumps on a 50 um grid
 (``IR_BUMP_PITCH``), 25 um square (``IR_BUMP_SIZE``), that join the M9 straps under them. VDD and
@@ -421,7 +420,7 @@ The check fails when the sum is over the limit on either rail, and when it canno
 database, parasitics file or activity, a rail with no sources, an instance set with no power, an
 error of the tool, or a line of its reports or output files that the check cannot read.
 
-On the routed slice and the top of run T14b the check passes:
+On the routed slice (run S12) and top (run T15) the check passes:
 
 .. list-table::
    :header-rows: 1
@@ -430,22 +429,22 @@ On the routed slice and the top of run T14b the check passes:
    * - Rail
      - Top alone
      - Slice alone
-     - Sum, worst slice
+     - Worst sum
      - Limit
    * - VDD
-     - 6.27 mV (0.90%)
+     - 8.06 mV (1.15%)
      - 2.02 mV (0.29%)
      - 8.29 mV (1.18%), slice 0
      - 21 mV (3%)
    * - VSS
-     - 6.08 mV (0.87%)
+     - 9.89 mV (1.41%)
      - 1.81 mV (0.26%)
-     - 7.89 mV (1.13%), slice 6
+     - 9.89 mV (1.41%), a top cell by the arm
      - 21 mV (3%)
 
-The load at 1.25 times is 229 mW: 189 mW in the eight slices and 40 mW in the top's own cells.
-The top's worst drop on VDD is at slice 0 in the north-west corner, which has bumps on two sides
-only. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
+The load at 1.25 times is 265 mW: 189 mW in the eight slices and 76 mW in the top's own cells.
+The worst drop on VDD is at slice 0 in the north-west corner, which has bumps on two sides only,
+and on VSS at the top's cells by the notch arm, where the notch leaves no bumps to the south-east. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
 the notch and black squares the bumps of that rail. Grey has no instance pin.
 
 Point the check at another top database with ``IR_TOP_DB=FILE IR_TOP_FINAL=FOLDER`` (the folder

@@ -19,15 +19,11 @@ IR_BUMP_SIZE ?= 25
 IR_FEED_PITCH = 10.8
 IR_MACRO_MW = fakeram7_64x256 5.0 fakeregfile_128x64 2.0 fakeram7_64x28 1.0
 
-# The top's own logic has no simulated activity yet, so every pin that is not a clock toggles in this
-# share of the cycles. On the slice this default gives about twice the measured full-load power.
-IR_TOP_ACTIVITY ?= 0.1
-
 # Both levels in the typical corner, as sign-off's power
 IR_CELL_LIBS = $(ASAP7_TYPICAL_CELL_LIBS)
 
 IR_RUN_DIR = $(IR_OUT)/run
-IR_ENV = IR_SCALE=$(IR_SCALE) IR_VDD=$(IR_VDD) IR_MACRO_MW="$(IR_MACRO_MW)" IR_TOP_ACTIVITY=$(IR_TOP_ACTIVITY) \
+IR_ENV = IR_SCALE=$(IR_SCALE) IR_VDD=$(IR_VDD) IR_MACRO_MW="$(IR_MACRO_MW)" \
   IR_OUT=$(IR_RUN_DIR)
 
 .PHONY: ir-map
@@ -39,14 +35,15 @@ IR_ENV = IR_SCALE=$(IR_SCALE) IR_VDD=$(IR_VDD) IR_MACRO_MW="$(IR_MACRO_MW)" IR_T
 ir-map:
 	@for file in $(IR_TOP_DB) $(IR_TOP_SPEF) $(IR_SLICE_DB) $(IR_SLICE_SPEF) $(IR_SLICE_LIB); do \
 	  test -f $$file || { echo "IR MAP FAIL: no $$file"; exit 1; }; done
-	@ls $(IR_ACTIVITY)/u_slice_*.saif > /dev/null 2>&1 || { echo "IR MAP FAIL: no full-load activity in $(IR_ACTIVITY)"; exit 1; }
+	@ls $(IR_ACTIVITY)/u_slice_*.saif $(IR_ACTIVITY)/phe_top.saif > /dev/null 2>&1 || \
+	  { echo "IR MAP FAIL: no full-load activity of the slices and the top in $(IR_ACTIVITY)"; exit 1; }
 	@rm -rf $(IR_RUN_DIR) && mkdir -p $(IR_RUN_DIR)
 	@echo "IR drop of the slice alone"
 	@$(IR_ENV) IR_LEVEL=slice IR_DB=$(IR_SLICE_DB) IR_SDC=constraints/phe_slice.sdc IR_SPEF=$(IR_SLICE_SPEF) \
 	  IR_LIBS="$(IR_CELL_LIBS) $(SLICE_MACRO_LIBS)" IR_ACTIVITY=$(IR_ACTIVITY) IR_FEED_PITCH=$(IR_FEED_PITCH) \
 	  $(IR_RUN) > $(IR_RUN_DIR)/slice.log 2>&1 || echo "tool exit $$?" >> $(IR_RUN_DIR)/slice.log
 	@echo "IR drop of the top"
-	@$(IR_ENV) IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_SDC=constraints/phe_top.sdc IR_SPEF=$(IR_TOP_SPEF) \
+	@$(IR_ENV) IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_SDC=constraints/phe_top.sdc IR_SPEF=$(IR_TOP_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) \
 	  IR_LIBS="$(IR_CELL_LIBS) $(IR_SLICE_LIB)" IR_SLICE_FIGURES=$(IR_RUN_DIR)/slice.figures \
 	  IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE) \
 	  $(IR_RUN) > $(IR_RUN_DIR)/top.log 2>&1 || echo "tool exit $$?" >> $(IR_RUN_DIR)/top.log

@@ -44,7 +44,7 @@ def read_figures(path):
             kind = fields[0]
             if kind in ("level", "analysed_activity"):
                 figures[kind] = fields[1]
-            elif kind in ("scale", "top_activity", "slice_default_power"):
+            elif kind == "scale":
                 figures[kind] = float(fields[1])
             elif kind == "powered_instances":
                 figures[kind] = int(fields[1])
@@ -291,10 +291,7 @@ def main():
         say(f"  {'slice':<10} {'cells':>8} {'macros':>8}")
         for name, (cells, macros) in sorted(slice_power.items()):
             say(f"  {name:<10} {cells:8.3f} {macros:8.3f}")
-        say(f"  top cells at default activity {figures['top']['top_activity']:g}: "
-            f"{figures['top']['scaled_cells_mw'] / arguments.scale:.3f}")
-        say(f"  the same default on the slice gives {figures['slice']['slice_default_power']:.3f} against "
-            f"{max(cells for cells, _ in slice_power.values()):.3f} measured")
+        say(f"  top cells: {figures['top']['scaled_cells_mw'] / arguments.scale:.3f}")
         say(f"  scaled load of the top: {figures['top']['scaled_cells_mw']:.3f} cells, "
             f"{figures['top']['scaled_macros_mw']:.3f} slices")
         say(f"  scaled load of the slice ({figures['slice']['analysed_activity']}): "

@@ -57,13 +57,6 @@ proc power_split {} {
 
 if {$level eq "slice"} {
 
-  # Compare with a flat default activity
-  # The same default sets the top's own cells, so its power on the slice is printed beside the measured one.
-  set_power_activity -global -activity $::env(IR_TOP_ACTIVITY) -duty 0.5
-  lassign [power_split] cells macros
-  puts $figures [format "slice_default_power %.6f" [expr {$cells * 1e3}]]
-  unset_power_activity -global
-
   # Measure each slice's full load
   set worst ""
   set worst_watts 0.0
@@ -89,9 +82,8 @@ if {$level eq "slice"} {
 
 } else {
 
-  # Give the top's own cells the default activity
-  set_power_activity -global -activity $::env(IR_TOP_ACTIVITY) -duty 0.5
-  puts $figures "top_activity $::env(IR_TOP_ACTIVITY)"
+  # Read the top's own full-load activity
+  read_saif -scope phe_top $::env(IR_ACTIVITY)/phe_top.saif
 
   # Read the slices' power from their own run
   set slice_mw [dict create]
