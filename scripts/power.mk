@@ -61,6 +61,7 @@ $(POWER_SIM)/files.f: $(POWER_INPUT)/phe_slice.v $(POWER_INPUT)/phe_top.v $(POWE
 	@python3 scripts/power_ratios.py prepare --netlist $(POWER_INPUT)/phe_slice.v \
 	  --top-netlist $(POWER_INPUT)/phe_top.v --cells $(POWER_SIM)/cells.v \
 	  --bench-list tb/phe_top_tb.f --more $(POWER_PROBES) --out $(@D)
+	@touch $@ $(@D)/phe_top.v $(@D)/phe_slice.v
 $(POWER_SIM)/clock_gates.v $(POWER_SIM)/phe_slice.v $(POWER_SIM)/phe_top.v $(POWER_SIM)/nets.txt \
   $(POWER_SIM)/top_nets.txt: $(POWER_SIM)/files.f
 $(POWER_SIM)/obj/Vphe_top_tb: $(POWER_SIM)/files.f $(POWER_SIM)/phe_slice.v $(POWER_SIM)/phe_top.v \
