@@ -40,8 +40,9 @@ are not built yet, and neither level is signed off.
 Outline and pins
 ----------------
 
-The outline is an L, 494.6 x 492.5 um with a notch of 232.8 x 237.6 um cut from its
-south-east corner, 0.188 mm2 in all (run T9). The notch holds no cells, rows or wires of
+The outline is an L, 496.8 x 492.48 um with a notch of 235.0 x 237.6 um cut from its
+south-east corner, 0.189 mm2 in all (run T15; the die is a multiple of the 2.16 um pitch that
+the rows and the M8 and M9 mesh share). The notch holds no cells, rows or wires of
 the block. A top strip 20.3 um wide runs down the west side of the notch and carries the
 controller requests to its west edge. It holds taps but no other cells.
 

@@ -552,16 +552,17 @@ The L outline follows from the slices and the spine (run T9).
 
    * - Dimension
      - Derivation
-   * - Width, 494.6 um
-     - Four slices and three channels, 4 x 114.9 + 3 x 11.66
-   * - Height, 492.5 um
-     - North row 112.86, spine 142.0, and the south-west block 112.86 + 11.88 + 112.86.
+   * - Width, 496.8 um
+     - Four slices and three channels, 4 x 114.97 + 3 x 11.61 = 494.7, rounded up to the
+       2.16 um grid that the rows and the M8 and M9 mesh share
+   * - Height, 492.48 um
+     - North row 112.86, spine 142.02, and the south-west block 112.86 + 11.88 + 112.86.
        The spine is 140 um, rounded up so that the die lands on its 2.16 um grid.
-   * - Notch, 232.8 x 237.6 um
-     - The width left beside slices 4 to 7 (241.5 um) and the arm (20.3 um), and the
+   * - Notch, 235.0 x 237.6 um
+     - The width left beside slices 4 to 7 (241.5 um) and the arm (20.25 um), and the
        height of the south-west block
-   * - Area, 0.188 mm2
-     - 494.6 x 492.5 less the notch
+   * - Area, 0.189 mm2
+     - 496.8 x 492.48 less the notch
 
 The spine height follows from horizontal tracks. The busiest cut is west of the middle,
 where the paths to the six slices 0, 1, 4, 5, 6 and 7 cross it.
@@ -667,6 +668,15 @@ the root gate and its leakage. At quarter load six slices are in that state, and
 ratio comes to about a quarter of the slices' active power plus the top's share. Leakage
 is the same in all three runs and counts fully in the idle ratio. SLVT cells leak most
 and are used only on paths that need them, at most 28% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1706ca5``, the last commit that changed ``rtl/``. The first whole pass of both
+levels to GDS and sign-off (slice run S12, top run T15) called for no further RTL change: the top's setup and
+slew misses of run T14b were closed in the layout. From the freeze on, a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, written in its commit message, and coverage runs in CI beside
+the testbench.
 
 Measured figures
 ----------------
