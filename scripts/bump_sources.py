@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Bump feed points of the top's supply mesh
+
+Writes the [power] sources of signoff/phe_top.toml: bumps on a square grid over the die, VDD and VSS
+alternating like a checkerboard, each feeding every top-layer strap of its net that it covers, at the
+bump's centre line. Bumps whose centre has no strap of their net under them (the notch) are left out.
+"""
+
+import argparse
+import re
+import sys
+
+
+def read_straps(def_path, layer):
+    """Return {net: [(x0, y0, x1, y1)]} of the special wires on one layer, in microns."""
+    straps = {}
+    units = None
+    net = None
+    inside = False
+    with open(def_path) as lines:
+        for line in lines:
+            if units is None:
+                found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    units = int(found.group(1))
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            found = re.match(r"\s*-\s+(\S+)", line)
+            if found:
+                net = found.group(1)
+                continue
+            found = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+ SHAPE STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                              r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)", line)
+            if found and found.group(1) == layer:
+                width = int(found.group(2))
+                x0, y0 = int(found.group(3)), int(found.group(4))
+                x1 = x0 if found.group(5) == "*" else int(found.group(5))
+                y1 = y0 if found.group(6) == "*" else int(found.group(6))
+                half = width / 2
+                box = (min(x0, x1) - (half if x0 == x1 else 0), min(y0, y1) - (half if y0 == y1 else 0),
+                       max(x0, x1) + (half if x0 == x1 else 0), max(y0, y1) + (half if y0 == y1 else 0))
+                straps.setdefault(net, []).append(tuple(value / units for value in box))
+    if units is None:
+        sys.exit(f"bump_sources: no UNITS line in {def_path}")
+    return straps
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--size", type=float, default=25.0)
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    args = parser.parse_args()
+
+    straps = read_straps(args.def_path, args.layer)
+    for net in ("VDD", "VSS"):
+        if not straps.get(net):
+            sys.exit(f"bump_sources: no {args.layer} stripes of {net} in {args.def_path}")
+
+    # Collect the feed points bump by bump
+    points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
+    columns = int(args.die[0] // args.pitch + (1 if args.die[0] % args.pitch >= args.pitch / 2 else 0))
+    rows = int(args.die[1] // args.pitch + (1 if args.die[1] % args.pitch >= args.pitch / 2 else 0))
+    for column in range(columns):
+        for row in range(rows):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            x = (column + 0.5) * args.pitch
+            y = (row + 0.5) * args.pitch
+            covered = []
+            for x0, y0, x1, y1 in straps[net]:
+                centre = (x0 + x1) / 2
+                if abs(centre - x) <= args.size / 2 and y0 <= y <= y1:
+                    covered.append(round(centre, 4))
+            if not covered:
+                continue
+            bumps[net] += 1
+            points[net].extend((centre, y) for centre in sorted(set(covered)))
+
+    # Write the table
+    print(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {args.size:g} um on a {args.pitch:g} um grid, "
+          f"written by scripts/bump_sources.py")
+    print("[power]")
+    for net in ("VDD", "VSS"):
+        entries = ", ".join(f'["{args.layer}", {x:.2f}, {y:.2f}]' for x, y in points[net])
+        print(f"sources.{net} = [{entries}]")
+
+
+if __name__ == "__main__":
+    main()
