@@ -1336,6 +1336,7 @@ module phe_top_tb;
   // Start as high, so that an acknowledge that is high from power-up is not taken for one that rose.
   bit reg_ack_previous = 1'b1;
   bit mrst_n_rclk;
+  bit rclk_reset_acted;
 
   // rrst_n as the design samples it
   always @(posedge rclk) begin
@@ -1345,9 +1346,11 @@ module phe_top_tb;
   always @(negedge rclk) begin
     // reg_ack low in reset
     if (rrst_low_edges > ACK_FALL_CYCLES) begin
+      rclk_reset_acted = 1'b1;
       if (!(reg_ack === 1'b0)) fail($sformatf("reg_ack high %0d rclk cycles after rrst_n was sampled low", rrst_low_edges));
     end
-    if (!mrst_n_rclk && !reg_ack_previous) begin
+    // A netlist starts from a random state, so reg_ack is judged only once the rclk reset has acted.
+    if (rclk_reset_acted && !mrst_n_rclk && !reg_ack_previous) begin
       check(reg_ack !== 1'b1, "reg_ack rose while mrst_n is low");
     end
     mrst_n_rclk = mrst_n;
