@@ -64,8 +64,20 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
   }
 }
 
+# Keep the hold buffers
+# The shift stage runs first and pads the input ports' hold, which func setup repair would otherwise take
+# out again as buffers that do not pay: in T15 the padding cost dmd_valid's path 2 ps of func setup.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  set hold_buffers [get_cells -quiet hold*]
+  puts "$name: [llength $hold_buffers] hold buffers kept"
+  if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
+  }
+}
+
 # Repair setup and hold, route and extract in rounds
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design \
+set hold_margin [expr {$::env(SIGNOFF_MODE) eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_design \
   -extract_args {-pairs} -route_args [list -droute_end_iter $route_iterations -droute_time_limit $route_seconds]
 
 # Report and save

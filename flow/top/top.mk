@@ -172,15 +172,15 @@ $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_shift_hold.odb flow/top/global_r
 $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_global_route.odb flow/top/route.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,route,$<,$@,top_routed)
 
-# Repair against the extraction, on the routed layout, in func and then hold in shift
-$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_route.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
-	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=func)
-$(TOP_BUILD)/12_eco_shift.odb: $(TOP_BUILD)/11_eco.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
+# Repair against the extraction, on the routed layout: hold in shift, then limits, setup and hold in func
+$(TOP_BUILD)/11_eco_shift.odb: $(TOP_BUILD)/10_route.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=shift,eco_shift)
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco_shift.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=func)
 
 # Fill, layout, netlist and parasitics
 TOP_FINAL_DEF = $(TOP_FINAL)/$(TOP_TOP).def
-$(TOP_BUILD)/13_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/12_eco_shift.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
+$(TOP_BUILD)/13_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/12_eco.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/13_final.odb,top_final,FLOW_FINAL=$(TOP_FINAL),final)
 
 # GDS from the final DEF, the cells' layouts and the slices' layout
