@@ -682,11 +682,9 @@ Measured figures
 ----------------
 
 The figures below come from the layout runs recorded in ``runs/`` (S for the slice, T for
-the top), the testbench runs and the project checks. The top has reached global routing
-and its clock tree is not built yet, so its figures are placement figures with ideal
-clocks. Figures marked as estimates rest on the typical-only views of the SRAM macros
-(timing, with a 10% derate at the other corners) or on the SRAM power figures above
-(drop).
+the top), the sign-off runs, the testbench runs and the project checks. Figures marked as
+estimates rest on the typical-only views of the SRAM macros (timing, with a 10% derate at
+the other corners) or on the SRAM power figures above (drop).
 
 .. list-table::
    :header-rows: 1
@@ -710,56 +708,57 @@ clocks. Figures marked as estimates rest on the typical-only views of the SRAM m
      - S5 (S4)
    * - Slice cells routed, taps and fill apart
      -
-     - 25,493
-     - S8
-   * - Slice standard-cell area
-     - 2,900 um2
-     - 3,262 um2 synthesized at 40 entries, about 2,750 um2 at 32, and 3,740 um2 routed
-     - S4, S8
+     - 25,923
+     - S12
    * - Slice outline and utilization
      - 112 x 110 um, 52%
-     - 114.9 x 112.86 um, 52% at the floorplan, 60.2% routed
-     - S5, S8
-   * - Slice setup and hold, slow corner (hold also fast)
+     - 114.97 x 112.86 um, 52% at the floorplan
+     - S5
+   * - Slice setup and hold (sign-off, SS and FF)
      - closed
-     - setup +25.4 ps, hold +30.1 ps slow and +10.4 ps fast (estimate)
-     - S8
+     - setup +23.6 ps, hold +8.3 ps (estimate)
+     - sign-off of S12
    * - Static drop inside a slice, full load
      - at most 0.6%
-     - VDD 1.16%, VSS 0.81% (estimate, open)
-     - sign-off of S8
+     - 0.267% (estimate)
+     - sign-off of S12
    * - Top cells after synthesis
      - 16,000
-     - 34,547, of which 8,095 flops
-     - T11
-   * - Top cells placed, taps apart
+     - 35,777
+     - T15d
+   * - Top cells routed, taps and fill apart
      -
-     - 65,730, with 7,736 taps apart
-     - T11
-   * - Placed instances in all, taps and fill apart
+     - 79,718, of which 8,624 flops
+     - T15d
+   * - Instances in all, taps and fill apart
      - 184,000
-     - about 270,000 (eight routed slices and the placed top)
-     - S8, T11
-   * - Top setup after placement and after global routing (ideal clocks)
-     -
-     - +77.0 ps and +51.0 ps
-     - T11
+     - 287,102 (eight routed slices and the routed top)
+     - S12, T15d
+   * - Top setup and hold after extraction, SS and FF
+     - closed
+     - setup +25.8 ps, hold +27.6 ps (the flow's own extraction)
+     - T15d
+   * - Setup and hold across both levels, flat, SS and FF, both modes
+     - closed
+     - setup +29.2 ps, hold +9.4 ps
+     - ``make flat-timing`` on T15d
    * - Spine height
      - 80 um
      - 140 um
      - T1 to T9
    * - Die and area
      - 484 x 422 um, 0.151 mm2
-     - 494.6 x 492.5 um, 0.188 mm2
-     - T9
+     - 496.8 x 492.48 um, 0.189 mm2
+     - T15
    * - SLVT share
      - at most 28%
-     - slice 11.4% (routed), top 5.8% (synthesized), block 10.6%
-     - ``make slvt-check``
-   * - Scan chains of a slice
+     - slice 10.5%, top 13.0%, block 11.2%
+     - ``make slvt-check`` on S12, T15d
+   * - Scan chains
      -
-     - 4 of 1,131 flops, each inverting
-     - ``make scan-check``
+     - slice 4 of 1,131 flops, each inverting; top 41 (32 through the slices, 8 of 1,071 or 1,072
+       mclk flops, 1 of 55 rclk flops)
+     - ``make scan-check top-scan-check``
    * - Hit to first beat, uncontended
      - at most 7 cycles
      - 7 cycles
@@ -770,9 +769,9 @@ clocks. Figures marked as estimates rest on the typical-only views of the SRAM m
      - ``+test=workload``
    * - Idle and quarter-load power ratios
      - at most 15% and 35%
-     - not yet measured
-     -
-   * - Scan chains of the top, static drop of the top
-     -
-     - not yet measured
-     -
+     - 4.8% and 31.6% of 110.5 mW (standard cells, slices and top)
+     - ``make power-ratios`` on S12, T15d
+   * - Static drop at 1.25 times full load, top and slice added
+     - at most 3% per rail
+     - VDD 1.18%, VSS 1.41% (estimate)
+     - ``make ir-map`` on S12, T15d

@@ -227,3 +227,21 @@ fill) and, for a slice, the utilization over the core.
      - 235
      - -
      - :doc:`top_route`
+   * - T15
+     - top, GDS (extracted, repaired on the routed layout)
+     - +32.2
+     - 0
+     - +10.3 fast
+     - 34
+     - 0
+     - 10,041
+     - :doc:`top_eco`
+   * - T15d
+     - top, GDS (T15 repaired again, shift hold first)
+     - +25.8
+     - 0
+     - +27.6 fast
+     - 34
+     - 0
+     - 10,721
+     - :doc:`top_eco`

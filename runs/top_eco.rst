@@ -1,0 +1,133 @@
+Top pin access and repair on the routed layout (T15)
+===================================================
+
+Run T14b ended with 235 router markers, setup -66.8 ps after extraction and 74 slew violations. Run T15
+changes three things in the flow of commit ``38b9e01`` and rebuilds the top from its floorplan on the slice
+views of S12.
+
+Pins beside the mesh straps
+---------------------------
+
+The 144 M6 and V6 markers of T14b sat 0.3 to 0.7 um under north pins. Reading the routed wires showed the
+cause: a pin such as ``snp_addr[9]`` at x = 13.12 um had its wire go down the next track, 64 nm to the east,
+after a step on M6 inside the north slice's obstruction. Its own track passed 48 nm from the edge of a
+VSS strap on M7 (x = 12.528 to 13.072 um), which ends at y = 489.95 um, 2.5 um short of the die edge. The pin
+placement kept pins four tracks away from straps only where the straps crossed the pin itself, so it missed
+straps that stop just short of the edge. The pins now keep clear of every strap within 20 um of their
+edge. The 91 "port not drawn" markers were the M9 supply pins, whose shapes kept the straps' first length
+9 nm past the die after the straps had been cut back to it; the pins are now cut back the same way.
+
+The router left no marker in T15 (T14b: 235), in 82 s. Global-route overflow fell to 34 tracks on 34
+gcell edges (T14b: 5,483 tracks).
+
+Repair on the routed layout
+---------------------------
+
+A new stage repairs the routed design against its own extraction, first in func and then, for hold only,
+in shift. In T15 the extracted layout before this stage already met setup (+32.3 ps at SS), but hold at FF
+was +1.7 ps against the 10 ps margin that the flow keeps for flat timing, 57 pins missed the slew limit
+(all on nets of 56 to 233 um that cross a slice or run along the spine's edge, a third of them driven by a
+slice output), and shift hold missed by 4.6 ps.
+
+The first try ran the design repair over the whole extracted layout. It took 7,439 buffers into 7,089
+nets, because it also sharpens the edges of some 5,600 nets into or over the slices, which no limit asks
+for, and the router's fifteen minutes ended with 350 markers and open nets. Inside the routed-timing
+repair, the same design repair lost 210 ps of setup in its round (-180.5 ps), and the round was taken back.
+The stage now holds every net and cell except the 57 nets that miss a limit, runs the design repair on
+those alone, routes them again and extracts. Setup and hold are then repaired in rounds that route,
+extract and are taken back when they lose, with the design repair left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew misses
+   * - routed, extracted
+     - +32.3
+     - +1.7 (shift -4.6)
+     - 57
+   * - slew repair of 57 nets (61 cells resized, 127 buffers in 90 nets)
+     - +32.2
+     - +1.7
+     - 0
+   * - routed-timing repair, func (one round kept)
+     - +32.2
+     - +10.3
+     - 0
+   * - routed-timing repair, shift (one round kept)
+     - +376.8 (shift)
+     - +10.3 (shift)
+     - 0
+   * - final, filled and extracted
+     - +32.2
+     - +10.3
+     - 0
+
+T15's final layout has 61,755 logic cells, 8,624 flops and 791 clock cells on 10,041 um2 of standard
+cells, 13.6% of the top's rows.
+
+Sign-off of T15
+---------------
+
+The whole sign-off run of T15 (``signoff run signoff/phe_top.toml -j 4``, 22:57 to 00:59) was stopped
+during DRC, after 39 of its 500 windows, to run the layout below. Up to then it gave:
+
+.. code-block:: text
+
+   PASS  size, design, bench, coverage, mutants (28 of 30, 17 of 20)
+   PASS  equiv, rtl, antenna (the kit has no rules), grid, placement, macros, power, electrical,
+         parasitics, corners          (their pending rows had to go)
+   OPEN  structure    fail unread_input: 24 unread inputs ...: reg_wdata[10], reg_wdata[11] ...
+   OPEN  gatesim      10 of 20 items passed
+         fail synth/test=idle: fails from seed2, seed3: ... ERROR cycle 2: reg_ack rose while mrst_n is low
+   OPEN  crossings    fail unlisted/func: 5173 crossings with no [[crossing]] entry
+   OPEN  slack        35 of 36 items passed
+         fail hold/shift/FF: -0.00136 ns (at least 0), snp_addr[217] to
+         u_steer.g_lane[4].u_snp_queue.second_data[33]$_DFF_P_/D; 6 of 23044 endpoints miss
+
+Setup in func at SS was +17.2 ps on ``u_slice_6 -> u_return_merge.arrival_beat[141]``, where the stage
+had read +32.2 ps; hold at FF was +10.2 ps in func. No pin was over its slew or capacitance limit. The
+structure, gatesim and crossing misses were mended in the sign-off configuration and the testbench (bits
+31:8 of ``reg_wdata`` are unread by design; the bench judged ``reg_ack`` before the reset synchronizers
+had acted; the register port's synchronizers, their qualified data and the resets got their entries).
+
+T15d: shift hold first
+----------------------
+
+Sign-off and the project's flat timing read the input ports' hold in shift 10 to 15 ps below the stage
+(the port budget counts from a reference register that each chooses a little differently), and setup 15
+ps below it. T15d starts from T15's routed database and repairs hold in shift first with a 25 ps margin,
+then limits, setup and hold in func with every hold buffer kept and setup aimed 25 ps above the clock. A
+first order (func, then shift with 25 ps) lost func setup to -2.0 ps on ``dmd_valid[0]``, whose shift
+hold buffers also delay it in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of T15d
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew misses
+   * - routed (T15), extracted
+     - +32.3
+     - +1.7 (shift -4.7)
+     - 57
+   * - shift hold, 25 ps (9,287 hold buffers)
+     - -2.1 (func)
+     - +27.6 (shift)
+     - 59
+   * - func: 59 nets, then setup and hold
+     - +25.8
+     - +27.6
+     - 0
+   * - final, filled and extracted
+     - +25.8
+     - +27.6
+     - 0
+
+Flat timing (``make flat-timing``) passes on T15d: setup +29.2 ps at SS in func, hold +9.4 ps at FF in
+func and shift (T15: -2.7 ps at FF in shift on 17 endpoints). The shift margin applies to every shift
+path, scan paths included, and took the top from 61,755 to 70,303 logic cells; only the input ports'
+paths needed it, which is left for the next layout.
