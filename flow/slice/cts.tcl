@@ -139,7 +139,7 @@ dict for {macro iterms} $macro_pins {
 }
 
 # Even out the tree with its new loads
-repair_clock_tree -max_skew $clock_max_skew
+even_clock_tree $clock_max_skew
 
 # Check every gate once more
 if {[llength [gates_without_tree]] > 0} {

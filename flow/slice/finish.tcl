@@ -44,7 +44,7 @@ write_sdc $final/$::env(FLOW_TOP).sdc
 
 # Extract and time at both corners
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -pairs
+extract_layout
 write_spef $final/$::env(FLOW_TOP).spef
 read_spef $final/$::env(FLOW_TOP).spef
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

@@ -26,7 +26,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/route_hold.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/route_failing.tsv
+write_failing_paths $reports/route_failing.tsv 200
 
 # Find the spine between the two slice rows
 set dbu [$block getDbUnitsPerMicron]

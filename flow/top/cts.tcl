@@ -43,7 +43,7 @@ foreach net $bare_gates {
   insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clock_gate_leaf -net_name clock_gate_leaf
 }
 if {[llength $bare_gates] > 0} {
-  repair_clock_tree -max_skew $clock_max_skew
+  even_clock_tree $clock_max_skew
 }
 if {[llength [gates_without_tree]] > 0} {
   error "cts: clock gates still without a tree: [llength [gates_without_tree]]"

@@ -11,7 +11,7 @@ set name $::env(FLOW_STAGE_NAME)
 # extracted layout does not need. Each round here repairs against a new extraction, routes the changed
 # nets again and is taken back if it made timing worse.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -pairs -for_timing
+extract_layout_for_timing
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_before.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_hold_before.txt
@@ -58,7 +58,7 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
     unset_dont_touch $held_nets
     detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
       -output_drc $reports/${name}_slew_route_drc.rpt -verbose 1
-    extract_parasitics -pairs -for_timing
+    extract_layout_for_timing
     puts [format "%s: after the slew repair, setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" $name \
       [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
   }
@@ -77,11 +77,10 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
 
 # Repair setup and hold, route and extract in rounds
 set hold_margin [expr {$::env(SIGNOFF_MODE) eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_design \
-  -extract_args {-pairs} -route_args [list -droute_end_iter $route_iterations -droute_time_limit $route_seconds]
+repair_on_extraction $eco_setup_margin $hold_margin $route_iterations $route_seconds
 
 # Report and save
-extract_parasitics -pairs -for_timing
+extract_layout_for_timing
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_hold_paths.txt

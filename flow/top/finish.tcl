@@ -38,7 +38,7 @@ write_sdc $final/$::env(FLOW_TOP).sdc
 
 # Extract and time at both corners
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -pairs
+extract_layout
 write_spef $final/$::env(FLOW_TOP).spef
 read_spef -corner slow $final/$::env(FLOW_TOP).spef
 read_spef -corner fast $final/$::env(FLOW_TOP).spef

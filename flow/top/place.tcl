@@ -102,7 +102,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+write_failing_paths $reports/place_failing.tsv 200
 check_setup -verbose > $reports/place_check_setup.txt
 
 # Count the cells
