@@ -259,6 +259,29 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
      - The layout flow uses a copy of the abstract with the bars moved in and the M4
        obstruction over the whole macro, and sign-off reads the same copy.
      - S7 and S8 (0 router markers), sign-off routing check of S8
+   * - B6
+     - Top pins beside an M7 mesh strap that stops 2.5 um short of the north edge step
+       off their track on M6 inside the north slices, and the M9 supply pins stand 9 nm
+       past the die: 235 router markers in T14b.
+     - high
+     - Pins keep clear of every strap within 20 um of their edge, and supply pins are cut
+       back to the die with their straps.
+     - T15 (0 router markers)
+   * - B7
+     - Hold repair on estimated wires pads the return merge's common path for the
+       nearest slice, which then costs the farthest slice (6) its setup: -66.8 ps in T14b.
+     - high
+     - The routed top is repaired on its own extraction in rounds that are taken back
+       when they lose, and setup aims 25 ps above the clock there.
+     - T15 and T15d, sign-off slack of T15 (+17.2 ps), ``make flat-timing`` on T15d
+   * - B8
+     - Synthesis builds the reset synchronizer's scan bypass as one OA222 in which
+       ``mrst_n`` stays in a consensus term, so the crossing check sees ``mrst_n`` reach
+       registers beyond the synchronizer in func.
+     - low
+     - None in the design: the path cannot change the output while ``scan_mode`` is 0,
+       which the equivalence check proves. It is listed as a crossing with its reason.
+     - sign-off crossings and equiv of T15d
 
 The reading of the changes also looked for a deadlock in the ordering rule and found
 none. A request waits only for an older one, or for a snoop accepted in the same cycle,
