@@ -131,3 +131,55 @@ Flat timing (``make flat-timing``) passes on T15d: setup +29.2 ps at SS in func,
 func and shift (T15: -2.7 ps at FF in shift on 17 endpoints). The shift margin applies to every shift
 path, scan paths included, and took the top from 61,755 to 70,303 logic cells; only the input ports'
 paths needed it, which is left for the next layout.
+
+Sign-off of T15d
+----------------
+
+The whole run on T15d (``signoff run signoff/phe_top.toml --record -j 12``, from 01:02) reported, up to
+03:20:
+
+.. code-block:: text
+
+   PASS  size, design, structure (7 of 7), bench, coverage, equiv, rtl
+   PASS  gatesim      20 of 20 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics, slack (36 of 36), corners, power, placement
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row phe_top:lvs: remove the row
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row phe_top:drc: remove the row
+         note: 285546 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Slack by mode and corner, as sign-off read it (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Setup TT
+     - Hold TT
+   * - func
+     - +0.0154
+     - +0.0390
+     - +0.2674
+     - +0.0267
+     - +0.1905
+     - +0.0385
+   * - shift
+     - +0.3887
+     - +0.0190
+     - +0.7554
+     - +0.0142
+     - -
+     - -
+
+The worst setup path is still ``u_slice_6 -> u_return_merge.arrival_beat[141]``, sign-off reading it
+about 10 ps below the flow's extraction. The run reads its list of open items once, at its start, so the
+rows that stood then for drc and lvs fail those checks although nothing else in them failed; this run
+cannot give SIGNOFF PASS, and a further whole run with the emptied list is needed.

@@ -7,32 +7,34 @@ home agent demands it, a snoop or writeback removes it, or it times out. The blo
 as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside one hardened, L-shaped top
 (`phe_top`), notched at its south-east corner around the channel's memory controller.
 
-![The routed top (run T14b): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
+![The routed top (run T15d): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
 
-*The top after routing (run T14b), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey.*
+*The top after routing (run T15d), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey.*
 
-**Status: not signed off.** The slice partition is signed off (SIGNOFF PASS, run S12); the top is routed to
-GDS with 235 router markers, misses setup by 67 ps and has not had a whole sign-off run. The figures below come from run S12 (the slice,
-RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T14b (the top, flow of commit `f7dee51`); each names
-its run, and the records are in [runs/](runs/README.rst).
+**Status: not signed off.** The RTL is frozen at commit `1706ca5`. The slice partition is signed off
+(SIGNOFF PASS, run S12). The top is routed to GDS with no router marker and meets setup and hold in its own
+flow and in flat timing (run T15d); its whole sign-off run on T15d had passed every check it had judged when this page was written (see below). The figures below come from
+run S12 (the slice, RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T15d (the top, flow of
+commit `feb7c1c`, sign-off on the configuration and bench of `adb67c0`); each names its run, and the records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top -66.8 ps after extraction | S12, T14b |
-| Hold at FF | met | slice +8.3 ps (sign-off); top +6.7 ps | S12, T14b |
-| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top not run | S12 |
+| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top +15.4 ps (sign-off); flat across both levels +29.2 ps | S12, T15d |
+| Hold at FF | met | slice +8.3 ps (sign-off); top +26.7 ps (sign-off); flat +9.4 ps | S12, T15d |
+| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top setup +388.7 ps, hold +14.2 ps (sign-off); flat hold +9.4 ps | S12, T15d |
+| Scan chains | stitched, shifted | slice 4 chains of 1,131 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check` on S12, T15d |
 | Throughput, full load | 8 hints, 8 demands, 8 snoops, 1 read line and 1 return beat a cycle | 8.000, 8.000, 8.000, 1.000, 1.000 | `+test=workload` |
 | Demand hit to first beat | at most 7 cycles | 7 (also with one fill waiting; 8 when a second fill takes the port) | `+test=latency` |
 | Demand and snoop match with the state update | one cycle | one cycle, response in a fixed cycle 5 | `+test=latency` |
-| SLVT share | at most 28% | slice 10.5%, top 15.5%, whole block 11.8% | `make slvt-check` on S12, T14b |
-| Idle power against full load | at most 15% | 1.6% (the eight routed slices; top not included) | `make power-ratios` on S11 |
-| Quarter load against full load | at most 35% | 26.9% (slices only) | `make power-ratios` on S11 |
-| SRAM enables in an idle slice | none | none in 40 enables over 2,991 idle cycles | `make power-ratios` on S11 |
-| Static IR drop | 3% at 1.25 times full load: 1.8% top, 0.6% slice at full load | slice 0.267% (sign-off); top not run | S12 |
+| SLVT share | at most 28% | slice 10.5%, top 13.0%, whole block 11.2% | `make slvt-check` on S12, T15d |
+| Idle power against full load | at most 15% | 4.8% (standard cells of the eight routed slices and the routed top, 5.3 of 110.5 mW) | `make power-ratios` on S12, T15d |
+| Quarter load against full load | at most 35% | 31.6% (35.0 of 110.5 mW) | `make power-ratios` on S12, T15d |
+| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load, top not yet reported by sign-off | `make ir-map` on S12, T15d |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%) | S12 |
-| Sign-off of the top | SIGNOFF PASS | lock, design, bench, mutants (28 of 30, 17 of 20) and coverage (100%) pass; layout checks not run whole | T14b |
+| Sign-off of the top | SIGNOFF PASS | whole run on T15d (`signoff run signoff/phe_top.toml --record -j 12`): lock, size, design, structure, bench, coverage (100%), equiv, gatesim (20 of 20), rtl, crossings, mutants (28 of 30, 17 of 20), electrical, parasitics, slack, corners, power, placement, drc and lvs pass (drc and lvs only tripped on their own stale pending rows); routing, IR, clocks, sdc, constrained, exceptions, levels and record had not reported yet; no verdict yet | T15d |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
-| Top size | about 16,000 instances | 35,777 synthesized, 73,247 routed | T14b |
+| Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
 
 Figures that rest on the SRAM macros (their timing, the macros' share of power and of IR drop) are estimates,
 because the fakeram views are typical-only abstracts.
@@ -41,23 +43,30 @@ because the fakeram views are typical-only abstracts.
 
 Closed:
 - the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`);
-- the full RTL of both levels at full size, ENTRIES = 32;
+- the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5`;
 - the self-checking testbench: ten runs that pass in the simulator and in Verilator, with sign-off's bench,
-  coverage (100% of lines and branches) and mutants (28 of 30, 17 of 20) passing at the top;
-- both levels placed with setup met at the slow corner (slice +29.6 ps in S5, top +77.0 ps in T11);
-- the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast), netlist and SPEF, signed off by
-  the sign-off command (SIGNOFF PASS on S12);
-- the top routed to GDS (T14b), and its own scan chains stitched;
-- the scan-shift (slice), four-state, SLVT and power-ratio checks (`make checks power-ratios`).
+  coverage (100% of lines and branches, in CI from the freeze on), gate-level runs and mutants passing;
+- the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
+  and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12);
+- the top from synthesis to GDS on the slice's views, with no router marker, and repaired on its own
+  extraction (T15d);
+- the project's own checks on the routed design (`make checks power-ratios ir-map`): scan shift at both
+  levels, four-state reset, SLVT share, flat timing across the hierarchy at SS and FF in both modes, the
+  power ratios with the top's own cells, and the IR map at 1.25 times full load.
 
 Open, each listed in [signoff/pending](signoff/pending):
-- the top's layout: 235 router markers, setup -66.8 ps from slices 5 to 7 into the return merge, 59 slew
-  violations on slice 7's inputs across slice 5, and no whole sign-off run yet;
-- flat timing across the hierarchy and the IR map at 1.25 times full load: no script yet;
-- the power ratios and the scan-shift simulation cover the slices only, not the top's own logic;
-- the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has an
-  inverted output only, so each flop brings an inverter);
-- RTL freeze is not declared.
+- the top's sign-off: the whole run on T15d has not ended. Its list of open items was read at its
+  start, when rows still stood for checks that then passed (drc, lvs), so even with every check passed
+  its verdict cannot be SIGNOFF PASS; a further whole run with the emptied list is needed;
+- the top's sign-off checks not yet reported by that run (routing, IR, clocks, constraints, levels and
+  the record), each still listed;
+- five of the top's 50 mutants survive (28 of 30 and 17 of 20 caught, above the bars of 26 and 14): a
+  clock inverted at one history macro's write clock, one tracker entry's state bit, and three that only
+  keep a clock gate open, which no port shows;
+- the shift-mode hold margin of the routed-layout repair (25 ps) pads every shift path, scan paths
+  included, where only the input ports needed it: 9,287 hold buffers, 70,303 logic cells against 61,755;
+- the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has
+  an inverted output only, so each flop brings an inverter).
 
 ## Building
 
@@ -68,13 +77,14 @@ need Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: lock, design and bench sign-off with mutants; the slice through global placement with its floorplan check and equivalence; early sign-off of both levels |
+| `make ci` | what CI runs: lock, design, bench and coverage sign-off with mutants; the slice through global placement with its floorplan check and equivalence; early sign-off of both levels |
 | `make model` | the protocol models (outside CI) |
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final` | the top to GDS, on the slice's views |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift, four-state and SLVT checks |
-| `make power-ratios` | idle and quarter-load power against full load on the routed slices |
+| `make checks` | scan shift at both levels, four-state, SLVT and flat timing checks |
+| `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
+| `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
 | `make pictures` | the layout pictures of this page and of the slice, from the latest DEFs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
