@@ -245,3 +245,12 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 10,721
      - :doc:`top_eco`
+   * - R1
+     - top T15d's DEF, OpenROAD's checker at three gcell grids
+     - -
+     - -
+     - -
+     - -
+     - 284, 881, 138
+     - -
+     - :doc:`top_eco`

@@ -183,3 +183,64 @@ The worst setup path is still ``u_slice_6 -> u_return_merge.arrival_beat[141]``,
 about 10 ps below the flow's extraction. The run reads its list of open items once, at its start, so the
 rows that stood then for drc and lvs fail those checks although nothing else in them failed; this run
 cannot give SIGNOFF PASS, and a further whole run with the emptied list is needed.
+
+The session that ran it ended before the run did: routing, IR, clocks, sdc, constrained, exceptions and
+levels were not reported.
+
+Routing check of T15d (R1)
+--------------------------
+
+The stopped run had checked three of the die's strips for its routing check, and its reports held 188
+marks (end-of-line keep-out and spacing, corner spacing, metal spacing and minimum width on M1 to M7),
+where the router's own check of the same layout finds none. Run R1 looked into the difference on
+T15d's DEF (``build/phe_top/final/phe_top.def`` of ``9e82373``), with OpenROAD's ``drt::check_drc``
+over the whole die in one OpenROAD session per grid, the LEFs of ``make route-check``, and the gcell
+grid set before the check (``odb::dbGCellGrid``, ``addGridPatternX`` and ``addGridPatternY`` from the
+die's corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Gcell step (um)
+     - Marks
+     - Marks within 0.5 um of a mark at 2.428 um
+   * - top T15d
+     - 2.428 (sign-off's grid for this die)
+     - 284
+     - (all)
+   * - top T15d
+     - 0.57 (the router's grid, as written in the DEF)
+     - 881
+     - 0
+   * - top T15d
+     - 3.0
+     - 138
+     - not compared
+   * - slice S12
+     - 0.57
+     - 340
+     - (sign-off's routing check gave none)
+   * - top T15d, the router's checker (``make route-check``)
+     - one window
+     - 0
+     -
+
+Only 3 of the 154 nets marked at 2.428 um are among the 401 marked at 0.57 um. The marks lie in rows and
+columns (82 at y = 320.904 to 320.922 um, 73 at y = 290.916 to 290.952 um, 13 minimum-width marks on
+M5 at y = 116.959 um), and each names one net or a pair. Two were read in the DEF:
+
+- ``_10900_``, minimum width on M5 at (53.808, 116.959) to (53.832, 116.972) um: the mark is exactly
+  the router's patch ``RECT ( -12 15 12 28 )`` above a VIA56 at (53.820, 116.944). The via's M5 shape
+  reaches y = 116.971, so the patch overlaps it and the metal is one 24 nm wide bar.
+- ``_32803_``, end-of-line spacing on M2 at (17.861, 320.904) to (17.887, 320.922) um: the mark is the
+  gap between the M2 shapes of a VIA12 at x = 17.847 and a VIA23 at x = 17.901, which the net's own M2
+  wire from x = 17.847 to 17.901 on the same track fills.
+
+A mark that moves with the checker's windows while the metal stays put is the checker's, so sign-off's
+routing row for the top is pending as a tool fault, with ``make route-check`` standing in. Re-routing the
+marked nets was not tried: the new wires would meet other window edges.
+
+An OpenROAD detailed route over the routed DEF, given the router's guides, was tried as a repair in the
+same session: it assigned tracks to every net again and stopped in its first iteration on pins without
+access points (DRT-1231), so it was given up.
