@@ -70,7 +70,8 @@
    "+test=order",
    "+test=collide",
    "+test=random",
-   "+test=regs"
+   "+test=regs",
+   "+test=gating"
   ]
  },
  "spec": "doc/specification.rst",

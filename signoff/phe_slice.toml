@@ -15,6 +15,28 @@ sdc = ["constraints/phe_slice.sdc"]
 name = "shift"
 sdc = ["constraints/phe_slice.sdc"]
 
+# White-box checks of the slices' clock gates, macro enables, history rows and macro read data
+# (tests/gating/README.rst): the top-level bench, with the rest of the RTL as in the slice's own
+# bench, and checkers bound into the clock-gate cell and the macro models. Gate-level runs leave it
+# out, as every extra bench.
+[[extra_bench]]
+top = "phe_top_tb"
+files = [
+  "rtl/top/phe_hash.sv",
+  "rtl/top/phe_round_robin.sv",
+  "rtl/top/phe_lane_queue.sv",
+  "rtl/top/phe_steer.sv",
+  "rtl/top/phe_req_arbiter.sv",
+  "rtl/top/phe_read_fanout.sv",
+  "rtl/top/phe_return_merge.sv",
+  "rtl/top/phe_regs.sv",
+  "rtl/top/phe_top.sv",
+  "tb/phe_tb_pkg.sv",
+  "tb/phe_top_tb.sv",
+  "tests/gating/phe_gating_checks.sv",
+]
+plusargs = ["+test=gating", "+test=quarter +idle_slices=fc", "+test=idle +idle_slices=ff"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]

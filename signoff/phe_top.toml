@@ -19,6 +19,14 @@ sdc = ["constraints/phe_top.sdc"]
 name = "shift"
 sdc = ["constraints/phe_top.sdc"]
 
+# White-box checks of the slices' clock gates, macro enables, history rows and macro read data
+# (tests/gating/README.rst): the top-level bench with checkers bound into the clock-gate cell and
+# the macro models. Gate-level runs leave it out, as every extra bench.
+[[extra_bench]]
+top = "phe_top_tb"
+files = ["tb/phe_tb_pkg.sv", "tb/phe_top_tb.sv", "tests/gating/phe_gating_checks.sv"]
+plusargs = ["+test=gating", "+test=quarter +idle_slices=fc", "+test=idle +idle_slices=ff"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]

@@ -232,6 +232,13 @@ module phe_top_tb;
   int ret_ready_percent;
   bit ret_ready_hold;
 
+  // Slices that a run leaves quiet, read only by the white-box checks of the extra bench
+  // (tests/gating): idle (no request, no read data, no live entry), empty (no request and no
+  // live entry, while read data for tags that are not out may arrive) and held (a live entry).
+  bit [SLICES-1:0] idle_slices;
+  bit [SLICES-1:0] empty_slices;
+  bit [SLICES-1:0] held_slices;
+
   // ------------------------------------------------------------------
   // Model: entry lookup
   // ------------------------------------------------------------------
@@ -3199,6 +3206,102 @@ module phe_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: quiet slices, history rows across mrst_n, history collisions and read data for entries
+  // that are not out. The ports are checked by the model as in every run; the extra bench in
+  // tests/gating adds white-box checks of the clock gates and macros to the same sequences.
+  // ------------------------------------------------------------------
+
+  task automatic run_gating();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    int count;
+
+    // every slice idle after the reset
+    $display("cycle %0d: every slice idle", cycle);
+    idle_slices = '1;
+    steps(80);
+
+    // read data for every entry of every slice while no entry is live: dropped, nothing written
+    $display("cycle %0d: read data for every entry that is not out", cycle);
+    empty_slices = '1;
+    idle_slices = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int entry_index = 0; entry_index < ENTRIES; entry_index++) begin
+        inject_bogus_tag = {3'(slice), 6'(entry_index)};
+        inject_bogus_read = 1'b1;
+        step();
+      end
+    end
+    steps(10);
+    empty_slices = '0;
+    expect_count(8'h2C, EV_RD_DROP, "READ_DROPS");
+
+    // Lines on history row 0 of every slice, then mrst_n. The steering registers load zero
+    // flits during the reset, which leaves every ingress's check stage on row 0; that row must
+    // still be invalid after the reset, so the same lines allocate again.
+    $display("cycle %0d: history row 0 of every slice across mrst_n", cycle);
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines.push_back(fresh_line(slice, 0));
+    end
+    fill_lines(lines);
+    foreach (lines[index]) begin
+      push_demand(index % LANES, lines[index]);
+    end
+    drain(400);
+    mrst_n = 1'b0;
+    steps(10);
+    mrst_n = 1'b1;
+    steps(2);
+    wait_ready(20);
+    foreach (lines[index]) begin
+      push_hint(index % LANES, lines[index]);
+    end
+    count = 0;
+    foreach (lines[index]) begin
+      while (!read_issued(lines[index])) begin
+        step();
+        count++;
+        if (!(count < 60)) fail($sformatf("line %h hinted on row 0 before mrst_n did not allocate again after it", lines[index]));
+      end
+    end
+
+    // a slice that holds a filled entry keeps its root clock open
+    $display("cycle %0d: one filled entry in every slice", cycle);
+    foreach (lines[index]) begin
+      wait_filled(lines[index], 300);
+    end
+    held_slices = '1;
+    steps(60);
+    held_slices = '0;
+    foreach (lines[index]) begin
+      push_demand(index % LANES, lines[index]);
+    end
+    drain(400);
+    idle_slices = '1;
+    steps(60);
+    idle_slices = '0;
+
+    // a hint and its read right behind the write of another line to its row
+    row_bits();
+
+    // entries that end by timeout, then idle again
+    $display("cycle %0d: entries that time out", cycle);
+    reg_write_word(8'h04, 32'h1);
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines.push_back(fresh_line(slice, 90));
+    end
+    fill_lines(lines);
+    steps(120);
+    idle_slices = '1;
+    steps(80);
+    idle_slices = '0;
+    reg_write_word(8'h04, 32'h40);
+    drain(300);
+    check_counters(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3242,6 +3345,9 @@ module phe_top_tb;
     ret_ready_hold = 1'b0;
     inject_bogus_read = 1'b0;
     inject_extra_credit = 1'b0;
+    idle_slices = '0;
+    empty_slices = '0;
+    held_slices = '0;
     mrst_seen_low = 1'b0;
     mrst_low_previous = 1'b1;
     background = 1'b0;
@@ -3269,6 +3375,7 @@ module phe_top_tb;
       "collide": run_collide();
       "random": run_random();
       "regs": run_regs();
+      "gating": run_gating();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
