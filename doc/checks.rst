@@ -519,25 +519,23 @@ the top's view-based figures to compare with ``FLAT_VIEW_SUMMARY=FILE`` (by defa
 Route check
 ~~~~~~~~~~~
 
-``make route-check`` stands in for sign-off's routing check on the top (see the pending list).
-It reads each level's hand-off DEF (``build/phe_slice/final/phe_slice.def``,
+``make route-check`` reads each level's hand-off DEF (``build/phe_slice/final/phe_slice.def``,
 ``build/phe_top/final/phe_top.def``) afresh with the technology, cell and block LEFs, and runs the
 router's own design-rule checker over the whole die as one area (``scripts/route_check.tcl``). It
 writes ``build/checks/route/LEVEL_drc.rpt`` and passes only when both levels report 0
-violations. A log without the count line (a read error, a crash) fails it.
+violations. A log without the count line (a read error, a crash) fails it. It gives the router's
+reading of the final layouts in under a minute, where sign-off's routing check takes most of an
+hour of the top's whole run.
 
 On the slice of run S12 and the top of run T15d both levels report 0 violations. The same
 checker's log also counts the places that a stricter reading of the end-of-line rules would
 question (3,112 line ends staggered or near a block, 3,308 cuts at tight line ends on T15d);
 the router holds the technology LEF's rules as it reads them, so these are figures, not faults.
 
-Sign-off's routing check reads the rules through OpenROAD's checker, which checks the die in
-windows drawn from a gcell grid. On the DEF of T15d it marked 284 places. The same DEF checked
-by the same checker over the whole die with gcell grids of 0.57 um and 3 um gave 881 and 138
-marks, none of them within 0.5 um of any of the 284 (run R1 in ``runs/README.rst``), and the
-slice of S12, to which sign-off's routing check gave no mark, got 340 with a 0.57 um grid. The
-marks follow the checker's windows rather than the metal, so the top's routing row is pending
-as a tool fault, and this check stands in.
+OpenROAD's checker, which sign-off's routing check runs, checks the die in windows drawn from a
+gcell grid and reports false marks at the windows' edges; sign-off leaves those out. Run R1
+(``runs/top_eco.rst``) shows them on T15d: 284, 881 and 138 marks at three grids, none near
+another grid's.
 
 ``make route-check-broken`` shows that the check fails on a fault. It copies one plain M3 wire
 segment of one net into the wiring of the next routed net, in a copy of the top's DEF

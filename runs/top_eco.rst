@@ -237,9 +237,12 @@ M5 at y = 116.959 um), and each names one net or a pair. Two were read in the DE
   gap between the M2 shapes of a VIA12 at x = 17.847 and a VIA23 at x = 17.901, which the net's own M2
   wire from x = 17.847 to 17.901 on the same track fills.
 
-A mark that moves with the checker's windows while the metal stays put is the checker's, so sign-off's
-routing row for the top is pending as a tool fault, with ``make route-check`` standing in. Re-routing the
-marked nets was not tried: the new wires would meet other window edges.
+A mark that moves with the checker's windows while the metal stays put is the checker's. Sign-off's
+routing check says as much (``signoff help layout``: a bare ``drt::check_drc`` reports false marks at its
+tiles' edges, and the check leaves them out), and the whole run checks the die a second time on tiles of
+another size after the first pass. A row for routing as a fault of the checker was therefore written in
+error and withdrawn before the second whole run on T15d; the first whole run still read it (see below).
+``make route-check`` keeps the router's own whole-die reading of both levels.
 
 An OpenROAD detailed route over the routed DEF, given the router's guides, was tried as a repair in the
 same session: it assigned tracks to every net again and stopped in its first iteration on pins without
