@@ -254,3 +254,21 @@ fill) and, for a slice, the utilization over the core.
      - 284, 881, 138
      - -
      - :doc:`top_eco`
+   * - M1, M2, M3
+     - bench, coverage, mutants and gate-level runs with the gating run and the extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_mutants`
+   * - R2
+     - top T15d, the sign-off checks that no whole run had reported
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_eco`

@@ -247,3 +247,24 @@ error and withdrawn before the second whole run on T15d; the first whole run sti
 An OpenROAD detailed route over the routed DEF, given the router's guides, was tried as a repair in the
 same session: it assigned tracks to every net again and stopped in its first iteration on pins without
 access points (DRT-1231), so it was given up.
+
+Whole runs on T15d, second session
+----------------------------------
+
+Two more whole runs of ``signoff run signoff/phe_top.toml --record`` were started on the unchanged
+layout of T15d, and neither reached its verdict:
+
+- The first (``-j 12``, 05:35 to 09:00, with the routing row above in its list) reported 20 checks
+  passed and none failed: lock, size, structure, design, bench (14 of 14), coverage, equiv,
+  gatesim (20 of 20), crossings (8 of 8), rtl, mutants, grid, placement, lvs, electrical (13 of 13),
+  parasitics, slack (36 of 36), corners, drc and macros (7 of 7); rebuilt, frozen and antenna were
+  not applicable. Its routing check had finished both of its passes (tiles of 17 and 21.3 um) when it
+  was stopped, but had not printed a result. It was stopped because its list still held the routing
+  row, and two whole runs left 8 GB of memory free.
+- The second (``-j 10``, from 07:57, with an empty list) had passed lock, design, size, structure,
+  bench, coverage, equiv, gatesim (20 of 20), rtl, placement, mutants, grid and lvs when it was
+  stopped at 08:58. Its two constraint audits, which run one after the other for about an hour each
+  after every corner's timing, had not begun, so it could not end within the session.
+
+Run R2 then ran the checks that no whole run had reported, on the same layout, with the testbench of
+``d8d8cab`` (``--only routing,ir,clocks,levels,power,sdc,constrained,exceptions -j 14``).
