@@ -13,9 +13,12 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 
 **Status: not signed off.** The RTL is frozen at commit `1706ca5`. The slice partition is signed off
 (SIGNOFF PASS, run S12). The top is routed to GDS with no router marker and meets setup and hold in its own
-flow and in flat timing (run T15d); its whole sign-off run on T15d had passed every check it had judged when this page was written (see below). The figures below come from
-run S12 (the slice, RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T15d (the top, flow of
-commit `feb7c1c`, sign-off on the configuration and bench of `adb67c0`); each names its run, and the records are in [runs/](runs/README.rst).
+flow and in flat timing (run T15d). No whole sign-off run of the top has reached its verdict yet: the runs
+on T15d passed every check they reported (all but routing, IR, clocks, the three constraint checks, levels
+and the record), and run R2 took the rest (see below). The figures below come from run S12 (the slice,
+RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T15d (the top, flow of commit `feb7c1c`,
+sign-off on the configuration and bench of `adb67c0`); each names its run, and the records are in
+[runs/](runs/README.rst). The testbench and the sign-off configurations are those of commit `d8d8cab`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,8 +34,8 @@ commit `feb7c1c`, sign-off on the configuration and bench of `adb67c0`); each na
 | Quarter load against full load | at most 35% | 31.6% (35.0 of 110.5 mW) | `make power-ratios` on S12, T15d |
 | SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
 | Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load, top not yet reported by sign-off | `make ir-map` on S12, T15d |
-| Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%) | S12 |
-| Sign-off of the top | SIGNOFF PASS | whole run on T15d (`signoff run signoff/phe_top.toml --record -j 12`): lock, size, design, structure, bench, coverage (100%), equiv, gatesim (20 of 20), rtl, crossings, mutants (28 of 30, 17 of 20), electrical, parasitics, slack, corners, power, placement, drc and lvs pass (drc and lvs only tripped on their own stale pending rows); routing, IR, clocks, sdc, constrained, exceptions, levels and record had not reported yet; no verdict yet | T15d |
+| Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S12, M2 |
+| Sign-off of the top | SIGNOFF PASS | no verdict yet: whole runs on T15d (`signoff run signoff/phe_top.toml --record`) passed lock, size, structure, design, bench, coverage (100%), equiv, gatesim (20 of 20), crossings, rtl, mutants, grid, placement, lvs, electrical, parasitics, slack (36 of 36), corners, drc and macros, and were stopped before routing, IR, clocks, sdc, constrained, exceptions, levels and record; run R2 took those (see the open items) | T15d, R2 |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
 | Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
 
@@ -44,8 +47,10 @@ because the fakeram views are typical-only abstracts.
 Closed:
 - the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`);
 - the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5`;
-- the self-checking testbench: ten runs that pass in the simulator and in Verilator, with sign-off's bench,
-  coverage (100% of lines and branches, in CI from the freeze on), gate-level runs and mutants passing;
+- the self-checking testbench: eleven runs that pass in the simulator and in Verilator, with sign-off's
+  bench, coverage (100% of lines and branches, in CI from the freeze on), gate-level runs and mutants
+  passing, and an extra bench of white-box clock-gate and macro checks; with it every one of the 50 drawn
+  mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice);
 - the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
   and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12);
 - the top from synthesis to GDS on the slice's views, with no router marker, and repaired on its own
@@ -54,15 +59,17 @@ Closed:
   levels, four-state reset, SLVT share, flat timing across the hierarchy at SS and FF in both modes, the
   power ratios with the top's own cells, and the IR map at 1.25 times full load.
 
-Open, each listed in [signoff/pending](signoff/pending):
-- the top's sign-off: the whole run on T15d has not ended. Its list of open items was read at its
-  start, when rows still stood for checks that then passed (drc, lvs), so even with every check passed
-  its verdict cannot be SIGNOFF PASS; a further whole run with the emptied list is needed;
-- the top's sign-off checks not yet reported by that run (routing, IR, clocks, constraints, levels and
-  the record), each still listed;
-- five of the top's 50 mutants survive (28 of 30 and 17 of 20 caught, above the bars of 26 and 14): a
-  clock inverted at one history macro's write clock, one tracker entry's state bit, and three that only
-  keep a clock gate open, which no port shows;
+Open (no check is known to fail, so [signoff/pending](signoff/pending) is empty):
+- the top's sign-off: no whole run has reached its verdict. Three whole runs on T15d were stopped
+  before their ends (the last session's end; a wrong routing row in its list; too little time left for
+  the second of this session); together they passed 20 checks and failed none. Sign-off runs its timing
+  sessions and its two constraint audits one after another, so a whole run of the top takes about four
+  hours: the next one has to start at the beginning of a session;
+- by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
+  the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars): they change no port
+  (a clock gate held open, a history row renumbered the same way for read and write, stray read data
+  that a later fill overwrites), and only the white-box checks of the extra bench
+  ([tests/gating/](tests/gating/README.rst)) catch them;
 - the shift-mode hold margin of the routed-layout repair (25 ps) pads every shift path, scan paths
   included, where only the input ports needed it: 9,287 hold buffers, 70,303 logic cells against 61,755;
 - the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has
@@ -82,9 +89,10 @@ need Debian's `rumur`.
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final` | the top to GDS, on the slice's views |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift at both levels, four-state, SLVT and flat timing checks |
+| `make checks` | scan shift at both levels, four-state, SLVT, flat timing and route checks |
 | `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
 | `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
+| `make route-check` | the router's whole-die rule check of both hand-off DEFs (also in `make checks`) |
 | `make pictures` | the layout pictures of this page and of the slice, from the latest DEFs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
