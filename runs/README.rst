@@ -264,7 +264,7 @@ fill) and, for a slice, the utilization over the core.
      - -
      - :doc:`bench_mutants`
    * - R2
-     - top T15d, the sign-off checks that no whole run had reported
+     - top T15d, the sign-off checks that no whole run had reported (stopped before any reported)
      - -
      - -
      - -

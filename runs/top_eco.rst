@@ -266,5 +266,9 @@ layout of T15d, and neither reached its verdict:
   stopped at 08:58. Its two constraint audits, which run one after the other for about an hour each
   after every corner's timing, had not begun, so it could not end within the session.
 
-Run R2 then ran the checks that no whole run had reported, on the same layout, with the testbench of
-``d8d8cab`` (``--only routing,ir,clocks,levels,power,sdc,constrained,exceptions -j 14``).
+Run R2 then started the checks that no whole run had reported, on the same layout, with the testbench
+of ``d8d8cab`` (``--only routing,ir,clocks,levels,power,sdc,constrained,exceptions -j 14``, from 08:58).
+Sign-off ran its six timing sessions one after another, about 9 minutes each, and then the strips of its
+routing check; at 10:11 it had reported no check, and it was stopped with the session. A whole run of
+the top therefore takes about four hours on this machine, most of it in sessions that run one at a
+time, and has to start at the beginning of a session.

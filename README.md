@@ -15,7 +15,7 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 (SIGNOFF PASS, run S12). The top is routed to GDS with no router marker and meets setup and hold in its own
 flow and in flat timing (run T15d). No whole sign-off run of the top has reached its verdict yet: the runs
 on T15d passed every check they reported (all but routing, IR, clocks, the three constraint checks, levels
-and the record), and run R2 took the rest (see below). The figures below come from run S12 (the slice,
+and the record), and run R2, started for the rest, had not reported when this page was written. The figures below come from run S12 (the slice,
 RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T15d (the top, flow of commit `feb7c1c`,
 sign-off on the configuration and bench of `adb67c0`); each names its run, and the records are in
 [runs/](runs/README.rst). The testbench and the sign-off configurations are those of commit `d8d8cab`.
@@ -35,7 +35,7 @@ sign-off on the configuration and bench of `adb67c0`); each names its run, and t
 | SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
 | Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load, top not yet reported by sign-off | `make ir-map` on S12, T15d |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S12, M2 |
-| Sign-off of the top | SIGNOFF PASS | no verdict yet: whole runs on T15d (`signoff run signoff/phe_top.toml --record`) passed lock, size, structure, design, bench, coverage (100%), equiv, gatesim (20 of 20), crossings, rtl, mutants, grid, placement, lvs, electrical, parasitics, slack (36 of 36), corners, drc and macros, and were stopped before routing, IR, clocks, sdc, constrained, exceptions, levels and record; run R2 took those (see the open items) | T15d, R2 |
+| Sign-off of the top | SIGNOFF PASS | no verdict yet: whole runs on T15d (`signoff run signoff/phe_top.toml --record`) passed lock, size, structure, design, bench, coverage (100%), equiv, gatesim (20 of 20), crossings, rtl, mutants, grid, placement, lvs, electrical, parasitics, slack (36 of 36), corners, drc and macros, and were stopped before routing, IR, clocks, sdc, constrained, exceptions, levels and record; run R2, started for those, had not reported | T15d |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
 | Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
 
