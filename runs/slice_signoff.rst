@@ -62,3 +62,22 @@ caught), gave::
   SIGNOFF PASS phe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures are recorded in ``runs/signoff.csv``.
+
+Run S13: S12 rebuilt from a clean checkout
+------------------------------------------
+
+With the build folder lost between sessions, ``make slice-final slice-views`` rebuilt the slice from a clean
+checkout of ``8b9a7dc`` (flow of ``685c9e1``, four threads a stage, about 12 minutes to GDS and views). Its
+stage figures equal S12's: 3,805.3 um2 of cells, 21,028 logic cells, setup +25.6 ps at SS and hold +8.9 ps
+at FF in the flow's final report. The whole run on it (``signoff run signoff/phe_slice.toml --record -j 8``,
+20 minutes) gave::
+
+  PASS  slack        36 of 36 items passed
+  PASS  mutants      2 of 2 items passed
+        note: all: 90.0% by the design's own bench alone, which is what binds at a release
+        note: control: 95.0% by the design's own bench alone, which is what binds at a release
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS phe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its 28 recorded figures left ``runs/signoff.csv`` unchanged (setup slack 0.023582 ns, hold 0.008346 ns,
+19,289 synthesized cells, 32.034 mW): the rebuild is the same layout as S12.
