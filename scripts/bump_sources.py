@@ -2,8 +2,9 @@
 """Bump feed points of the top's supply mesh
 
 Writes the [power] sources of signoff/phe_top.toml: bumps on a square grid over the die, VDD and VSS
-alternating like a checkerboard, each feeding every top-layer strap of its net that it covers, at the
-bump's centre line. Bumps whose centre has no strap of their net under them (the notch) are left out.
+alternating like a checkerboard, each feeding every top-layer strap of its net whose centre line lies
+under the pad, at points every --step um along the part of the strap that the pad covers. Bumps whose
+centre has no strap of their net under them (the notch) are left out.
 """
 
 import argparse
@@ -55,9 +56,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
-    parser.add_argument("--size", type=float, default=25.0)
+    parser.add_argument("--size", type=float, default=20.0, help="pad width in um")
+    parser.add_argument("--step", type=float, default=2.0, help="distance between feed points along a strap")
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
+    if args.step <= 0 or args.step > args.size:
+        sys.exit(f"bump_sources: --step {args.step} must lie between 0 and the pad width {args.size}")
 
     straps = read_straps(args.def_path, args.layer)
     for net in ("VDD", "VSS"):
@@ -74,18 +78,25 @@ def main():
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             x = (column + 0.5) * args.pitch
             y = (row + 0.5) * args.pitch
-            covered = []
+            covered = set()
             for x0, y0, x1, y1 in straps[net]:
                 centre = (x0 + x1) / 2
-                if abs(centre - x) <= args.size / 2 and y0 <= y <= y1:
-                    covered.append(round(centre, 4))
+                if abs(centre - x) > args.size / 2 or not y0 <= y <= y1:
+                    continue
+                # feed points along the strap under the pad, clipped to the strap's ends
+                count = int(round(args.size / args.step))
+                for index in range(count + 1):
+                    along = y - args.size / 2 + index * args.size / count
+                    if y0 <= along <= y1:
+                        covered.add((round(centre, 4), round(along, 4)))
             if not covered:
                 continue
             bumps[net] += 1
-            points[net].extend((centre, y) for centre in sorted(set(covered)))
+            points[net].extend(sorted(covered))
 
     # Write the table
     print(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {args.size:g} um on a {args.pitch:g} um grid, "
+          f"{len(points['VDD'])} and {len(points['VSS'])} feed points {args.step:g} um apart along the straps, "
           f"written by scripts/bump_sources.py")
     print("[power]")
     for net in ("VDD", "VSS"):
