@@ -119,6 +119,15 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 3,760 (60.7%)
      - :doc:`slice_signoff`
+   * - S13
+     - slice, S12 rebuilt from a clean checkout, whole sign-off: SIGNOFF PASS, same figures
+     - +23.6 (sign-off)
+     - 0
+     - +8.3 fast (sign-off)
+     - 0
+     - 0
+     - 3,760 (60.7%)
+     - :doc:`slice_signoff`
    * - T1
      - top, global route (spine 80 um)
      - -327
@@ -271,4 +280,13 @@ fill) and, for a slice, the utilization over the core.
      - -
      - -
      - -
+     - :doc:`top_eco`
+   * - T16
+     - top, T15d rebuilt from a clean checkout, whole sign-off: SIGNOFF FAIL (IR drop 3.33%, constraint audit time-out)
+     - +15.4 (sign-off)
+     - 0
+     - +14.2 shift fast (sign-off)
+     - 34
+     - 0
+     - 10,721
      - :doc:`top_eco`

@@ -27,3 +27,28 @@ phe_slice,setup_slack_ns,0.023582
 phe_slice,synth_cells,19289
 phe_slice,timed_endpoints,20270
 phe_slice,wire_length_um,254801
+phe_top,bench_cycles,1917
+phe_top,bench_demands_per_cycle,8
+phe_top,bench_hints_per_cycle,8
+phe_top,bench_hit_latency_cycles,7
+phe_top,bench_quarter_demands_per_cycle,2
+phe_top,bench_quarter_hints_per_cycle,2
+phe_top,bench_quarter_read_lines_per_cycle,0.25
+phe_top,bench_quarter_return_beats_per_cycle,0.25
+phe_top,bench_quarter_snoops_per_cycle,2
+phe_top,bench_random_demands_per_cycle,3.23
+phe_top,bench_random_hints_per_cycle,4.901
+phe_top,bench_random_snoops_per_cycle,3.254
+phe_top,bench_read_lines_per_cycle,1
+phe_top,bench_return_beats_per_cycle,1
+phe_top,bench_snoops_per_cycle,8
+phe_top,bench_workload_hit_latency_cycles,7
+phe_top,cell_area_um2,10495
+phe_top,core_area_um2,187522
+phe_top,die_area_um2,244664
+phe_top,hold_slack_ns,0.014162
+phe_top,period_ns,1.111
+phe_top,power_mw,314.219
+phe_top,setup_slack_ns,0.015404
+phe_top,synth_cells,35769
+phe_top,wire_length_um,2.50134e+06

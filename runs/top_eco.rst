@@ -272,3 +272,63 @@ Sign-off ran its six timing sessions one after another, about 9 minutes each, an
 routing check; at 10:11 it had reported no check, and it was stopped with the session. A whole run of
 the top therefore takes about four hours on this machine, most of it in sessions that run one at a
 time, and has to start at the beginning of a session.
+
+Run T16: T15d rebuilt, and its whole sign-off run
+-------------------------------------------------
+
+With the build folder lost between sessions, ``make slice-final slice-views`` and then ``make top-final``
+rebuilt both levels from a clean checkout of ``8b9a7dc`` (four threads a stage; the top took 25 minutes
+from synthesis to GDS on this machine). The top's stage figures equal T15d's: 35,777 synthesized cells,
+setup +25.8 ps at SS and hold +27.6 ps at FF in the flow's final report, 10,720.6 um2 of cells and 70,303
+logic cells. ``make checks power-ratios ir-map`` on it gave T15d's figures again (flat setup +29.2 ps,
+flat hold +9.4 ps, SLVT 13.0% at the top, idle 4.8% and quarter 31.6% of full load, IR 1.18% and 1.41%).
+
+The whole run (``signoff run signoff/phe_top.toml --record -j 12``, 12:32 to 17:04, after the slice's
+whole run S13 had passed) is the first on the top to reach its verdict:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure (7 of 7), bench (15 of 15), equiv, coverage, rtl, mutants
+   PASS  gatesim      22 of 22 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  placement, power (314.2 mW), grid, lvs, electrical (13 of 13), parasitics, corners, drc, macros
+   PASS  slack        36 of 36 items passed
+   ERROR sdc          0 of 1 items passed, 14496 s
+         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions, clocks, constrained: the same time-out
+   FAIL  ir           0 of 2 items passed, 15621 s
+         fail drop/VDD: 3.3284 % (at most 1.8), 23.3 mV at u_slice_7 (184.059, 55.707)
+         fail drop/VSS: 2.5744 % (at most 1.8), 18 mV at u_slice_6 (57.483, 56.673)
+   PASS  routing      6 of 6 items passed (0 rule violations, 0 opens of 85140 nets, 0 shorts)
+   PASS  levels       phe_slice: build/signoff/phe_slice/report.json says PASS
+   PASS  goals        6 of 6 items passed
+   SIGNOFF FAIL phe_top (not signed off): 24 passed; failed: ir, clocks, sdc, constrained, exceptions;
+         not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack by mode and corner equals the T15d run's above (setup +15.4 ps at SS in func, hold +26.7 ps at
+FF in func and +14.2 ps in shift). Its 25 figures are in ``runs/signoff.csv``.
+
+The constraint audit
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off audits the constraints once for each mode, one after the other, with a single thread (func from
+14:33, shift from 15:34). Each was stopped at the tool's time-out of one hour, and the four checks that
+read the audit (sdc, exceptions, clocks, constrained) failed on it. The same checks pass on the
+synthesized netlist in CI's early run. The top's configuration now sets ``patience = 3``, which triples
+every tool's time-out, as sign-off's message says; the four rows stand in ``signoff/pending`` until a run
+with it reports.
+
+The IR drop
+~~~~~~~~~~~
+
+Sign-off's drop map (``ir/VDD.voltage.csv``) holds each slice as one terminal at its centre that draws
+the slice's whole power from its own run (32.0 mW). The drop there was 17.1 to 23.3 mV on VDD, worst at
+slices 6 and 7 in the south-west rows, and the cells of the top's own rows dropped about 10 mV. The
+largest currents in ``ir/VDD.current.csv`` were 6 to 9 mA in single M9 segments beside the feed points:
+each bump fed its straps at one point a strap, on the bump's centre line, so every bump's current entered
+the thin M9 (0.4 ohm a square in sign-off) at two or three points. That is not the specification's model,
+which takes each bump as feed points on its net's M9 straps under a 20 um pad. ``scripts/bump_sources.py``
+now writes points 2 um apart along each strap that a 20 um pad covers (748 for VDD and 792 for VSS,
+against 86 and 84), and the configuration's list was written again by it. The project's own map
+(``make ir-map``, which reads the slice's drop from the slice's run and adds it) still takes 25 um bumps,
+each joining its straps over the pad's whole area, and read 1.18% and 1.41% at 1.25 times full load.

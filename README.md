@@ -12,13 +12,16 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 *The top after routing (run T15d), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey.*
 
 **Status: not signed off.** The RTL is frozen at commit `1706ca5`. The slice partition is signed off
-(SIGNOFF PASS, run S12). The top is routed to GDS with no router marker and meets setup and hold in its own
-flow and in flat timing (run T15d). No whole sign-off run of the top has reached its verdict yet: the runs
-on T15d passed every check they reported (all but routing, IR, clocks, the three constraint checks, levels
-and the record), and run R2, started for the rest, had not reported when this page was written. The figures below come from run S12 (the slice,
-RTL of commit `1706ca5`, flow of commit `685c9e1`) and run T15d (the top, flow of commit `feb7c1c`,
-sign-off on the configuration and bench of `adb67c0`); each names its run, and the records are in
-[runs/](runs/README.rst). The testbench and the sign-off configurations are those of commit `d8d8cab`.
+(SIGNOFF PASS, runs S12 and S13). The top is routed to GDS with no router marker and meets setup and hold
+in its own flow, in flat timing and at sign-off. Its first whole sign-off run to reach a verdict (run T16,
+on T15d rebuilt from a clean checkout of `8b9a7dc`) gave SIGNOFF FAIL: 24 checks passed, static IR drop
+failed (3.33% on VDD against the top's share of 1.8%, with every bump fed at one point a strap), and the
+four checks that read the constraint audit failed on the audit's one-hour time-out. The bump model now
+follows the specification's 20 um pad and the time-outs are tripled; those five checks stand in
+[signoff/pending](signoff/pending) until a run reports them. The figures below come from run S12 (the
+slice, RTL of commit `1706ca5`, flow of commit `685c9e1`; S13 is the same layout rebuilt) and runs T15d
+and T16 (the top, flow of commit `feb7c1c`; sign-off in T16 on the configuration and bench of `8b9a7dc`);
+each names its run, and the records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,9 +36,9 @@ sign-off on the configuration and bench of `adb67c0`); each names its run, and t
 | Idle power against full load | at most 15% | 4.8% (standard cells of the eight routed slices and the routed top, 5.3 of 110.5 mW) | `make power-ratios` on S12, T15d |
 | Quarter load against full load | at most 35% | 31.6% (35.0 of 110.5 mW) | `make power-ratios` on S12, T15d |
 | SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
-| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load, top not yet reported by sign-off | `make ir-map` on S12, T15d |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load (limit 0.6%), top 3.33% VDD and 2.57% VSS at full load (limit 1.8%, failed, with one feed point a strap under each bump) | `make ir-map` on S12, T15d; sign-off S13, T16 |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S12, M2 |
-| Sign-off of the top | SIGNOFF PASS | no verdict yet: whole runs on T15d (`signoff run signoff/phe_top.toml --record`) passed lock, size, structure, design, bench, coverage (100%), equiv, gatesim (20 of 20), crossings, rtl, mutants, grid, placement, lvs, electrical, parasitics, slack (36 of 36), corners, drc and macros, and were stopped before routing, IR, clocks, sdc, constrained, exceptions, levels and record; run R2, started for those, had not reported | T15d |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, routing, drc, lvs, levels, power 314.2 mW); failed ir (3.33%) and, on the audit's time-out, sdc, exceptions, clocks and constrained | T16 |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
 | Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
 
@@ -59,12 +62,17 @@ Closed:
   levels, four-state reset, SLVT share, flat timing across the hierarchy at SS and FF in both modes, the
   power ratios with the top's own cells, and the IR map at 1.25 times full load.
 
-Open (no check is known to fail, so [signoff/pending](signoff/pending) is empty):
-- the top's sign-off: no whole run has reached its verdict. Three whole runs on T15d were stopped
-  before their ends (the last session's end; a wrong routing row in its list; too little time left for
-  the second of this session); together they passed 20 checks and failed none. Sign-off runs its timing
-  sessions and its two constraint audits one after another, so a whole run of the top takes about four
-  hours: the next one has to start at the beginning of a session;
+Open (each sign-off miss stands in [signoff/pending](signoff/pending) with its figure):
+- the top's sign-off: run T16 failed static IR drop, 3.33% on VDD and 2.57% on VSS at full load against
+  the top's share of 1.8%. Sign-off draws each slice's whole power at one terminal at its centre, and each
+  bump fed its M9 straps at one point a strap, on its centre line; the specification takes a bump as feed
+  points on its straps under a 20 um pad, and the configuration's sources now do so
+  (`scripts/bump_sources.py`). No run has reported the drop with them yet, and the grid over the slices
+  may still need more straps or vias;
+- the constraint audit of the routed top ran past sign-off's one-hour time-out in both modes, so sdc,
+  exceptions, clocks and constrained failed unjudged in T16 (they pass on the synthesized netlist in CI's
+  early run). The configuration now sets `patience = 3`. The audits run one after the other on one
+  thread, so a whole run of the top takes about four and a half hours and more with the longer audits;
 - by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
   the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars): they change no port
   (a clock gate held open, a history row renumbered the same way for read and write, stray read data
