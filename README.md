@@ -55,7 +55,7 @@ Closed:
   passing, and an extra bench of white-box clock-gate and macro checks; with it every one of the 50 drawn
   mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice);
 - the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
-  and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12);
+  and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12, and again on S13, the same layout rebuilt);
 - the top from synthesis to GDS on the slice's views, with no router marker, and repaired on its own
   extraction (T15d);
 - the project's own checks on the routed design (`make checks power-ratios ir-map`): scan shift at both
