@@ -80,6 +80,8 @@ Open (each sign-off miss stands in [signoff/pending](signoff/pending) with its f
   ([tests/gating/](tests/gating/README.rst)) catch them;
 - the shift-mode hold margin of the routed-layout repair (25 ps) pads every shift path, scan paths
   included, where only the input ports needed it: 9,287 hold buffers, 70,303 logic cells against 61,755;
+- the project's own IR map (`make ir-map`) still takes 25 um bumps, where the specification names a
+  20 um pad;
 - the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has
   an inverted output only, so each flop brings an inverter).
 
