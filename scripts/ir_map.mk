@@ -1,7 +1,7 @@
 # IR map at 1.25 times full load
 
 IR_OUT ?= $(BUILD)/checks/ir_map
-IR_TOP_DB ?= $(BUILD)/phe_top/13_final.odb
+IR_TOP_DB ?= $(BUILD)/phe_top/14_final.odb
 IR_TOP_FINAL ?= $(BUILD)/phe_top/final
 IR_TOP_SPEF ?= $(IR_TOP_FINAL)/phe_top.spef
 IR_SLICE_DB ?= $(BUILD)/phe_slice/11_final.odb

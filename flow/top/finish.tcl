@@ -7,8 +7,20 @@ set final $::env(FLOW_FINAL)
 set name $::env(FLOW_STAGE_NAME)
 file mkdir $final
 
-# Fill every row gap
-# Plain fillers only: decap cells placed after routing can come too close to the wires.
+# Plain fillers in place of the decap cells under the wires of nets near the slew limit
+# The fill stage listed them (scripts/decap_clearance.py); the rest of the decap cells stay.
+set cleared 0
+set listed [open $::env(FLOW_DECAP_CLEARED)]
+while {[gets $listed inst_name] >= 0} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![string match DECAP* [[$inst getMaster] getName]]} {
+    error "finish: $inst_name is not a decap cell of the filled layout"
+  }
+  odb::dbInst_destroy $inst
+  incr cleared
+}
+close $listed
+puts "finish: $cleared decap cells under the wires of nets near the slew limit gave way to fillers"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -33,7 +45,7 @@ foreach bterm [$block getBTerms] {
 # Write database, layout and netlist before extraction, which drops the router's patches
 write_db $::env(FLOW_OUT)
 write_def $final/$::env(FLOW_TOP).def
-write_verilog -remove_cells [list TAPCELL_* FILLER*] $final/$::env(FLOW_TOP).v
+write_verilog -remove_cells [list TAPCELL_* FILLER* DECAP*] $final/$::env(FLOW_TOP).v
 write_sdc $final/$::env(FLOW_TOP).sdc
 
 # Extract and time at both corners

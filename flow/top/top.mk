@@ -178,10 +178,20 @@ $(TOP_BUILD)/11_eco_shift.odb: $(TOP_BUILD)/10_route.odb flow/top/eco.tcl $(TOP_
 $(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco_shift.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=func)
 
-# Fill, layout, netlist and parasitics
+# Fill, decap cells first, and the nets that come near the slew limit with them in
+$(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb flow/top/fill.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,fill,$<,$@,top_routed)
+
+# The decap cells under those nets' wires on metal 1 and 2
+TOP_DECAP_CLEARED = $(TOP_BUILD)/reports/fill_cleared.txt
+$(TOP_DECAP_CLEARED): $(TOP_BUILD)/13_fill.odb scripts/decap_clearance.py
+	python3 scripts/decap_clearance.py $(TOP_BUILD)/reports/fill.def $@ \
+	  --nets $(TOP_BUILD)/reports/fill_near_slew_limit_nets.txt $(foreach lef,$(ASAP7_CELL_LEFS),--lef $(lef))
+
+# Plain fillers in their place; layout, netlist and parasitics
 TOP_FINAL_DEF = $(TOP_FINAL)/$(TOP_TOP).def
-$(TOP_BUILD)/13_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/12_eco.odb flow/top/finish.tcl $(TOP_CORNER_COMMON)
-	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/13_final.odb,top_final,FLOW_FINAL=$(TOP_FINAL),final)
+$(TOP_BUILD)/14_final.odb $(TOP_FINAL_DEF) &: $(TOP_BUILD)/13_fill.odb $(TOP_DECAP_CLEARED) flow/top/finish.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,finish,$<,$(TOP_BUILD)/14_final.odb,top_final,FLOW_FINAL=$(TOP_FINAL) FLOW_DECAP_CLEARED=$(TOP_DECAP_CLEARED),final)
 
 # GDS from the final DEF, the cells' layouts and the slices' layout
 # The memory macros inside the slices have no layout in the kit, so they stay empty cells.
