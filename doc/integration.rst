@@ -76,9 +76,10 @@ with 80 ps to spare (run T11).
 Supply
 ------
 
-The block has one supply, VDD and VSS. It has an M8 and M9 mesh over the whole L, M7
-straps over the slices down to their M6 supply pins, and its own M1 to M6 grid in the
-spine. It must be fed from bumps on a 50 um grid over the whole L, not over the notch,
+The block has one supply, VDD and VSS. It has an M8 and M9 mesh over the whole L (1.6 um
+straps, one of each net every 5.4 um on each layer), M7 straps over the slices down to
+their M6 supply pins, and its own M1 to M6 grid in the spine. The top's row gaps hold
+decap cells, and plain fillers under the wires of nets near the slew limit. It must be fed from bumps on a 50 um grid over the whole L, not over the notch,
 with VDD and VSS alternating in a checkerboard. Each bump is taken as feed points on its
 net's M9 straps under a 20 um pad, which gives about 75 bump sites.
 

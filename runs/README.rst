@@ -290,3 +290,30 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 10,721
      - :doc:`top_eco`
+   * - R3
+     - top T16, sign-off's IR check alone with the bumps as 20 um pads: 2.15% VDD, 1.80% VSS (limit 1.8%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_eco`
+   * - T17
+     - top, T16 with decap fill (349k fill instances for 2.18 million), whole sign-off: SIGNOFF OPEN (28 passed, IR open)
+     - +15.4 (sign-off)
+     - 0
+     - +14.2 shift fast (sign-off)
+     - 34
+     - 0
+     - 10,721
+     - :doc:`top_eco`
+   * - R4
+     - top T18 (T17 with a strap of each net every 5.4 um on M8 and M9), sign-off's IR check alone: 1.38% VDD, 1.04% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_eco`

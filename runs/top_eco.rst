@@ -332,3 +332,102 @@ now writes points 2 um apart along each strap that a 20 um pad covers (748 for V
 against 86 and 84), and the configuration's list was written again by it. The project's own map
 (``make ir-map``, which reads the slice's drop from the slice's run and adds it) still takes 25 um bumps,
 each joining its straps over the pad's whole area, and read 1.18% and 1.41% at 1.25 times full load.
+
+Run R3: the IR check alone with the 20 um pads
+----------------------------------------------
+
+``signoff run signoff/phe_top.toml --only ir -j 4 --out build/signoff/phe_top.ir`` on T16's layout, with
+the sources of ``365db58`` (748 VDD and 792 VSS feed points), 18:10 to 18:54 on 2026-12-21:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2648 s
+         fail drop/VDD: 2.1463 % (at most 1.8), 15 mV at u_slice_6 (57.483, 55.707)
+         fail drop/VSS: 1.8047 % (at most 1.8), 12.6 mV at u_slice_6 (57.483, 56.673)
+
+The pads took the worst drop from 23.3 to 15.0 mV. The worst terminals are now the three slices of the
+west column (6, 0 and 4, 14.2 to 15.0 mV); the others read 10.8 to 11.7 mV. Sign-off draws a slice's
+current on its M6 pins along the slice's centre line, about 1.1 mA on each of its 41 VDD straps; the
+largest currents within 30 um of slice 6's terminal ran in M8 (up to 4.4 mA a segment) and M9 (up to
+2.9 mA), the straps of each net 10.8 um apart.
+
+The top's fill (T17)
+--------------------
+
+The top's cells take about 15% of its rows, and the kit's one- and two-site fillers took 2,177,574
+instances in the gaps, two thirds of the database: 595 MB as sign-off reads it from the DEF, against
+191 MB without fill. Sign-off sizes each session's memory by that database, which on this machine let one
+session run at a time: T16 ran its 20 timing, power, grid, IR and routing sessions one after the other,
+and by the audits' progress in T16 a whole run would have lasted about six hours.
+
+A new stage (``flow/top/fill.tcl``, after the routed-layout repair) fills the gaps widest cell first, with
+decap cells of 4 to 22 sites before the fillers, and runs the router's check on them: a decap cell near any
+marker gives way to fillers (there were none). With every decap cell in, the extraction gave four pins
+over the 320 ps slew limit at SS, by up to 6.7 ps: a decap cell's metal 1 couples to a wire on M1 or M2
+over it. The stage therefore lists the nets of every pin over 90% of that limit (71),
+``scripts/decap_clearance.py`` names the decap cells under their wires on M1 and M2 (5,410 of 224,189), and
+the finishing stage puts fillers in their place. T17 is T16's routed layout so filled: 348,967 fill
+instances, about 180 MB as sign-off reads it, no router marker, no slew or capacitance violation, setup
++25.4 ps at SS and hold +27.7 ps at FF in the flow's final report (T16: +25.8 and +27.6). Sign-off now
+ran six timing sessions side by side.
+
+The denser mesh (T18) and run R4
+--------------------------------
+
+M8 and M9 carry no signal. The kit allows straps of at most 2 um there, so the mesh got more straps: a
+strap of the other net 2.7 um beside each one, for a 1.6 um strap of each net every 5.4 um. Drawn by the
+floorplan's grid (``pdn.tcl``), that moved the placer's result: the rebuilt top read setup -297 ps at
+global route (``scan_in[28]`` to slice 7, and slice 6 to the return merge at -169 ps), against -70.5 ps
+on T15d's placement, and was stopped there. The fill stage now draws the extra straps on the routed layout
+instead, with the grid's own via arrays at every whole crossing of one net's straps on M7 to M9: 181 straps
+and 12,598 via arrays on T16's layout. The router's check found no marker. The coupling of the new M8
+straps to the M7 wires under them took the flow's final setup to +22.9 ps at SS (hold +27.7 ps at FF), and
+75 nets near the slew limit gave 5,504 decap cells back to fillers. That layout is T18.
+
+``scripts/bump_sources.py`` wrote the sources again from T18's DEF: 1,551 VDD and 1,496 VSS feed points,
+as the pads now cover more straps. Run R4, the IR check alone on it (from a second checkout of ``5d152fd``
+with its own build folder, 19:02 to 19:39):
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 2198 s
+         fail pending/*: nothing fails under the pending row phe_top:ir: remove the row
+   (report.json)  pass drop/VDD: 1.3801 % (at most 1.8), 9.66 mV at u_slice_6 (57.483, 55.707)
+                  pass drop/VSS: 1.0427 % (at most 1.8), 7.3 mV at u_slice_6 (57.483, 56.673)
+
+That run still had R3's pending row, which sign-off rightly failed as stale; the row is gone from
+``signoff/pending`` since ``5d152fd``.
+
+Run T17: whole sign-off of the filled layout
+--------------------------------------------
+
+``signoff run signoff/phe_top.toml --record -j 12`` on T17, from ``6ebb55b`` (R3's pending row for the IR
+drop, no row for the audit's checks), 18:58 to 21:08 on 2026-12-21, beside run R4 and the first start of
+T18 for part of the time. With the smaller database sign-off ran up to six timing, power and grid sessions
+at once, and the two constraint audits side by side:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench (15 of 15), placement, coverage, equiv, crossings (8 of 8)
+   PASS  grid, gatesim (22 of 22), macros, rtl, parasitics, electrical (13 of 13), power, corners, mutants
+   PASS  slack        36 of 36 items passed, 1168 s
+   PASS  lvs          7 of 7 items passed, 2039 s
+   OPEN  ir           0 of 2 items passed, 2122 s
+         fail drop/VDD: 2.1463 % (at most 1.8), 15 mV at u_slice_6 (57.483, 55.707) [open: ... run R3 ...]
+         fail drop/VSS: 1.8047 % (at most 1.8), 12.6 mV at u_slice_6 (57.483, 56.673) [open: ... run R3 ...]
+   PASS  routing      6 of 6 items passed, 3084 s
+   PASS  drc          3 of 3 items passed, 6210 s
+   PASS  exceptions   3 of 3 items passed, 7741 s
+   PASS  clocks       16 of 16 items passed, 7742 s
+   PASS  constrained  19 of 19 items passed, 7742 s
+   PASS  sdc          23 of 23 items passed, 7747 s
+   PASS  levels, goals (6 of 6)
+   SIGNOFF OPEN phe_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt,
+         faults, record
+
+It is the top's first whole run with every check judged. The audits finished in about 2 hours 5 minutes
+each, within the tripled time-out. Sign-off's slack equals T16's (setup +15.4 ps at SS in func on
+``u_slice_6/ret_bus_data[141]`` to ``u_return_merge.arrival_beat[141]``, hold +26.7 ps at FF in func and
++14.2 ps in shift), so its extraction did not see the decap cells' coupling that the flow's did. The clocks
+check read every port register within 23.6 ps of ``mclk``'s mean arrival at SS (55.6 ps allowed) and
+32.5 ps of clock slew at TT (60 ps allowed). Its 29 figures are in ``runs/signoff.csv``.
