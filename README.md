@@ -13,15 +13,14 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 
 **Status: not signed off.** The RTL is frozen at commit `1706ca5`. The slice partition is signed off
 (SIGNOFF PASS, runs S12 and S13). The top is routed to GDS with no router marker and meets setup and hold
-in its own flow, in flat timing and at sign-off. Its first whole sign-off run to reach a verdict (run T16,
-on T15d rebuilt from a clean checkout of `8b9a7dc`) gave SIGNOFF FAIL: 24 checks passed, static IR drop
-failed (3.33% on VDD against the top's share of 1.8%, with every bump fed at one point a strap), and the
-four checks that read the constraint audit failed on the audit's one-hour time-out. The bump model now
-follows the specification's 20 um pad and the time-outs are tripled; those five checks stand in
-[signoff/pending](signoff/pending) until a run reports them. The figures below come from run S12 (the
-slice, RTL of commit `1706ca5`, flow of commit `685c9e1`; S13 is the same layout rebuilt) and runs T15d
-and T16 (the top, flow of commit `feb7c1c`; sign-off in T16 on the configuration and bench of `8b9a7dc`);
-each names its run, and the records are in [runs/](runs/README.rst).
+in its own flow, in flat timing and at sign-off. Its whole sign-off run T17 (T16's layout with decap fill,
+configuration of commit `6ebb55b`) gave SIGNOFF OPEN: 28 checks passed, the constraint audits included, and
+the static IR drop stood open on its pending row (2.15% on VDD against the top's 1.8%). The layout T18
+doubles the M8 and M9 mesh on the routed top; sign-off's IR check alone read 1.38% and 1.04% on it
+(run R4, commit `5d152fd`), and its whole run is under way. The figures below come from run S12 (the
+slice, RTL of commit `1706ca5`, flow of commit `685c9e1`; S13 is the same layout rebuilt), runs T15d and
+T16 (the top's placement and routing, flow of commit `feb7c1c`) and runs T17 and R4 (its fill and mesh,
+flow of commits `4f6f857` and `5d152fd`); each names its run, and the records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,9 +35,9 @@ each names its run, and the records are in [runs/](runs/README.rst).
 | Idle power against full load | at most 15% | 4.8% (standard cells of the eight routed slices and the routed top, 5.3 of 110.5 mW) | `make power-ratios` on S12, T15d |
 | Quarter load against full load | at most 35% | 31.6% (35.0 of 110.5 mW) | `make power-ratios` on S12, T15d |
 | SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
-| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added); sign-off: slice 0.267% at full load (limit 0.6%), top 3.33% VDD and 2.57% VSS at full load (limit 1.8%, failed, with one feed point a strap under each bump) | `make ir-map` on S12, T15d; sign-off S13, T16 |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added, 25 um bumps); sign-off: slice 0.267% at full load (limit 0.6%), top 2.15% VDD and 1.80% VSS at full load on T17 (limit 1.8%, open), 1.38% and 1.04% on T18 | `make ir-map` on S12, T15d; sign-off S13, T17, R4 |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S12, M2 |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, routing, drc, lvs, levels, power 314.2 mW); failed ir (3.33%) and, on the audit's time-out, sdc, exceptions, clocks and constrained | T16 |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, power 314.2 mW); ir open (2.15%) | T17 |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
 | Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
 
@@ -63,16 +62,10 @@ Closed:
   power ratios with the top's own cells, and the IR map at 1.25 times full load.
 
 Open (each sign-off miss stands in [signoff/pending](signoff/pending) with its figure):
-- the top's sign-off: run T16 failed static IR drop, 3.33% on VDD and 2.57% on VSS at full load against
-  the top's share of 1.8%. Sign-off draws each slice's whole power at one terminal at its centre, and each
-  bump fed its M9 straps at one point a strap, on its centre line; the specification takes a bump as feed
-  points on its straps under a 20 um pad, and the configuration's sources now do so
-  (`scripts/bump_sources.py`). No run has reported the drop with them yet, and the grid over the slices
-  may still need more straps or vias;
-- the constraint audit of the routed top ran past sign-off's one-hour time-out in both modes, so sdc,
-  exceptions, clocks and constrained failed unjudged in T16 (they pass on the synthesized netlist in CI's
-  early run). The configuration now sets `patience = 3`. The audits run one after the other on one
-  thread, so a whole run of the top takes about four and a half hours and more with the longer audits;
+- the top's sign-off: run T17 is OPEN on the static IR drop alone (2.15% on VDD and 1.80% on VSS at
+  full load, against the top's share of 1.8%, worst at the west column's slices). T18 doubles the M8 and
+  M9 mesh on the routed layout; sign-off's IR check alone passes on it (1.38% and 1.04%, run R4), and its
+  whole run has not reported yet;
 - by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
   the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars): they change no port
   (a clock gate held open, a history row renumbered the same way for read and write, stray read data
