@@ -407,11 +407,11 @@ The load is set instance by instance:
   top. The slice is analysed alone with the activity of the slice that takes the most power.
 * Memory macros take the specification's estimates: 5 mW for each 64x256, 2 mW for the 128x64
   register file and 1 mW for the 64x28, 13 mW for each slice.
-* The top's own cells take the activity of the same run (``phe_top.saif``), 61.0 mW at full load
-  on run T15.
+* The top's own cells take the activity of the same run (``phe_top.saif``), 63.4 mW at full load
+  on run T18.
 
 Every power is then multiplied by ``IR_SCALE`` (1.25). The top is fed from bumps on a 50 um grid
-(``IR_BUMP_PITCH``), 25 um square (``IR_BUMP_SIZE``), that join the M9 straps under them. VDD and
+(``IR_BUMP_PITCH``), 20 um square (``IR_BUMP_SIZE``), as the specification's pads, that join the M9 straps under them. VDD and
 VSS bumps alternate like a checkerboard, so each rail has a bump every 70.7 um along the
 diagonals. A bump site whose centre lies in the notch, which is blocked on M9, gets no bump.
 
@@ -423,7 +423,7 @@ The check fails when the sum is over the limit on either rail, and when it canno
 database, parasitics file or activity, a rail with no sources, an instance set with no power, an
 error of the tool, or a line of its reports or output files that the check cannot read.
 
-On the routed slice (run S12) and top (run T15) the check passes:
+On the routed slice (run S12) and top (run T18, with its denser M8 and M9 mesh) the check passes:
 
 .. list-table::
    :header-rows: 1
@@ -435,19 +435,21 @@ On the routed slice (run S12) and top (run T15) the check passes:
      - Worst sum
      - Limit
    * - VDD
-     - 8.06 mV (1.15%)
+     - 7.53 mV (1.08%)
      - 2.02 mV (0.29%)
-     - 8.29 mV (1.18%), slice 0
+     - 7.53 mV (1.08%), a top cell in the spine
      - 21 mV (3%)
    * - VSS
-     - 9.89 mV (1.41%)
+     - 8.23 mV (1.18%)
      - 1.81 mV (0.26%)
-     - 9.89 mV (1.41%), a top cell by the arm
+     - 8.23 mV (1.18%), a top cell by the notch's corner
      - 21 mV (3%)
 
-The load at 1.25 times is 265 mW: 189 mW in the eight slices and 76 mW in the top's own cells.
-The worst drop on VDD is at slice 0 in the north-west corner, which has bumps on two sides only,
-and on VSS at the top's cells by the notch arm, where the notch leaves no bumps to the south-east. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
+The load at 1.25 times is 269 mW: 189 mW in the eight slices and 79 mW in the top's own cells.
+The worst drop on both rails is now in the top's own cells, on VDD in the spine at (127.8, 241.1 um)
+and on VSS by the notch's corner at (262.6, 239.8 um), where the notch leaves no bumps to the
+south-east; the worst slice sum is 5.50 mV on VSS at slice 6. On run T15, with 25 um bumps and a
+strap of each net every 10.8 um on M8 and M9, it read 1.18% on VDD (slice 0) and 1.41% on VSS. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
 the notch and black squares the bumps of that rail. Grey has no instance pin.
 
 Point the check at another top database with ``IR_TOP_DB=FILE IR_TOP_FINAL=FOLDER`` (the folder
