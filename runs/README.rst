@@ -317,3 +317,12 @@ fill) and, for a slice, the utilization over the core.
      - -
      - -
      - :doc:`top_eco`
+   * - T18
+     - top, T17 with a strap of each net every 5.4 um on M8 and M9, whole sign-off: SIGNOFF PASS (29 checks)
+     - +12.5 (sign-off)
+     - 0
+     - +16.3 shift fast (sign-off)
+     - 34
+     - 0
+     - 10,721
+     - :doc:`top_eco`

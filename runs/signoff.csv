@@ -48,11 +48,11 @@ phe_top,core_area_um2,187522
 phe_top,die_area_um2,244664
 phe_top,excepted_endpoints,2462
 phe_top,exceptions,7
-phe_top,hold_slack_ns,0.014162
+phe_top,hold_slack_ns,0.016307
 phe_top,max_delays_ns,1.111
 phe_top,period_ns,1.111
-phe_top,power_mw,314.219
-phe_top,setup_slack_ns,0.015404
+phe_top,power_mw,314.361
+phe_top,setup_slack_ns,0.012454
 phe_top,synth_cells,35769
 phe_top,timed_endpoints,47144
 phe_top,wire_length_um,2.50134e+06

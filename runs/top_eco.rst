@@ -431,3 +431,39 @@ each, within the tripled time-out. Sign-off's slack equals T16's (setup +15.4 ps
 +14.2 ps in shift), so its extraction did not see the decap cells' coupling that the flow's did. The clocks
 check read every port register within 23.6 ps of ``mclk``'s mean arrival at SS (55.6 ps allowed) and
 32.5 ps of clock slew at TT (60 ps allowed). Its 29 figures are in ``runs/signoff.csv``.
+
+Run T18: whole sign-off of the layout with the denser mesh
+----------------------------------------------------------
+
+``signoff run signoff/phe_top.toml --record -j 14`` on T18, from a second checkout of ``5d152fd`` whose
+build folder holds T18's layout (the DEF equal, byte for byte, to the one ``make top-final`` rebuilt in
+the main checkout afterwards) and links to the main checkout's slice. A first start at 19:41 with ``-j 6``
+was stopped at 20:36: beside T17, six jobs would have taken the DRC windows about four hours; its slack,
+electrical, power and IR checks had passed. The second start ran from 20:36 to 22:33 on 2026-12-21, beside
+the end of T17 (its sign-off process was held for 50 seconds at 20:50 while memory was short):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, bench (15 of 15), coverage, equiv, crossings (8 of 8)
+   PASS  gatesim (22 of 22), rtl, grid, macros, power (314.4 mW), mutants, electrical (13 of 13), parasitics
+   PASS  slack        36 of 36 items passed, 1406 s
+   PASS  corners      11 of 11 items passed, 1418 s
+   PASS  lvs          7 of 7 items passed, 2294 s
+   PASS  ir           2 of 2 items passed, 2401 s
+         drop/VDD 1.3801 % (at most 1.8), 9.66 mV at u_slice_6 (57.483, 55.707)
+         drop/VSS 1.0427 % (at most 1.8), 7.3 mV at u_slice_6 (57.483, 56.673)
+   PASS  routing      6 of 6 items passed, 3489 s
+   PASS  drc          3 of 3 items passed, 5234 s
+   PASS  exceptions, clocks (16 of 16), constrained (19 of 19), sdc (23 of 23), levels, goals (6 of 6)
+   N/A   frozen, antenna, rebuilt, faults, record (29 figures written to runs/signoff.csv)
+   SIGNOFF PASS phe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack as sign-off read it: setup +12.5 ps at SS in func (``u_slice_6/ret_bus_data[141]`` to
+``u_return_merge.arrival_beat[141]``; T17: +15.4 ps, the difference being the new M8 straps' coupling to
+the M7 wires under them), hold +26.7 ps at FF in func and +16.3 ps at FF in shift
+(``mc_rd_data[62]`` to ``u_read_fanout.capture_q[62]``). Clock skew 40.5 ps, port registers within
+22.9 ps of the mean arrival, clock slew 32.5 ps at TT. The project's own checks ran on the same layout,
+rebuilt in the main checkout from ``5d152fd`` (``make checks power-ratios ir-map`` at ``06b9b68``): flat
+setup +20.8 ps at SS and hold +9.4 ps at FF, SLVT 13.0% at the top and 11.2% over the block, idle 4.8% and
+quarter 31.7% of 110.9 mW, and the IR map at 1.25 times full load 1.08% on VDD and 1.18% on VSS with
+20 um bumps.

@@ -7,39 +7,37 @@ home agent demands it, a snoop or writeback removes it, or it times out. The blo
 as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside one hardened, L-shaped top
 (`phe_top`), notched at its south-east corner around the channel's memory controller.
 
-![The routed top (run T15d): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
+![The routed top (run T18): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
 
-*The top after routing (run T15d), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey.*
+*The top after routing (run T18, whose cells and wires are T15d's), drawn by `make pictures`: slices in blue, the top's cells by density, placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
 
-**Status: not signed off.** The RTL is frozen at commit `1706ca5`. The slice partition is signed off
-(SIGNOFF PASS, runs S12 and S13). The top is routed to GDS with no router marker and meets setup and hold
-in its own flow, in flat timing and at sign-off. Its whole sign-off run T17 (T16's layout with decap fill,
-configuration of commit `6ebb55b`) gave SIGNOFF OPEN: 28 checks passed, the constraint audits included, and
-the static IR drop stood open on its pending row (2.15% on VDD against the top's 1.8%). The layout T18
-doubles the M8 and M9 mesh on the routed top; sign-off's IR check alone read 1.38% and 1.04% on it
-(run R4, commit `5d152fd`), and its whole run is under way. The figures below come from run S12 (the
-slice, RTL of commit `1706ca5`, flow of commit `685c9e1`; S13 is the same layout rebuilt), runs T15d and
-T16 (the top's placement and routing, flow of commit `feb7c1c`) and runs T17 and R4 (its fill and mesh,
-flow of commits `4f6f857` and `5d152fd`); each names its run, and the records are in [runs/](runs/README.rst).
+**Status: signed off at both levels.** The RTL is frozen at commit `1706ca5`. The slice partition
+passes the sign-off command (SIGNOFF PASS, runs S12 and S13), and so does the top (SIGNOFF PASS, run T18:
+29 checks in both modes, among them slack, IR drop, DRC, LVS, routing and the constraint audit). T18 is
+the placement and routing of T15d, filled with decap cells and given a strap of each net every 5.4 um on
+M8 and M9 on the routed layout. The figures below come from run S12 (the slice, RTL of commit `1706ca5`,
+flow of commit `685c9e1`; S13 is the same layout rebuilt) and run T18 (the top, flow and configuration of
+commit `5d152fd`; the project's own checks on the same layout at `06b9b68`); each names its run, and the
+records are in [runs/](runs/README.rst). Items that stay open are listed below; none is a sign-off miss.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top +15.4 ps (sign-off); flat across both levels +29.2 ps | S12, T15d |
-| Hold at FF | met | slice +8.3 ps (sign-off); top +26.7 ps (sign-off); flat +9.4 ps | S12, T15d |
-| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top setup +388.7 ps, hold +14.2 ps (sign-off); flat hold +9.4 ps | S12, T15d |
-| Scan chains | stitched, shifted | slice 4 chains of 1,131 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check` on S12, T15d |
+| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top +12.5 ps (sign-off); flat across both levels +20.8 ps | S12, T18 |
+| Hold at FF | met | slice +8.3 ps (sign-off); top +26.7 ps (sign-off); flat +9.4 ps | S12, T18 |
+| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top setup +388.4 ps, hold +16.3 ps (sign-off); flat hold +9.4 ps | S12, T18 |
+| Scan chains | stitched, shifted | slice 4 chains of 1,131 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check` on S12, T18 |
 | Throughput, full load | 8 hints, 8 demands, 8 snoops, 1 read line and 1 return beat a cycle | 8.000, 8.000, 8.000, 1.000, 1.000 | `+test=workload` |
 | Demand hit to first beat | at most 7 cycles | 7 (also with one fill waiting; 8 when a second fill takes the port) | `+test=latency` |
 | Demand and snoop match with the state update | one cycle | one cycle, response in a fixed cycle 5 | `+test=latency` |
-| SLVT share | at most 28% | slice 10.5%, top 13.0%, whole block 11.2% | `make slvt-check` on S12, T15d |
-| Idle power against full load | at most 15% | 4.8% (standard cells of the eight routed slices and the routed top, 5.3 of 110.5 mW) | `make power-ratios` on S12, T15d |
-| Quarter load against full load | at most 35% | 31.6% (35.0 of 110.5 mW) | `make power-ratios` on S12, T15d |
-| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T15d |
-| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.18%, VSS 1.41% (top and slice added, 25 um bumps); sign-off: slice 0.267% at full load (limit 0.6%), top 2.15% VDD and 1.80% VSS at full load on T17 (limit 1.8%, open), 1.38% and 1.04% on T18 | `make ir-map` on S12, T15d; sign-off S13, T17, R4 |
+| SLVT share | at most 28% | slice 10.5%, top 13.0%, whole block 11.2% | `make slvt-check` on S12, T18 |
+| Idle power against full load | at most 15% | 4.8% (standard cells of the eight routed slices and the routed top, 5.3 of 110.9 mW) | `make power-ratios` on S12, T18 |
+| Quarter load against full load | at most 35% | 31.7% (35.1 of 110.9 mW) | `make power-ratios` on S12, T18 |
+| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T18 |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.08%, VSS 1.18% (top and slice added, 20 um bumps); sign-off at full load: slice 0.267% (limit 0.6%), top 1.38% on VDD and 1.04% on VSS (limit 1.8%) | `make ir-map` on S12, T18; sign-off S13, T18 |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (mutants 27 of 30 and 19 of 20, coverage 100%); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S12, M2 |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, power 314.2 mW); ir open (2.15%) | T17 |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, ir, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, power 314.4 mW); T17 before the denser mesh was OPEN on IR alone | T18, T17 |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
-| Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps and fill apart) | T15d |
+| Top size | about 16,000 instances | 35,777 synthesized, 79,718 routed (taps, decap cells and fill apart) | T18 |
 
 Figures that rest on the SRAM macros (their timing, the macros' share of power and of IR drop) are estimates,
 because the fakeram views are typical-only abstracts.
@@ -55,17 +53,15 @@ Closed:
   mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice);
 - the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
   and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12, and again on S13, the same layout rebuilt);
-- the top from synthesis to GDS on the slice's views, with no router marker, and repaired on its own
-  extraction (T15d);
+- the top from synthesis to GDS on the slice's views, with no router marker, repaired on its own
+  extraction (T15d), filled with decap cells and given a denser M8 and M9 mesh on the routed layout,
+  and signed off by the sign-off command (SIGNOFF PASS on T18, 29 checks in both modes);
 - the project's own checks on the routed design (`make checks power-ratios ir-map`): scan shift at both
   levels, four-state reset, SLVT share, flat timing across the hierarchy at SS and FF in both modes, the
-  power ratios with the top's own cells, and the IR map at 1.25 times full load.
+  power ratios with the top's own cells, and the IR map at 1.25 times full load with the specification's
+  20 um bumps (all on T18's layout).
 
-Open (each sign-off miss stands in [signoff/pending](signoff/pending) with its figure):
-- the top's sign-off: run T17 is OPEN on the static IR drop alone (2.15% on VDD and 1.80% on VSS at
-  full load, against the top's share of 1.8%, worst at the west column's slices). T18 doubles the M8 and
-  M9 mesh on the routed layout; sign-off's IR check alone passes on it (1.38% and 1.04%, run R4), and its
-  whole run has not reported yet;
+Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
 - by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
   the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars): they change no port
   (a clock gate held open, a history row renumbered the same way for read and write, stray read data
@@ -73,8 +69,6 @@ Open (each sign-off miss stands in [signoff/pending](signoff/pending) with its f
   ([tests/gating/](tests/gating/README.rst)) catch them;
 - the shift-mode hold margin of the routed-layout repair (25 ps) pads every shift path, scan paths
   included, where only the input ports needed it: 9,287 hold buffers, 70,303 logic cells against 61,755;
-- the project's own IR map (`make ir-map`) still takes 25 um bumps, where the specification names a
-  20 um pad;
 - the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has
   an inverted output only, so each flop brings an inverter).
 
