@@ -729,19 +729,20 @@ the other corners) or on the SRAM power figures above (drop).
    * - Top cells routed, taps and fill apart
      -
      - 79,718, of which 8,624 flops
-     - T15d
+     - T15d, T18
    * - Instances in all, taps and fill apart
      - 184,000
      - 287,102 (eight routed slices and the routed top)
-     - S12, T15d
+     - S12, T18
    * - Top setup and hold after extraction, SS and FF
      - closed
-     - setup +25.8 ps, hold +27.6 ps (the flow's own extraction)
-     - T15d
+     - setup +22.9 ps, hold +27.7 ps (the flow's own extraction); sign-off setup +12.5 ps, hold
+       +26.7 ps in func and +16.3 ps in shift
+     - T18
    * - Setup and hold across both levels, flat, SS and FF, both modes
      - closed
-     - setup +29.2 ps, hold +9.4 ps
-     - ``make flat-timing`` on T15d
+     - setup +20.8 ps, hold +9.4 ps
+     - ``make flat-timing`` on T18
    * - Spine height
      - 80 um
      - 140 um
@@ -753,7 +754,7 @@ the other corners) or on the SRAM power figures above (drop).
    * - SLVT share
      - at most 28%
      - slice 10.5%, top 13.0%, block 11.2%
-     - ``make slvt-check`` on S12, T15d
+     - ``make slvt-check`` on S12, T18
    * - Scan chains
      -
      - slice 4 of 1,131 flops, each inverting; top 41 (32 through the slices, 8 of 1,071 or 1,072
@@ -769,9 +770,13 @@ the other corners) or on the SRAM power figures above (drop).
      - ``+test=workload``
    * - Idle and quarter-load power ratios
      - at most 15% and 35%
-     - 4.8% and 31.6% of 110.5 mW (standard cells, slices and top)
-     - ``make power-ratios`` on S12, T15d
+     - 4.8% and 31.7% of 110.9 mW (standard cells, slices and top)
+     - ``make power-ratios`` on S12, T18
    * - Static drop at 1.25 times full load, top and slice added
      - at most 3% per rail
-     - VDD 1.18%, VSS 1.41% (estimate)
-     - ``make ir-map`` on S12, T15d
+     - VDD 1.08%, VSS 1.18% (estimate, 20 um bumps)
+     - ``make ir-map`` on S12, T18
+   * - Static drop in the top, full load
+     - at most 1.8%
+     - VDD 1.38%, VSS 1.04% (estimate)
+     - sign-off of T18
