@@ -69,6 +69,10 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   ([tests/gating/](tests/gating/README.rst)) catch them;
 - the shift-mode hold margin of the routed-layout repair (25 ps) pads every shift path, scan paths
   included, where only the input ports needed it: 9,287 hold buffers, 70,303 logic cells against 61,755;
+- the top's second set of M8 and M9 straps is drawn by the fill stage on the routed layout, not by the
+  floorplan's grid: drawn there, it moved the placer's result and cost 230 ps of setup at global route
+  (runs/top_eco.rst), so the grid is defined in two files (`flow/top/pdn.tcl`, `flow/top/fill.tcl`);
+- sign-off's release bars (`signoff run ... --release`) have not been run at either level;
 - the top's size: 35,777 cells synthesized against the plan's estimate of 16,000 (every ASAP7 scan flop has
   an inverted output only, so each flop brings an inverter).
 
