@@ -31,3 +31,8 @@ name = "mclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: macros and synthesized cells at 52% utilization, 114.97 x 112.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 13000

@@ -108,3 +108,9 @@ min = 8.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# outline at RTL freeze: the L's bounding box, 496.8 x 492.48 um, from the slice outlines,
+# the 12 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 245000
