@@ -6,7 +6,7 @@ flavours, time the two levels flat, or measure power ratios and IR drop at the s
 load, so short checks of the project cover these. Each is a make target, prints its progress,
 and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
 failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
-checks`` runs the first five and the route check; ``make signoff`` runs them all after the layouts.
+checks`` runs the first five; ``make signoff`` runs them all after the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,6 @@ checks`` runs the first five and the route check; ``make signoff`` runs them all
    * - ``make ir-map``
      - Routed top and slice databases, the full-load activity of ``make power-ratios``
      - About 2 minutes
-   * - ``make route-check``
-     - Hand-off DEF of each level with its LEFs
-     - Under a minute
 
 The checks read build outputs but never start a stage of the layout flow. Build the netlists
 first (``make slice-place``, ``make top-place`` or later stages).
@@ -518,28 +515,3 @@ the top's view-based figures to compare with ``FLAT_VIEW_SUMMARY=FILE`` (by defa
 ``reports/finish_summary.txt`` beside its final folder). A session takes about 40 seconds and
 1.6 GB.
 
-Route check
-~~~~~~~~~~~
-
-``make route-check`` reads each level's hand-off DEF (``build/phe_slice/final/phe_slice.def``,
-``build/phe_top/final/phe_top.def``) afresh with the technology, cell and block LEFs, and runs the
-router's own design-rule checker over the whole die as one area (``scripts/route_check.tcl``). It
-writes ``build/checks/route/LEVEL_drc.rpt`` and passes only when both levels report 0
-violations. A log without the count line (a read error, a crash) fails it. It gives the router's
-reading of the final layouts in under a minute, where sign-off's routing check takes most of an
-hour of the top's whole run.
-
-On the slice of run S12 and the top of run T15d both levels report 0 violations. The same
-checker's log also counts the places that a stricter reading of the end-of-line rules would
-question (3,112 line ends staggered or near a block, 3,308 cuts at tight line ends on T15d);
-the router holds the technology LEF's rules as it reads them, so these are figures, not faults.
-
-OpenROAD's checker, which sign-off's routing check runs, checks the die in windows drawn from a
-gcell grid and reports false marks at the windows' edges; sign-off leaves those out. Run R1
-(``runs/top_eco.rst``) shows them on T15d: 284, 881 and 138 marks at three grids, none near
-another grid's.
-
-``make route-check-broken`` shows that the check fails on a fault. It copies one plain M3 wire
-segment of one net into the wiring of the next routed net, in a copy of the top's DEF
-(``tests/cases/def_short.py``), and passes only when the check fails on the top. On T15d's DEF
-the check then reported 5 violations.

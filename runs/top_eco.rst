@@ -194,7 +194,7 @@ The stopped run had checked three of the die's strips for its routing check, and
 marks (end-of-line keep-out and spacing, corner spacing, metal spacing and minimum width on M1 to M7),
 where the router's own check of the same layout finds none. Run R1 looked into the difference on
 T15d's DEF (``build/phe_top/final/phe_top.def`` of ``9e82373``), with OpenROAD's ``drt::check_drc``
-over the whole die in one OpenROAD session per grid, the LEFs of ``make route-check``, and the gcell
+over the whole die in one OpenROAD session per grid, the technology, cell and slice LEFs, and the gcell
 grid set before the check (``odb::dbGCellGrid``, ``addGridPatternX`` and ``addGridPatternY`` from the
 die's corner):
 
@@ -221,7 +221,7 @@ die's corner):
      - 0.57
      - 340
      - (sign-off's routing check gave none)
-   * - top T15d, the router's checker (``make route-check``)
+   * - top T15d, the router's checker over one window
      - one window
      - 0
      -
@@ -242,7 +242,9 @@ routing check says as much (``signoff help layout``: a bare ``drt::check_drc`` r
 tiles' edges, and the check leaves them out), and the whole run checks the die a second time on tiles of
 another size after the first pass. A row for routing as a fault of the checker was therefore written in
 error and withdrawn before the second whole run on T15d; the first whole run still read it (see below).
-``make route-check`` keeps the router's own whole-die reading of both levels.
+A ``make route-check`` target kept the router's whole-die reading of both levels for a while after this
+run. It ran the same checker that sign-off's routing check runs, so it was taken out of ``make checks``
+and of the repository; this record stays as the diagnosis of the marks.
 
 An OpenROAD detailed route over the routed DEF, given the router's guides, was tried as a repair in the
 same session: it assigned tracks to every net again and stopped in its first iteration on pins without

@@ -2,9 +2,9 @@
 
 CHECKS_BUILD = $(BUILD)/checks
 
-.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check route-check route-check-broken
+.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check
 
-checks: scan-check top-scan-check xcheck slvt-check flat-timing route-check
+checks: scan-check top-scan-check xcheck slvt-check flat-timing
 
 # Scan shift simulation of the slice netlist
 # The routed netlist is taken when present, else the placed one. It is copied
@@ -125,41 +125,3 @@ SLVT_TOP_NETLISTS ?= $(BUILD)/phe_top/final/phe_top.v $(BUILD)/phe_top/placed.de
 slvt-check:
 	@python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
 	  --level phe_slice $(SLVT_SLICE_NETLISTS) --level phe_top $(SLVT_TOP_NETLISTS)
-
-# Router's metal rule check of both hand-off layouts
-# Each DEF is read afresh with its LEFs and checked over the whole die; the
-# check fails without the count line, and on any violation.
-ROUTE_CHECK_BUILD ?= $(CHECKS_BUILD)/route
-ROUTE_CHECK_TOP_DEF ?= $(BUILD)/phe_top/final/phe_top.def
-ROUTE_CHECK_SLICE_DEF ?= $(BUILD)/phe_slice/final/phe_slice.def
-ROUTE_CHECK_TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_VIEW_LEF)
-ROUTE_CHECK_SLICE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
-# $(call route_check_level,name,def,lefs)
-route_check_level = test -f $(2) || { echo "ROUTE CHECK FAIL: no layout $(2)"; exit 1; }; \
-  echo "Route check of $(2)"; \
-  $(call ROUTE_CHECK_RUN,$(2),$(3),$(ROUTE_CHECK_BUILD)/$(1)_drc.rpt,$(ROUTE_CHECK_BUILD)/$(1).log) \
-    > /dev/null 2>&1; \
-  count=$$(sed -n 's/^ROUTE CHECK \([0-9][0-9]*\) violations in .*/\1/p' $(ROUTE_CHECK_BUILD)/$(1).log); \
-  test -n "$$count" || { tail -5 $(ROUTE_CHECK_BUILD)/$(1).log; echo "ROUTE CHECK FAIL: $(1): the check did not end"; exit 1; }; \
-  if [ "$$count" -ne 0 ]; then grep -A2 "violation type" $(ROUTE_CHECK_BUILD)/$(1)_drc.rpt | head -12; \
-    echo "ROUTE CHECK FAIL: $(1): $$count violations"; exit 1; fi; \
-  echo "$(1): 0 violations"
-
-route-check:
-	@mkdir -p $(ROUTE_CHECK_BUILD)
-	@$(call route_check_level,phe_slice,$(ROUTE_CHECK_SLICE_DEF),$(ROUTE_CHECK_SLICE_LEFS))
-	@$(call route_check_level,phe_top,$(ROUTE_CHECK_TOP_DEF),$(ROUTE_CHECK_TOP_LEFS))
-	@echo "ROUTE CHECK PASS"
-
-# The route check on a top layout with one short added (tests/cases/def_short.py)
-ROUTE_CHECK_BROKEN_BUILD = $(CHECKS_BUILD)/route_broken
-route-check-broken:
-	@mkdir -p $(ROUTE_CHECK_BROKEN_BUILD)
-	@python3 tests/cases/def_short.py --def $(ROUTE_CHECK_TOP_DEF) --out $(ROUTE_CHECK_BROKEN_BUILD)/phe_top_short.def
-	@if $(MAKE) --no-print-directory route-check ROUTE_CHECK_TOP_DEF=$(ROUTE_CHECK_BROKEN_BUILD)/phe_top_short.def \
-	  ROUTE_CHECK_BUILD=$(ROUTE_CHECK_BROKEN_BUILD) > $(ROUTE_CHECK_BROKEN_BUILD)/check.log 2>&1; then \
-	  cat $(ROUTE_CHECK_BROKEN_BUILD)/check.log; echo "ROUTE CHECK BROKEN CASE FAIL: the check passed a short"; exit 1; fi
-	@grep -E "FAIL|violation type" $(ROUTE_CHECK_BROKEN_BUILD)/check.log | head -6
-	@grep -q "ROUTE CHECK FAIL: phe_top: [0-9]* violations" $(ROUTE_CHECK_BROKEN_BUILD)/check.log || \
-	  { echo "ROUTE CHECK BROKEN CASE FAIL: the check did not fail on the top's violations"; exit 1; }
-	@echo "ROUTE CHECK BROKEN CASE PASS: the check fails on a short"

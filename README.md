@@ -90,10 +90,9 @@ need Debian's `rumur`.
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final` | the top to GDS, on the slice's views |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift at both levels, four-state, SLVT, flat timing and route checks |
+| `make checks` | scan shift at both levels, four-state, SLVT and flat timing checks |
 | `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
 | `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
-| `make route-check` | the router's whole-die rule check of both hand-off DEFs (also in `make checks`) |
 | `make pictures` | the layout pictures of this page and of the slice, from the latest DEFs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
