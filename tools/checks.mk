@@ -16,9 +16,3 @@ SHIFT_SIM_RUN = $(2)/V$(1) $(3) +verilator+rand+reset+2 +verilator+seed+1
 # Four-state simulation (poppy): $(call FOUR_STATE_RUN,file list,top,build folder)
 FOUR_STATE_RUN = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --cache $(3)/cache \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
-
-# Router's metal rule check of a routed DEF (laypnr): $(call ROUTE_CHECK_RUN,def,lef files,report,log)
-# The technology LEF's density rules are for fill, which no step adds; laypnr's
-# note that it does not hold them (DRT-9890) does not stop the check.
-ROUTE_CHECK_RUN = ROUTE_CHECK_DEF=$(1) ROUTE_CHECK_LEFS="$(2)" ROUTE_CHECK_REPORT=$(3) \
-  laypnr --no-guess --allow DRT-9890 -threads $(TOOL_THREADS) -no_init -log $(4) -exit scripts/route_check.tcl
