@@ -16,3 +16,7 @@ SHIFT_SIM_RUN = $(2)/V$(1) $(3) +verilator+rand+reset+2 +verilator+seed+1
 # Four-state simulation (poppy): $(call FOUR_STATE_RUN,file list,top,build folder)
 FOUR_STATE_RUN = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --cache $(3)/cache \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Netlist of a layout stage's database (laypnr): $(call STAGE_NETLIST_RUN,database,netlist,log)
+STAGE_NETLIST_RUN = STAGE_DB=$(1) STAGE_NETLIST=$(2) \
+  laypnr --no-guess -threads 1 -no_init -log $(3) -exit scripts/stage_netlist.tcl
