@@ -125,3 +125,30 @@ SLVT_TOP_NETLISTS ?= $(BUILD)/phe_top/final/phe_top.v $(BUILD)/phe_top/placed.de
 slvt-check:
 	@python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
 	  --level phe_slice $(SLVT_SLICE_NETLISTS) --level phe_top $(SLVT_TOP_NETLISTS)
+
+# Top cell counts by unit and by kind of added cell (scripts/top_size.py)
+# Each stage's database is written out as a netlist first, so that every added cell is counted with the stage
+# that added it, and each hold buffer with that stage's mode.
+TOP_SIZE_BUILD ?= $(CHECKS_BUILD)/top_size
+TOP_SIZE_SYNTH ?= $(TOP_NETLIST)
+TOP_SIZE_FINAL ?= $(TOP_FINAL)/$(TOP_TOP).v
+TOP_SIZE_STAGE_DIR ?= $(TOP_BUILD)
+TOP_SIZE_STAGES = func:3_place func:6_detail_place func:7_cts func:8_repair shift:8_shift_hold \
+  func:9_global_route func:10_route shift:11_eco_shift func:12_eco
+top_size_stage = $(TOP_SIZE_BUILD)/$(lastword $(subst :, ,$(1))).v
+
+.PHONY: top-size
+$(TOP_SIZE_BUILD)/%.v: $(TOP_SIZE_STAGE_DIR)/%.odb scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "Netlist of $<"
+	@$(call STAGE_NETLIST_RUN,$<,$@,$(basename $@).log) > /dev/null 2>&1 || \
+	  { rm -f $@; tail -5 $(basename $@).log; echo "TOP SIZE FAIL: no netlist of $<"; exit 1; }
+
+top-size: $(foreach entry,$(TOP_SIZE_STAGES),$(call top_size_stage,$(entry)))
+	@for file in "$(TOP_SIZE_SYNTH)" "$(TOP_SIZE_FINAL)"; do \
+	  test -f "$$file" || { echo "TOP SIZE FAIL: no netlist '$$file'"; exit 1; }; \
+	done
+	@status=0; python3 scripts/top_size.py --synth $(TOP_SIZE_SYNTH) --final $(TOP_SIZE_FINAL) \
+	  $(foreach entry,$(TOP_SIZE_STAGES),--stage $(firstword $(subst :, ,$(entry))):$(call top_size_stage,$(entry))) \
+	  --rst $(TOP_SIZE_BUILD)/tables.rst > $(TOP_SIZE_BUILD)/tables.txt || status=1; \
+	cat $(TOP_SIZE_BUILD)/tables.txt; exit $$status
