@@ -2,12 +2,11 @@
 
 POWER_THREADS ?= 3
 
-# Gate-level bench (Verilator): $(call POWER_SIM_BUILD,sources and options,build folder)
-# The compiler's light optimisation keeps the build of the routed top and
-# slices near 17 minutes on 3 threads; each run still takes about half a minute.
-POWER_SIM_BUILD = verilator --binary --timing -j $(POWER_THREADS) --top-module phe_top_tb --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(1) -Mdir $(2)
+# Gate-level bench (poppy's Verilator interface): $(call POWER_SIM_BUILD,sources and options,build folder)
+# The build of the routed top and slices takes about half a minute, each run
+# half a minute to a minute.
+POWER_SIM_BUILD = poppy verilate --binary --timing -j $(POWER_THREADS) --top-module phe_top_tb --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique $(1) -Mdir $(2)
 
 # One run from a random start: $(call POWER_SIM_RUN,build folder,plusargs)
 POWER_SIM_RUN = $(1)/Vphe_top_tb $(2) +verilator+rand+reset+2 +verilator+seed+1
