@@ -17,10 +17,10 @@ checks`` runs the first five and the route check; ``make signoff`` runs them all
      - Run time
    * - ``make scan-check``
      - Routed slice netlist, else the placed one
-     - About a minute, almost all of it the build of the simulation
+     - About 8 s from clean in run P1, the cell models included
    * - ``make top-scan-check``
      - Routed top and slice netlists
-     - About 12 minutes for the build, 13 s once built
+     - About 15 s in P1, 10 s of it the build
    * - ``make xcheck``
      - RTL of ``design.json``, macro and clock-gate models of ``sim/``
      - A few seconds
@@ -32,7 +32,7 @@ checks`` runs the first five and the route check; ``make signoff`` runs them all
      - About 3 minutes for four sessions
    * - ``make power-ratios``
      - Routed top and slice netlists and SPEF, the testbench
-     - About 18 minutes from clean
+     - About 2 minutes from clean in P1
    * - ``make ir-map``
      - Routed top and slice databases, the full-load activity of ``make power-ratios``
      - About 2 minutes
@@ -88,8 +88,8 @@ Top scan shift
 the routed slice netlist inside. It takes ``build/phe_top/final/phe_top.v`` and
 ``build/phe_slice/final/phe_slice.v`` and copies both to ``build/checks/top_scan/`` before
 reading them. Give other files with ``TOP_SCAN_NETLIST=FILE`` and
-``TOP_SCAN_SLICE_NETLIST=FILE``. A missing netlist fails the check. It is not part of
-``make checks`` because its build takes about 12 minutes.
+``TOP_SCAN_SLICE_NETLIST=FILE``. A missing netlist fails the check. Its build took 10 seconds
+and the whole check 15 seconds in run P1 (``tools/README.rst``).
 
 The two steps are those of the slice check:
 
@@ -321,11 +321,10 @@ Run it with::
 
    make power-ratios
 
-It builds the simulation once (about 17 minutes on 3 cores: 8 minutes to convert the netlists,
-9 to compile them), then runs the three simulations (about 30 seconds each) and the power
-analyses (about 30 seconds a workload) side by side, using ``POWER_THREADS`` (3) processes. A
-clean run took 18 minutes. Later calls build again only when a netlist, the testbench or the RTL
-changed. Give another routed top with ``POWER_TOP_FINAL=FOLDER`` (the folder holds
+It builds the simulation once (31 seconds on 3 cores in run P1), then runs the three simulations
+(23 to 52 seconds each in P1) and the power analyses (about 30 seconds a workload) side by side,
+using ``POWER_THREADS`` (3) processes. A clean run took 2 minutes in P1. Later calls build again
+only when a netlist, the testbench or the RTL changed. Give another routed top with ``POWER_TOP_FINAL=FOLDER`` (the folder holds
 ``phe_top.v`` and ``phe_top.spef``), another routed slice with ``POWER_NETLIST=FILE
 POWER_SPEF=FILE POWER_SLICE_LIB=FILE``, and another output folder with ``POWER_OUT=FOLDER``.
 
