@@ -34,15 +34,20 @@ mutants-signoff:
 ci: bench-signoff mutants-signoff slice-place slice-check slice-equivalence slice-early top-early
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+# The top is made in a second make call, since the slice views that it is built on are chosen when make
+# reads the makefiles, and a clean checkout has none yet.
 .PHONY: views signoff
-views: slice-final slice-views top-final
+SIGNOFF_JOBS ?= 14
+views:
+	$(MAKE) slice-final slice-views
+	$(MAKE) top-final
 	@ls -l build/phe_slice/final build/phe_top/final
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. Its failures are the next work.
 signoff: views
-	$(SIGNOFF_RUN) signoff/phe_slice.toml --out $(BUILD)/signoff/phe_slice
-	$(SIGNOFF_RUN) signoff/phe_top.toml --out $(BUILD)/signoff/phe_top
+	$(SIGNOFF_RUN) signoff/phe_slice.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_slice
+	$(SIGNOFF_RUN) signoff/phe_top.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_top
 	$(MAKE) checks power-ratios
 	$(MAKE) ir-map
 
