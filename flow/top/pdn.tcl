@@ -8,9 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Set strap sizes
 # M8 and M9 carry the mesh under the bumps; M7 reaches the slices' M6 pins and the spine's own grid.
+# With a strap of each net every 10.8 um on M8 and M9, sign-off read 2.15% of drop on VDD and 1.80% on
+# VSS against 1.8% (run R3), most of it in that mesh, so each net has a strap every 5.4 um there.
 set rail_pitch [expr {2 * 0.27}]
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
 set reach_width 0.544
 set reach_pitch 10.8
 
@@ -21,7 +23,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -fo
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $reach_width -pitch $reach_pitch -offset 2.0
+# The grid builder ends each strap at its last via to the layer above, so M7 straps, on the layer that the
+# top's signals cross the slices on, would end wherever the M8 pitch puts the last M8 strap (up to 2.7 um
+# further north with a strap every 5.4 um). Run up to the die's edges, they no longer change with M8.
+add_pdn_stripe -grid top -layer M7 -width $reach_width -pitch $reach_pitch -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
