@@ -17,9 +17,12 @@ global_route -allow_congestion -congestion_report_file $reports/global_route_con
 # nets into or over the slices whose edges it sharpens beyond any limit, and 11,500 setup buffers left the
 # second route with 14% of the die over capacity; the routes have no room for either. Limits were repaired
 # after the clock trees.
+# Hold is left to the repair on the extraction. Estimates here read a clock wire that the router takes
+# round a crowded run as it may be drawn, and the far slices' clock wires cross slices 4 and 5 among
+# their buses: hold repair here put 4,882 buffers into run T18's top, a fifth of all its hold buffers, and
+# 4,946 into run T19b's, most on paths that the extracted layout times with room.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffering -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Buffer ports that repair left bare
 # Repair can hang new logic straight on a port's net, past its buffer. No
