@@ -37,31 +37,34 @@ proc limit_violators {} {
   close $file
   return $pins
 }
-if {$::env(SIGNOFF_MODE) eq "func"} {
+proc mend_limit_misses {name label} {
   set open_nets [dict create]
   foreach pin [limit_violators] {
     set net [get_nets -of_objects [get_pins $pin]]
     dict set open_nets [get_full_name $net] 1
   }
-  puts "$name: [dict size $open_nets] nets miss a slew or capacitance limit"
-  if {[dict size $open_nets]} {
-    set held_nets {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $open_nets [$net getName]]} continue
-      lappend held_nets [$net getName]
-    }
-    set_dont_touch $held_nets
-    global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    detailed_placement
-    global_route -end_incremental
-    unset_dont_touch $held_nets
-    detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
-      -output_drc $reports/${name}_slew_route_drc.rpt -verbose 1
-    extract_layout_for_timing
-    puts [format "%s: after the slew repair, setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" $name \
-      [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+  puts "$name: [dict size $open_nets] nets miss a slew or capacitance limit ($label)"
+  if {![dict size $open_nets]} return
+  set held_nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $open_nets [$net getName]]} continue
+    lappend held_nets [$net getName]
   }
+  set_dont_touch $held_nets
+  global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  detailed_placement
+  global_route -end_incremental
+  unset_dont_touch $held_nets
+  detailed_route -droute_end_iter $::route_iterations -droute_time_limit $::route_seconds \
+    -output_drc $::reports/${name}_slew_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+  puts [format "%s: after the slew repair (%s), setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" \
+    $name $label [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::max_slew_violation_count]]
+}
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  mend_limit_misses $name "kit limits"
 }
 
 # Keep the hold buffers
@@ -75,9 +78,40 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
   }
 }
 
+# Pad the input ports' hold in shift
+# Each minimum input delay is lowered by the ports' extra margin, so the repair below pads those paths
+# alone by that much more.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set constraints $reports/${name}_constraints.sdc
+  write_sdc -no_timestamp $constraints
+  set lowered 0
+  set file [open $constraints]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_input_delay\s+(-?[0-9.]+)\s+(.*-min.*)$} $line -> delay rest]} {
+      eval "set_input_delay [expr {$delay - $eco_shift_port_hold_margin}] $rest"
+      incr lowered
+    }
+  }
+  close $file
+  if {!$lowered} {
+    error "$name: no minimum input delay to lower"
+  }
+  puts "$name: $lowered minimum input delays lowered by $eco_shift_port_hold_margin ps"
+}
+
 # Repair setup and hold, route and extract in rounds
 set hold_margin [expr {$::env(SIGNOFF_MODE) eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
 repair_on_extraction $eco_setup_margin $hold_margin $route_iterations $route_seconds
+
+# Mend the nets within the slew margin
+# Fill goes in after this stage, and the decap cells under a net's wires add to its load: in run T19c a
+# net that the rounds left at the kit's 320 ps limit ended past it. Here a net counts as a miss from the
+# limit less the margin on.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  extract_layout_for_timing
+  set_max_transition [expr {$kit_max_slew * (100 - $slew_margin) / 100.0}] [current_design]
+  mend_limit_misses $name "limits less the margin"
+}
 
 # Report and save
 extract_layout_for_timing

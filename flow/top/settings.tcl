@@ -78,6 +78,8 @@ set clock_max_skew 30
 set setup_margin 10
 set hold_margin 10
 set slew_margin 5
+# the kit's slew limit at the slow corner (ps)
+set kit_max_slew 320
 set cap_margin 5
 
 # Routing
@@ -94,13 +96,14 @@ set route_seconds 900
 
 # Repair on the routed layout
 # Sign-off read setup 15 ps below this stage's own extraction in run T15 (+17.2 against +32.2 ps on the
-# same path), so setup aims 25 ps above the clock here; hold keeps a small margin. In shift, hold on the input ports (no
-# minimum delay) is read 10 to 15 ps worse by sign-off and by flat timing than here (run T15: +4.2 ps at
-# TT, -2.7 ps flat at FF, against +10.3 ps here), since their budget counts from a reference register that
-# each picks a little differently, so shift keeps 25 ps.
+# same path), so setup aims 25 ps above the clock here; hold keeps a small margin in both modes. The input
+# ports' hold in shift (no minimum delay) is read 10 to 15 ps worse by sign-off and by flat timing than
+# here (run T15: +4.2 ps at TT, -2.7 ps flat at FF, against +10.3 ps here), since their budget counts from
+# a reference register that each picks a little differently, so those paths alone keep 20 ps more.
 set eco_setup_margin 25
 set eco_hold_margin 5
-set eco_shift_hold_margin 25
+set eco_shift_hold_margin 5
+set eco_shift_port_hold_margin 20
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
