@@ -16,14 +16,14 @@ EQUIV_JOB = sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(fo
   -e 's|@CLOCK@|$(3)|' -e 's|@CONSTANTS@|$(4)|' -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml.in
 EQUIV_RUN = eqcheck --config
 
-# Layout stages (laypnr): $(call LAYOUT_RUN,log,stage script,kind of stage)
+# Layout stages (laypnr): $(call LAYOUT_RUN,log,stage script,kind of stage[,threads])
 # A constraint that matches nothing, or a value that the tool would have to
 # guess, stops the stage; the run then ends on the checks for its kind.
 LAYOUT_CHECKS_plan =
 LAYOUT_CHECKS_grid = power_grid
 LAYOUT_CHECKS_placed = placement power_grid clocked
 LAYOUT_RUN = LAYOUT_SCRIPT=$(2) LAYOUT_CHECKS="$(LAYOUT_CHECKS_$(3))" \
-  laypnr --no-guess -threads $(TOOL_THREADS) -no_init -log $(1) -exit tools/layout_stage.tcl
+  laypnr --no-guess -threads $(or $(4),$(TOOL_THREADS)) -no_init -log $(1) -exit tools/layout_stage.tcl
 
 # Pictures: OpenROAD itself, since the layout tool draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -exit
@@ -39,7 +39,7 @@ LAYOUT_CHECKS_routed = placement power_grid clocked routed route_violations
 LAYOUT_CHECKS_final = placement power_grid clocked routed route_violations antennas
 LAYOUT_RUN_CORNERS = CORNER_STAGE_SCRIPT=$(2) LAYOUT_SCRIPT=tools/layout_stage_corners.tcl \
   LAYOUT_CHECKS="$(LAYOUT_CHECKS_$(3))" \
-  laypnr --no-guess -threads $(TOOL_THREADS) -no_init -log $(1) -exit tools/layout_stage.tcl
+  laypnr --no-guess -threads $(or $(4),$(TOOL_THREADS)) -no_init -log $(1) -exit tools/layout_stage.tcl
 
 # GDS merge: KLayout with the flow scripts' merge of the DEF and the cells' GDS
 # $(call GDS_MERGE,top,def,cell gds files,technology file,out file,cells allowed to be empty)
