@@ -82,13 +82,18 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEW_SLOW_LIB) tools/synth.tcl flo
 	@cat $(@D)/counts.txt
 
 # Layout stages
+# Each stage runs on a fixed number of threads, whatever TOOL_THREADS says, so that a rebuild repeats the
+# layout of run T19 exactly: the floorplan and the scan swap on four, the stages from placement on six.
+TOP_THREADS = 6
+TOP_THREADS_floorplan = 4
+TOP_THREADS_scan_swap = 4
 TOP_LAYOUT_ENV = FLOW_TOP=$(TOP_TOP) FLOW_COMMON=flow/common FLOW_DIR=flow/top FLOW_SETTINGS=$(TOP_SETTINGS) \
   FLOW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(TOP_SLOW_LIBS)" \
   FLOW_TECH_LEF=$(ASAP7_TECH_LEF) FLOW_CELL_LEFS="$(ASAP7_CELL_LEFS)" FLOW_MACRO_LEFS="$(SLICE_VIEW_LEF)" \
   FLOW_DONT_USE="$(ASAP7_DONT_USE)" FLOW_BUILD=$(TOP_BUILD)
 top_stage = @echo "Stage $(1) of $(TOP_TOP)"; mkdir -p $(TOP_BUILD)/reports; \
   $(TOP_LAYOUT_ENV) FLOW_IN=$(2) FLOW_OUT=$(3) TOP_STAGE_SCRIPT=flow/top/$(1).tcl \
-  $(call LAYOUT_RUN,$(basename $(3)).log,tools/layout_stage_top.tcl,$(or $(4),plan)) > /dev/null 2>&1 || (grep -E "ERROR|Error" $(basename $(3)).log | tail -20; exit 1)
+  $(call LAYOUT_RUN,$(basename $(3)).log,tools/layout_stage_top.tcl,$(or $(4),plan),$(or $(TOP_THREADS_$(1)),$(TOP_THREADS))) > /dev/null 2>&1 || (grep -E "ERROR|Error" $(basename $(3)).log | tail -20; exit 1)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(SLICE_VIEW_LEF) flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_COMMON)
@@ -144,7 +149,7 @@ TOP_CORNER_COMMON = $(TOP_COMMON) flow/top/corners.tcl flow/top/summary.tcl tool
 top_corner_stage = @echo "Stage $(or $(6),$(1)) of $(TOP_TOP)"; mkdir -p $(TOP_BUILD)/reports; \
   $(TOP_LAYOUT_ENV) $(5) FLOW_LIBS= FLOW_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
   FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_STAGE_NAME=$(or $(6),$(1)) TOP_STAGE_SCRIPT=flow/top/$(1).tcl \
-  $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,tools/layout_stage_top.tcl,$(4)) > /dev/null 2>&1 && \
+  $(call LAYOUT_RUN_CORNERS,$(basename $(3)).log,tools/layout_stage_top.tcl,$(4),$(TOP_THREADS)) > /dev/null 2>&1 && \
   cat $(TOP_BUILD)/reports/$(or $(6),$(1))_summary.txt || \
   (rm -f $(3); grep -E "ERROR|Error|error|fail" $(basename $(3)).log | tail -20; exit 1)
 
