@@ -10,6 +10,13 @@ IR_SLICE_SPEF ?= $(IR_SLICE_FINAL)/phe_slice.spef
 IR_SLICE_LIB ?= $(IR_SLICE_FINAL)/phe_slice_typical.lib
 IR_ACTIVITY ?= $(BUILD)/power/activity/workload
 
+# Full load: the power ratios' figures, and sign-off's power of the same layouts
+IR_RATIOS ?= $(BUILD)/power/ratios.txt
+IR_SIGNOFF_TOP ?= $(BUILD)/signoff/phe_top/report.json
+IR_SIGNOFF_SLICE ?= $(BUILD)/signoff/phe_slice/report.json
+IR_TOP_DEF ?= $(IR_TOP_FINAL)/phe_top.def
+IR_SLICE_DEF ?= $(IR_SLICE_FINAL)/phe_slice.def
+
 # Load, supply and feed
 IR_SCALE ?= 1.25
 IR_VDD = 0.7
@@ -17,6 +24,7 @@ IR_LIMIT_PCT ?= 3.0
 IR_BUMP_PITCH ?= 50
 IR_BUMP_SIZE ?= 20
 IR_FEED_PITCH = 10.8
+# SRAM estimates of the specification, added to the macros' Liberty power as sign-off adds them
 IR_MACRO_MW = fakeram7_64x256 5.0 fakeregfile_128x64 2.0 fakeram7_64x28 1.0
 
 # Both levels in the typical corner, as sign-off's power
@@ -48,5 +56,7 @@ ir-map:
 	  IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE) \
 	  $(IR_RUN) > $(IR_RUN_DIR)/top.log 2>&1 || echo "tool exit $$?" >> $(IR_RUN_DIR)/top.log
 	@python3 scripts/ir_map.py --run $(IR_RUN_DIR) --out $(IR_OUT) --vdd $(IR_VDD) --limit-pct $(IR_LIMIT_PCT) \
-	  --scale $(IR_SCALE) --top-limits signoff/phe_top.limits.toml --slice-limits signoff/phe_slice.limits.toml
+	  --scale $(IR_SCALE) --top-limits signoff/phe_top.limits.toml --slice-limits signoff/phe_slice.limits.toml \
+	  --ratios $(IR_RATIOS) --top-signoff $(IR_SIGNOFF_TOP) --top-def $(IR_TOP_DEF) \
+	  --slice-signoff $(IR_SIGNOFF_SLICE) --slice-def $(IR_SLICE_DEF)
 

@@ -2,6 +2,8 @@
 """IR map of the top and slice"""
 
 import argparse
+import hashlib
+import json
 import re
 import struct
 import sys
@@ -52,8 +54,8 @@ def read_figures(path):
                 figures["scaled_cells_mw"], figures["scaled_macros_mw"] = float(fields[1]), float(fields[2])
             elif kind == "die":
                 figures["die"] = tuple(float(value) for value in fields[1:5])
-            elif kind == "slice_power":
-                figures["slice_power"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif kind == "slice_power" and len(fields) == 5:
+                figures["slice_power"][fields[1]] = tuple(float(value) for value in fields[2:5])
             elif kind == "sources":
                 figures["sources"][fields[1]] = int(fields[2])
             elif kind == "source_layer":
@@ -71,6 +73,43 @@ def read_figures(path):
     if not complete:
         raise CheckError(f"{path} is incomplete (the run stopped early)")
     return figures
+
+
+def read_ratios(path):
+    """Read the full-load figures of the power ratios: standard cells and the slices' macros."""
+    if not path.is_file():
+        raise CheckError(f"no full-load figure: no power ratios {path}")
+    text = path.read_text()
+    slices = re.search(r"^workload\s+slices\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*$", text, re.M)
+    top = re.search(r"^workload\s+top\s+(\S+)\s", text, re.M)
+    if not slices or not top:
+        raise CheckError(f"no full-load figure in the power ratios {path}")
+    try:
+        return float(slices[1]) + float(top[1]), float(slices[2])
+    except ValueError:
+        raise CheckError(f"unparsed full-load figure in the power ratios {path}")
+
+
+def read_signoff(path, layout):
+    """Read sign-off's power of one level; its report must be of the same layout."""
+    if not path.is_file():
+        raise CheckError(f"no full-load figure: no sign-off report {path}")
+    try:
+        report = json.loads(path.read_text())
+        power = float(report["figures"]["power_mw"])
+        inputs = report["inputs"]
+    except (ValueError, KeyError, TypeError):
+        raise CheckError(f"no full-load figure in the sign-off report {path}")
+    names = [name for name in inputs if Path(name).name == layout.name]
+    if len(names) != 1:
+        raise CheckError(f"the sign-off report {path} names no single {layout.name}")
+    digest = hashlib.sha256()
+    with layout.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    if inputs[names[0]] != digest.hexdigest():
+        raise CheckError(f"the sign-off report {path} is of another layout than {layout}")
+    return power
 
 
 def read_log(path):
@@ -247,6 +286,11 @@ def main():
     parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--top-limits", type=Path, required=True)
     parser.add_argument("--slice-limits", type=Path, required=True)
+    parser.add_argument("--ratios", type=Path, required=True)
+    parser.add_argument("--top-signoff", type=Path, required=True)
+    parser.add_argument("--top-def", type=Path, required=True)
+    parser.add_argument("--slice-signoff", type=Path, required=True)
+    parser.add_argument("--slice-def", type=Path, required=True)
     arguments = parser.parse_args()
 
     lines = []
@@ -279,19 +323,44 @@ def main():
                     raise CheckError(f"{level} {rail} solved for {reports[level][rail]['power_w'] * 1e3:.3f} mW, "
                                      f"not the {expected_w * 1e3:.3f} mW that was set")
         slice_power = figures["slice"]["slice_power"]
-        if len(slice_power) != 8 or min(cells for cells, _ in slice_power.values()) <= 0:
+        if len(slice_power) != 8 or min(cells for cells, _, _ in slice_power.values()) <= 0:
             raise CheckError(f"full-load power of {len(slice_power)} slices, or a slice with no cell power")
         if set(figures["top"]["block"]) != set(slice_power):
             raise CheckError("the top's slices and the measured slices differ")
+
+        # Check the full load against the power ratios and sign-off
+        top_cells = figures["top"]["scaled_cells_mw"] / arguments.scale
+        cells = top_cells + sum(power[0] for power in slice_power.values())
+        liberty = sum(power[1] for power in slice_power.values())
+        added = sum(power[2] for power in slice_power.values())
+        full = cells + liberty + added
+        analysed = sum(slice_power[figures["slice"]["analysed_activity"]])
+        ratio_cells, ratio_liberty = read_ratios(arguments.ratios)
+        for name, own, theirs in (("standard cells", cells, ratio_cells),
+                                  ("macros' Liberty power", liberty, ratio_liberty)):
+            if abs(own - theirs) > 0.01 * theirs:
+                raise CheckError(f"{name} at full load come to {own:.3f} mW, not the power ratios' {theirs:.3f} mW")
+        signoff_top = read_signoff(arguments.top_signoff, arguments.top_def)
+        signoff_slice = read_signoff(arguments.slice_signoff, arguments.slice_def)
 
         say(f"IR map at {arguments.scale:g} times full load, {arguments.vdd * 1e3:.0f} mV supply, "
             f"limit {arguments.limit_pct:g}% per rail")
         say()
         say("Power at full load (mW)")
-        say(f"  {'slice':<10} {'cells':>8} {'macros':>8}")
-        for name, (cells, macros) in sorted(slice_power.items()):
-            say(f"  {name:<10} {cells:8.3f} {macros:8.3f}")
-        say(f"  top cells: {figures['top']['scaled_cells_mw'] / arguments.scale:.3f}")
+        say(f"  {'slice':<10} {'cells':>8} {'SRAM':>8} {'SRAM':>8} {'total':>8}")
+        say(f"  {'':<10} {'':>8} {'Liberty':>8} {'estimate':>8}")
+        for name, (slice_cells, slice_liberty, slice_added) in sorted(slice_power.items()):
+            say(f"  {name:<10} {slice_cells:8.3f} {slice_liberty:8.3f} {slice_added:8.3f} "
+                f"{slice_cells + slice_liberty + slice_added:8.3f}")
+        say(f"  top cells: {top_cells:.3f}")
+        say(f"  full load: {full:.3f} (standard cells {cells:.3f}, SRAM Liberty {liberty:.3f}, "
+            f"SRAM estimates {added:.3f})")
+        say(f"  power ratios: standard cells {ratio_cells:.3f}, SRAM Liberty {ratio_liberty:.3f}")
+        say(f"  sign-off: top {signoff_top:.3f}, slice {signoff_slice:.3f}; "
+            f"here top {full:.3f}, slice {analysed:.3f} ({figures['slice']['analysed_activity']})")
+        for level, own, theirs in (("top", full, signoff_top), ("slice", analysed, signoff_slice)):
+            if own < theirs:
+                failures.append(f"the {level}'s full load {own:.3f} mW is below sign-off's {theirs:.3f} mW")
         say(f"  scaled load of the top: {figures['top']['scaled_cells_mw']:.3f} cells, "
             f"{figures['top']['scaled_macros_mw']:.3f} slices")
         say(f"  scaled load of the slice ({figures['slice']['analysed_activity']}): "

@@ -25,34 +25,43 @@ puts $figures [format "die %.4f %.4f %.4f %.4f" [expr {[$die xMin] / $dbu}] [exp
   [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 
 # Find an instance's power at full load
-# Memory macros take the estimates of the specification in place of their Liberty power, and each
-# slice in the top takes its measured power, both set by name.
-set fixed_mw [dict create {*}$::env(IR_MACRO_MW)]
-proc instance_watts {inst} {
-  foreach key [list [$inst getName] [[$inst getMaster] getName]] {
-    if {[dict exists $::fixed_mw $key]} {
-      return [expr {[dict get $::fixed_mw $key] * 1e-3}]
-    }
+# Memory macros take their Liberty power plus the specification's estimate, as sign-off's power
+# counts them, and each slice in the top takes its measured power, set by name.
+set added_mw [dict create {*}$::env(IR_MACRO_MW)]
+set fixed_mw [dict create]
+proc added_watts {inst} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::added_mw $master]} {
+    return [expr {[dict get $::added_mw $master] * 1e-3}]
   }
-  if {[[$inst getMaster] isBlock]} {
+  return 0.0
+}
+proc instance_watts {inst} {
+  if {[dict exists $::fixed_mw [$inst getName]]} {
+    return [expr {[dict get $::fixed_mw [$inst getName]] * 1e-3}]
+  }
+  if {[[$inst getMaster] isBlock] && ![dict exists $::added_mw [[$inst getMaster] getName]]} {
     error "macro [$inst getName] has no power"
   }
-  return [lindex [sta::instance_power [sta::find_instance [$inst getName]] $::scene] 3]
+  set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $::scene] 3]
+  return [expr {$watts + [added_watts $inst]}]
 }
 
-# Split the power into cells and macros
+# Split the power into cells, macros' Liberty power and estimates
 proc power_split {} {
   set cells 0.0
-  set macros 0.0
+  set liberty 0.0
+  set added 0.0
   foreach inst [$::block getInsts] {
     set watts [instance_watts $inst]
     if {[[$inst getMaster] isBlock]} {
-      set macros [expr {$macros + $watts}]
+      set liberty [expr {$liberty + $watts - [added_watts $inst]}]
+      set added [expr {$added + [added_watts $inst]}]
     } else {
       set cells [expr {$cells + $watts}]
     }
   }
-  return [list $cells $macros]
+  return [list $cells $liberty $added]
 }
 
 if {$level eq "slice"} {
@@ -64,11 +73,12 @@ if {$level eq "slice"} {
     set instance [file rootname [file tail $saif]]
     puts "Power of $instance at full load"
     read_saif -scope $instance $saif
-    lassign [power_split] cells macros
-    puts $figures [format "slice_power %s %.6f %.6f" $instance [expr {$cells * 1e3}] [expr {$macros * 1e3}]]
-    if {$cells + $macros > $worst_watts} {
+    lassign [power_split] cells liberty added
+    puts $figures [format "slice_power %s %.6f %.6f %.6f" $instance [expr {$cells * 1e3}] [expr {$liberty * 1e3}] \
+      [expr {$added * 1e3}]]
+    if {$cells + $liberty + $added > $worst_watts} {
       set worst $instance
-      set worst_watts [expr {$cells + $macros}]
+      set worst_watts [expr {$cells + $liberty + $added}]
     }
   }
   if {$worst eq ""} {
@@ -90,7 +100,7 @@ if {$level eq "slice"} {
   set lines [split [string trim [read [open $::env(IR_SLICE_FIGURES)]]] "\n"]
   foreach line $lines {
     if {[lindex $line 0] eq "slice_power"} {
-      dict set slice_mw [lindex $line 1] [expr {[lindex $line 2] + [lindex $line 3]}]
+      dict set slice_mw [lindex $line 1] [expr {[lindex $line 2] + [lindex $line 3] + [lindex $line 4]}]
     }
   }
   foreach inst [$block getInsts] {
