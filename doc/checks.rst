@@ -34,7 +34,8 @@ checks`` runs the first five; ``make signoff`` runs them all after the layouts.
      - Routed top and slice netlists and SPEF, the testbench
      - About 18 minutes from clean
    * - ``make ir-map``
-     - Routed top and slice databases, the full-load activity of ``make power-ratios``
+     - Routed top and slice databases, the full-load activity and figures of ``make power-ratios``,
+       sign-off's power of both levels
      - About 2 minutes
 
 The checks read build outputs but never start a stage of the layout flow. Build the netlists
@@ -326,10 +327,10 @@ changed. Give another routed top with ``POWER_TOP_FINAL=FOLDER`` (the folder hol
 ``phe_top.v`` and ``phe_top.spef``), another routed slice with ``POWER_NETLIST=FILE
 POWER_SPEF=FILE POWER_SLICE_LIB=FILE``, and another output folder with ``POWER_OUT=FOLDER``.
 
-On the routed slice and the top of run T14b the check passes. All 1,600-cycle windows ran at the
-rates of the specification (8 hints, demands and snoops a cycle at full load, 2 in the quarter
-run), every run passed its bench on the routed netlists, and the activity covered every pin of
-every slice and of the top.
+On the routed slice of run S12 and the top of run T18 the check passes (run P1). All 1,600-cycle
+windows ran at the rates of the specification (8 hints, demands and snoops a cycle at full load, 2
+in the quarter run), every run passed its bench on the routed netlists, and the activity covered
+every pin of every slice and of the top.
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +344,28 @@ every slice and of the top.
      - Against full load
    * - Full load
      - 47.47
-     - 60.13
-     - 107.60
+     - 63.42
+     - 110.89
      - 101.33
      - 100%
    * - Quarter load
      - 12.78
-     - 21.28
-     - 34.06
+     - 22.32
+     - 35.10
      - 28.43
      - 31.7% (limit 35%)
    * - Idle
      - 0.76
-     - 4.55
-     - 5.31
+     - 4.53
+     - 5.29
      - 4.13
-     - 4.9% (limit 15%)
+     - 4.8% (limit 15%)
 
-The top takes more than the eight slices together at full load. Its clock tree takes 6.02 mW at
-full load and 2.29 mW when idle, half of the top's idle figure; most of the rest of the idle
+The top takes more than the eight slices together at full load. Its clock tree takes 5.93 mW at
+full load and 2.22 mW when idle, half of the top's idle figure; most of the rest of the idle
 figure (1.95 mW) is the internal power of the top's registers, whose clocks run while their data
-holds. The quarter run keeps 3.32 mW of clock, and its combinational power (13.38 mW) is a third
-of the full-load figure (41.56 mW). A slice at full rate takes 5.1 to 6.5 mW
+holds. The quarter run keeps 3.23 mW of clock, and its combinational power (14.43 mW) is a third
+of the full-load figure (44.71 mW). A slice at full rate takes 5.1 to 6.6 mW
 in standard cells, a closed slice about 0.095 mW. In the quarter run, slices 4 to 7 take 0.31 mW
 against 0.09 mW for slices 2 and 3, because the read data for slices 0 and 1 also switches the
 input buffers of slices 4 to 7, which share the west side's read bus with them. No memory enable
@@ -380,13 +381,135 @@ slices 0 and 1 were asserted in each run::
    make power-ratios POWER_OUT=build/power/cases/busy_idle POWER_SIM=build/power/sim \
      POWER_TEST_idle=quarter POWER_IDLE_SLICES_quarter=ff
 
+Full load
+~~~~~~~~~
+
+Full load is the power of the ``workload`` run over its 1,600-cycle window, with each slice
+instance and the top at their own activity, in the typical corner, and each memory macro at its
+Liberty power plus the specification's estimate for it. The power ratios take its standard cells,
+and the IR map takes all of it. On run P1 (the layouts of S12 and T18) it is 316.2 mW: 110.9 mW
+in standard cells, 101.3 mW of Liberty power of the 32 macros and 104.0 mW of estimates. The IR
+map loads 1.25 times that, 395.3 mW.
+
+Sign-off's power of the same layouts is 314.4 mW for the top (T18) and 32.0 mW for the slice
+(S12), while the IR map used to load 1.25 times 214.9 mW, less than sign-off's figure at full
+load. The two tables take the earlier figures step by step to sign-off's. Each step was measured
+on the same layouts by running one power analysis again with one input changed: sign-off's
+activity (``activity/activity.tcl`` of its run), the project's bench counted over its whole run
+instead of its window, sign-off's own parasitics (``parasitics/TT.spef``), or the ports' drivers
+and loads in place of the constraints. Sign-off's analysis, repeated in OpenROAD on its own
+inputs, gave its figures to 0.001 mW, so no part of the difference is left unexplained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - From the earlier IR map's full load to sign-off's power of the top
+     - Change (mW)
+     - Total (mW)
+   * - Earlier IR map: the top's cells 63.4, the slices' cells 47.5, the macros at the estimates
+       alone 104.0
+     -
+     - 214.9
+   * - The macros' Liberty power, to which sign-off adds the estimates
+     - +101.3
+     - 316.2, full load (P1)
+   * - Every slice at the power of slice 0, the only slice that the slice's own run counts
+     - +5.2
+     - 321.5
+   * - The whole run of 2,142 ns in place of the window (slices -0.7, top -3.3)
+     - -4.0
+     - 317.5
+   * - Changes counted from a start at zero in place of samples from a random start (slices -0.2,
+       top -0.2)
+     - -0.4
+     - 317.1
+   * - Sign-off's own extraction in place of the routed SPEF (slices -0.8, top -1.9)
+     - -2.7
+     - 314.4
+   * - Constraints, clocks and analysis tool
+     - -0.004
+     - 314.4, sign-off (T18)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - From the earlier IR map's slice to sign-off's power of the slice
+     - Change (mW)
+     - Total (mW)
+   * - Earlier IR map: a mean slice, cells 5.93 and the estimates 13.00
+     -
+     - 18.93
+   * - The macros' Liberty power, to which sign-off adds the estimates
+     - +12.67
+     - 31.60, a mean slice (P1)
+   * - Slice 0 in place of the mean slice
+     - +0.65
+     - 32.25, the slice analysed alone (P1)
+   * - The whole run in place of the window
+     - -0.09
+     - 32.16
+   * - Changes counted from a start at zero in place of samples from a random start
+     - -0.02
+     - 32.14
+   * - Sign-off's own extraction in place of the routed SPEF
+     - -0.10
+     - 32.03
+   * - Constraints, clocks and analysis tool
+     - 0.00
+     - 32.03, sign-off (S12)
+
+Where the two figures differ in how power is measured, full load keeps the project's way, and
+where they differ in what is counted, it counts as sign-off does:
+
+* Window. The specification defines full load by rates that the bench holds only in its window.
+  Sign-off averages its whole run, whose first 311 ns (reset, setup and 200 cycles of warm-up)
+  and last 52 ns (the drain) lie outside the window, and so reads 3.3 mW less in the top's cells
+  and 0.09 mW less in a slice.
+* Counting. Neither counts glitches, since both simulate without cell delays. The project samples
+  each net a quarter period after each clock edge, and sign-off counts each change at a new time.
+  Over the same whole run the counts of a net differ by a few toggles, busy nets and quiet nets
+  alike, which fits the project's runs starting from random register values and sign-off's from
+  zeros. The difference is an offset at the start, not a rate, so it does not reach the window.
+* Macros. Sign-off adds the estimates of the locked limits (``power.macro_mw``) to the Liberty
+  power of the fakeram views, which makes 25.7 mW a slice, where the earlier IR map put the
+  estimates in place of the Liberty power. Both are estimates, because the views are typical-only
+  abstracts. Full load counts both, so that the IR map at 1.25 times never loads less than
+  sign-off's IR check, which holds the 1.8% and 0.6% shares of the same budget at full load.
+* Slices. Sign-off counts each slice instance of the top with the slice's own run, and that run
+  counts slice 0 alone, the busiest slice of the workload. Full load keeps each slice at its own
+  power, since the IR map draws each slice's current where the slice stands. The slice analysed
+  alone takes the activity of slice 0, as in sign-off.
+* Parasitics. The routed SPEF gives 2.7 mW more than sign-off's own extraction of the same
+  layout. Full load keeps the routed SPEF, which both checks read and which gives the larger
+  figure.
+* Constraints and clocks. The project reads the full constraints with propagated clocks, and
+  sign-off reads only the ports' drivers and loads, with all activity, clocks included, from its
+  simulation. Both give the clock nets their simulated toggles, two a cycle on ``mclk``, and the
+  totals differ by 0.004 mW. Both load each slice output with 25 fF and each port of the top with
+  5 fF. The top's nets driven by slice outputs (1.3 mW in the layout tool's report) count in
+  neither, because the power ratios leave them out and sign-off gives a slice instance only the
+  power of its own run.
+* Activity annotation. Both annotate every pin. OpenROAD, which sign-off runs, applies a pin's
+  activity only where its propagation from the inputs and registers reaches, and that stops at a
+  macro's clocked outputs, so sign-off makes the macros' arcs combinational. With the slice's
+  clocked arcs, OpenROAD would leave 3.5 mW of the top's cells behind the slice outputs without
+  activity. The layout tool applies every pin's activity, and with combinational arcs the two
+  tools agree to 0.001 mW.
+
+On this basis full load is above sign-off's power at both levels, 316.2 against 314.4 mW for the
+whole block and 32.3 against 32.0 mW for the slice analysed alone (P1, T18, S12). It is not above
+it in every part: five of the eight slices take 30.7 to 31.8 mW each against sign-off's 32.0 mW,
+and the top's cells 63.4 mW against 58.1 mW. The IR map checks both sums on every run.
+
 IR map
 ------
 
 ``make ir-map`` computes the static IR drop of both supply rails at 1.25 times full-load power and
 holds the sum of the top's and the slice's drop to 3% of the 0.7 V supply (21 mV) on each rail.
 It uses the power grid analysis of the layout tool on the routed databases,
-``build/phe_top/11_final.odb`` and ``build/phe_slice/11_final.odb``, in the typical corner. The
+``build/phe_top/14_final.odb`` and ``build/phe_slice/11_final.odb``, in the typical corner. The
 results go to ``build/checks/ir_map/``: ``summary.txt`` and a map of each rail,
 ``ir_map_VDD.png`` and ``ir_map_VSS.png``.
 
@@ -397,15 +520,25 @@ worst drop at a slice is the top's drop at that slice plus the slice's own worst
 take about two minutes together, where a flat grid of 1.4 million instances would not fit the
 time of a check.
 
-The load is set instance by instance:
+The load is the full load of the power ratios' window, set instance by instance:
 
 * Slice cells take the activity of the testbench's full-load run from ``make power-ratios``
   (``build/power/activity/workload/``). Each slice instance gets its own measured power in the
   top. The slice is analysed alone with the activity of the slice that takes the most power.
-* Memory macros take the specification's estimates: 5 mW for each 64x256, 2 mW for the 128x64
-  register file and 1 mW for the 64x28, 13 mW for each slice.
+* Memory macros take their Liberty power at that activity plus the specification's estimates,
+  5 mW for each 64x256, 2 mW for the 128x64 register file and 1 mW for the 64x28, as sign-off's
+  power counts them. That is 12.6 to 12.7 mW of Liberty power and 13 mW of estimates in each
+  slice.
 * The top's own cells take the activity of the same run (``phe_top.saif``), 63.4 mW at full load
-  on run T18.
+  on run P1.
+
+The check holds this load against two other figures. Its standard cells and its macros' Liberty
+power must be those of ``build/power/ratios.txt`` within 1%, so that the power ratios and the map
+stand on one load. The whole block's load must be at least the power in the top's sign-off report
+(``build/signoff/phe_top/report.json``), and the slice analysed alone at least the power in the
+slice's (``build/signoff/phe_slice/report.json``), each report of the same layout by the checksum
+of its DEF, since the map at 1.25 times would otherwise stand below what sign-off judges at full
+load. Give other files with ``IR_RATIOS``, ``IR_SIGNOFF_TOP`` and ``IR_SIGNOFF_SLICE``.
 
 Every power is then multiplied by ``IR_SCALE`` (1.25). The top is fed from bumps on a 50 um grid
 (``IR_BUMP_PITCH``), 20 um square (``IR_BUMP_SIZE``), as the specification's pads, that join the M9 straps under them. VDD and
@@ -416,11 +549,14 @@ The summary also gives each level's drop against its share from the sign-off lim
 1.8% for the top and 0.6% for the slice at full load (2.25% and 0.75% at 1.25 times). A level over
 its share is noted but does not fail the check on its own.
 
-The check fails when the sum is over the limit on either rail, and when it cannot run: a missing
-database, parasitics file or activity, a rail with no sources, an instance set with no power, an
+The check fails when the sum is over the limit on either rail, when the load is below sign-off's
+power at either level, and when it cannot run: a missing database, parasitics file or activity, a
+missing or unread figure of the power ratios or of sign-off, a sign-off report of another layout,
+a load that is not the power ratios', a rail with no sources, an instance set with no power, an
 error of the tool, or a line of its reports or output files that the check cannot read.
 
-On the routed slice (run S12) and top (run T18, with its denser M8 and M9 mesh) the check passes:
+On the routed slice of run S12 and the top of run T18 (with its denser M8 and M9 mesh) the check
+passes at 1.25 times the full load of run P1:
 
 .. list-table::
    :header-rows: 1
@@ -432,28 +568,46 @@ On the routed slice (run S12) and top (run T18, with its denser M8 and M9 mesh) 
      - Worst sum
      - Limit
    * - VDD
-     - 7.53 mV (1.08%)
-     - 2.02 mV (0.29%)
-     - 7.53 mV (1.08%), a top cell in the spine
+     - 7.69 mV (1.10%)
+     - 2.98 mV (0.43%)
+     - 9.07 mV (1.30%), at slice 0
      - 21 mV (3%)
    * - VSS
-     - 8.23 mV (1.18%)
-     - 1.81 mV (0.26%)
-     - 8.23 mV (1.18%), a top cell by the notch's corner
+     - 8.52 mV (1.22%)
+     - 2.55 mV (0.36%)
+     - 8.65 mV (1.24%), at slice 6
      - 21 mV (3%)
 
-The load at 1.25 times is 269 mW: 189 mW in the eight slices and 79 mW in the top's own cells.
-The worst drop on both rails is now in the top's own cells, on VDD in the spine at (127.8, 241.1 um)
-and on VSS by the notch's corner at (262.6, 239.8 um), where the notch leaves no bumps to the
-south-east; the worst slice sum is 5.50 mV on VSS at slice 6. On run T15, with 25 um bumps and a
-strap of each net every 10.8 um on M8 and M9, it read 1.18% on VDD (slice 0) and 1.41% on VSS. On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white
-the notch and black squares the bumps of that rail. Grey has no instance pin.
+The load at 1.25 times is 395.3 mW: 316.0 mW in the eight slices and 79.3 mW in the top's own
+cells. The worst sums are now at slices, 6.09 mV of the top at slice 0 plus the slice's own
+2.98 mV on VDD, and 6.10 plus 2.55 mV at slice 6 on VSS. The top alone still drops most in its own
+cells, on VDD in the spine at (127.8, 241.1 um) and on VSS by the notch's corner at (262.3,
+239.8 um), where the notch leaves no bumps to the south-east. Inside the slice the worst drop is
+at the tracker's macro on VDD, where sign-off's check of the slice finds it too, and at the
+history register file on VSS. With the macros at their estimates alone (269 mW at 1.25 times) the
+same layouts read 1.08% on VDD and 1.18% on VSS, and on run T15, with 25 um bumps and a strap of
+each net every 10.8 um on M8 and M9, 1.18% and 1.41%.
+
+Sign-off's IR check of the top (T18) reads 9.66 mV (1.38%) at slice 6 at its load of 314.4 mW,
+more than the top's drop at any slice here at 1.25 times a larger load (6.10 mV). That difference
+lies in the two grid solutions, not in the load, and is not explained here.
+
+On the maps, blue is no drop and red is the limit. Magenta marks a drop over the limit, white the
+notch and black squares the bumps of that rail. Grey has no instance pin.
 
 Point the check at another top database with ``IR_TOP_DB=FILE IR_TOP_FINAL=FOLDER`` (the folder
 holds ``phe_top.spef``). The check was seen to fail with bumps at four times the pitch, where the
 top has 2 VDD bumps and 1 VSS bump and VSS drops 51.9%::
 
    make ir-map IR_BUMP_PITCH=200 IR_OUT=build/checks/ir_map/fail_demo
+
+It was seen to fail on run P1 without the power ratios' full-load figures, and with the
+estimates left out, where the load of 212.2 mW is below sign-off's 314.4 mW and the slice's
+19.3 mW below sign-off's 32.0 mW::
+
+   make ir-map IR_RATIOS=build/power/missing.txt IR_OUT=build/checks/ir_map/fail_ratios
+   make ir-map IR_MACRO_MW="fakeram7_64x256 0 fakeregfile_128x64 0 fakeram7_64x28 0" \
+     IR_OUT=build/checks/ir_map/fail_estimates
 
 Flat timing
 -----------

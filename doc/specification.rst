@@ -774,8 +774,9 @@ the other corners) or on the SRAM power figures above (drop).
      - ``make power-ratios`` on S12, T18
    * - Static drop at 1.25 times full load, top and slice added
      - at most 3% per rail
-     - VDD 1.08%, VSS 1.18% (estimate, 20 um bumps)
-     - ``make ir-map`` on S12, T18
+     - VDD 1.30%, VSS 1.24% at 395.3 mW, 1.25 times the full load of 316.2 mW (estimate, 20 um
+       bumps)
+     - ``make ir-map`` on S12, T18 (run P1)
    * - Static drop in the top, full load
      - at most 1.8%
      - VDD 1.38%, VSS 1.04% (estimate)
