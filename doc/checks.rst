@@ -326,6 +326,9 @@ only when a netlist, the testbench or the RTL changed. Give another routed top w
 ``phe_top.v`` and ``phe_top.spef``), another routed slice with ``POWER_NETLIST=FILE
 POWER_SPEF=FILE POWER_SLICE_LIB=FILE``, and another output folder with ``POWER_OUT=FOLDER``.
 
+On the top of run T19 (run P2) the check passes too: 108.3 mW of standard cells at full load, idle
+4.9% (5.3 mW) and quarter load 31.9% (34.5 mW).
+
 On the routed slice of run S12 and the top of run T18 the check passes (run P1). All 1,600-cycle
 windows ran at the rates of the specification (8 hints, demands and snoops a cycle at full load, 2
 in the quarter run), every run passed its bench on the routed netlists, and the activity covered
@@ -586,6 +589,12 @@ at the tracker's macro on VDD, where sign-off's check of the slice finds it too,
 history register file on VSS. With the macros at their estimates alone (269 mW at 1.25 times) the
 same layouts read 1.08% on VDD and 1.18% on VSS, and on run T15, with 25 um bumps and a strap of
 each net every 10.8 um on M8 and M9, 1.18% and 1.41%.
+
+On the top of run T19, whose whole mesh the grid script draws (run P2, with T19's sign-off reports),
+the full load is 313.6 mW and the check passes at 1.25 times it, 392.0 mW: 8.48 mV (1.21%) on VDD at
+slice 0 and 8.75 mV (1.25%) on VSS in the top's own cells at (229.9, 240.3 um), where the top alone
+drops 1.01% and 1.25%. Sign-off's IR check of T19 reads 8.62 mV (1.23%) on VDD at slice 6 and
+7.86 mV (1.12%) on VSS at slice 2, at its load of 312.0 mW.
 
 Sign-off's IR check of the top (T18) reads 9.66 mV (1.38%) at slice 6 at its load of 314.4 mW,
 more than the top's drop at any slice here at 1.25 times a larger load (6.10 mV). That difference

@@ -326,3 +326,75 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 10,721
      - :doc:`top_eco`
+   * - T19a
+     - top, T18's netlist; the whole M8 and M9 mesh (a strap of each net every 5.4 um) in the grid script, M7 straps ending at their last via; shift hold 5 ps, inputs 20 ps more; to GDS
+     - -6.3 (global route -297.0)
+     - -0.010
+     - +9.9
+     - 694
+     - 0
+     - 10,169
+     - :doc:`top_closure`
+   * - T19b
+     - top, T19a with the M7 straps run to the die's edges (placement then equal for both meshes); to GDS
+     - -79.9 (global route -387.1)
+     - -1.05
+     - +10.1
+     - 6
+     - 0
+     - 9,986
+     - :doc:`top_closure`
+   * - T19c
+     - top, T19b without hold repair at global route; to GDS, one slew miss after fill
+     - +27.3 (global route -62.9)
+     - 0
+     - +9.7
+     - 9
+     - 0
+     - 9,787
+     - :doc:`top_closure`
+   * - T19d
+     - top, T19c without double spacing on the eight clock nets into the slices; to GDS
+     - -64.4 (global route +4.6)
+     - -0.069
+     - +10.0
+     - 14
+     - 0
+     - 9,853
+     - :doc:`top_closure`
+   * - T19e
+     - top, T19c with the slew margin counted before the repair rounds (round taken back); to GDS
+     - -81.3
+     - -0.96
+     - +9.7
+     - 9
+     - 0
+     - 9,717
+     - :doc:`top_closure`
+   * - T19
+     - top, T19c with a slew pass within 5% of the limit after the rounds; whole sign-off from a clean checkout (``make signoff``): SIGNOFF PASS (29 checks), IR 1.23% VDD, 1.12% VSS
+     - +27.3 (+29.1 sign-off)
+     - 0
+     - +9.6 fast (sign-off)
+     - 9
+     - 0
+     - 9,791
+     - :doc:`top_closure`
+   * - S14
+     - slice, S12's layout built again by ``make signoff`` from a clean checkout, whole sign-off: SIGNOFF PASS (28 checks)
+     - +23.6 (sign-off)
+     - 0
+     - +8.3 fast (sign-off)
+     - 1
+     - 0
+     - 3,760 (60.7%)
+     - :doc:`top_closure`
+   * - R5
+     - top T19, sign-off's IR check alone, without the slice's sign-off report, so with no current in the slices: 0.62% VDD, 0.77% VSS (not the layout's drop)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_closure`
