@@ -10,9 +10,9 @@ The grid in one place
 ---------------------
 
 The grid script now draws a strap of each net every 5.4 um on M8 and M9, with their via arrays, and the
-fill stage only fills. Drawn so in run T19a, with the rest of the flow unchanged, the placer put 62,022 of
-69,766 cells elsewhere than in T15d and T18, and setup at global route fell from -70.5 ps (T15d's
-placement, rebuilt) to -297.0 ps.
+fill stage only fills. Drawn so in run T19a, with the rest of the flow unchanged, the timing-driven
+global placement put 62,022 of its 69,766 instances elsewhere than on T18's grid, and setup at global
+route fell from -70.5 ps (T15d's placement, rebuilt) to -297.0 ps.
 
 Layers that carry no signal should not move the placer, so the placement stage was run alone on the
 databases of both grids (the timing-driven global placement, three threads), with changes made to each
@@ -27,7 +27,7 @@ database just before it:
    * - Global placement without timing
      - equal
    * - Timing-driven global placement, as the flow runs it
-     - differ from the first timing step on (iteration 216: TNS -858 against -853 ps)
+     - equal up to the timing step at iteration 216 (TNS -858 against -853 ps), different after it
    * - All M8 and M9 shapes, the M7-M8 and M8-M9 via arrays and the supply pins removed from both
      - still differ; each equals its own grid's unstripped placement
    * - T18's grid with one M9 box added, with 13,000 M9 boxes made and removed, or with every supply
@@ -41,28 +41,32 @@ database just before it:
 The grid builder ends each strap at its last via to the layer above. With an M8 strap every 5.4 um the
 top M8 strap of each net lies 2.7 um further north, so the M7 straps, on the layer that carries the top's
 signals across the slices, ran on to y = 492.2 um instead of 489.6 um at the north pins and changed length
-at the channels' mouths. The timing-driven placer reads the router's estimate of the routes, which saw
-fewer free M7 tracks there, and from the first timing step on it took another course. The M7 straps now
+at the channels' mouths. In its timing steps the placer times the design on routes that the global
+router estimates, and the router takes the M7 straps as blockages; placement by wire length alone gave
+the same result on both grids. A few picoseconds of difference at the step of iteration 216 then sent the
+placement another way. The M7 straps now
 run to the die's edges (``-extend_to_boundary``), so their ends no longer follow the mesh above them.
 Placement is then the same for both meshes, but not the same as T18's, since the M7 straps changed too.
 
 The closure's weak points
 -------------------------
 
-The new placement (run T19b) showed how far the top's timing moves with a placement that is no worse:
-setup -387.1 ps and hold -141.2 ps at global route, and -79.9 ps after the repair on the extraction.
+The new placement (run T19b) showed how far the top's timing moves with the placement: setup -387.1 ps
+and hold -141.2 ps at global route, and -79.9 ps after the repair on the extraction.
 
-* Slice 7's clock net, from its own leaf buffer at the spine's south edge straight above the pin, found
-  no free M7 track over slice 5 for its double spacing, went round by the channel between the columns
-  (about 2.5 times as long) and reached the pin with 351 ps of slew (limit 311 ps). The estimates at
-  global route then read hold misses of up to 141 ps into slice 7.
-* Hold repair on those estimates added 4,946 buffers at global route. The extracted layout did not need
-  most of them, and they stayed: the worst path after the repair on the extraction, ``dmd_valid[3]`` into
-  lane 3's demand queue (-79.8 ps), carried six hold buffers, four of them from global route.
+* Slice 7's clock net, from its own leaf buffer at the spine's south edge straight above the pin, did not
+  run straight down over slice 5, whose M7 tracks slices 6 and 7's buses nearly fill. With its double
+  spacing it went round by the channel between the columns (about 2.5 times as long) and reached the pin
+  with 351 ps of slew (limit 311 ps). The estimates at global route then read hold misses of up to
+  141 ps into slice 7.
+* Hold repair on those estimates added 4,946 buffers at global route, and the repair on the extraction
+  keeps every hold buffer. The worst path after it, ``dmd_valid[3]`` into lane 3's demand queue
+  (-79.8 ps), carried six hold buffers.
 
 Run T19c leaves hold at global route to the repair on the extraction (the setup repair there still mends
-the hold that its own sizing breaks, 360 buffers). Global route then read -62.9 ps and the slice 7 clock
-net ran straight; the repair on the extraction ended at +27.3 ps. Fill then took one net
+the hold that its own sizing breaks, 360 buffers). Global route then read -62.9 ps, the repair on the
+extraction needed 621 hold buffers in func where global route had added 4,946, and it ended at +27.3 ps.
+Slice 7's clock net runs straight down on M7 (y = 113.4 to 240.3 um in T19's DEF). Fill then took one net
 (``_46578_/E``) 0.13 ps past the kit's 320 ps slew limit, since the rounds had left it at the limit. Run
 T19 adds a pass after the rounds that mends every net within 5% of the limit (17 nets), and ends at
 +27.3 ps with no slew miss after fill.
@@ -133,8 +137,7 @@ port paths alone keep 25 ps.
 Sign-off's figures of T19 are from its whole run from a clean checkout (below); the quick run
 ``--only slack,electrical`` on the layout of the flow gave the same slacks. Flat timing is ``make
 flat-timing`` on the same layout. Sign-off's worst hold at FF, +9.6 ps in both modes, is a
-register-to-register path in the read fan-out
-(``west_data[417]`` to ``west_data[509]``). In flat timing the worst hold at FF, +9.4 ps in both modes,
+register-to-register path in the read fan-out (``west_data[417]`` to ``west_data[509]``). In flat timing the worst hold at FF, +9.4 ps in both modes,
 lies inside slice 0, and no input port is among the worst hold paths at FF in shift.
 
 Worst paths of T19
@@ -142,7 +145,7 @@ Worst paths of T19
 
 Sign-off's worst setup paths at SS are the demand inputs into the lane queues' head registers
 (``dmd_valid[1]`` into lane 1's demand queue, +29.1 ps), which spend 500 ps of the 1,111 ps period
-outside the port, and carry the shift repair's hold buffers of the input ports. T18's worst path, from
+outside the port and carry hold buffers (two on the worst, 81 ps of it). T18's worst path, from
 slice 6 to ``u_return_merge.arrival_beat[141]`` (+12.5 ps), is no longer among them: flat timing reads
 its worst path between the two levels at +68.5 ps at SS (``scan_in[12]`` into slice 3), so every path out
 of slices 6 and 7 has more. The slice's own worst hold stays that of S12, +8.3 ps at FF at sign-off and
@@ -191,4 +194,8 @@ stages at the thread counts that ``flow/top/top.mk`` now fixes. The slice's DEF 
 The top's run took 1 hour 45 minutes at ``-j 14``. Its figures: setup +29.1 ps at SS, hold +9.6 ps at
 FF in both modes, shift setup +382.3 ps, power 312.0 mW (256.3 mW of it the slices, 0.191 mW leakage in
 the top's cells), 69,650 placed cells, 9,565.4 um2 of standard cells, 1,101,626 vias, no router or DRC
-violation. The figures are recorded in ``runs/signoff.csv``.
+violation. The figures are recorded in ``runs/signoff.csv``. The target then ran the project's checks on
+the same layouts, and all passed: scan shift at both levels, four-state reset, SLVT share, flat timing,
+the power ratios and the IR map (the map with that commit's scripts, on the earlier load, 0.99% and
+1.19%; run P2 above is the map on the full load of doc/checks.rst). From the clone to the last check,
+``make signoff`` took 2 hours 28 minutes.
