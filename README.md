@@ -77,8 +77,8 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   (a clock gate held open, a history row renumbered the same way for read and write, stray read data
   that a later fill overwrites), and only the white-box checks of the extra bench
   ([tests/gating/](tests/gating/README.rst)) catch them;
-- the top's closure is sensitive to placement and to the repair's course: across runs T19a to T19e, whose
-  placements differ by the M7 straps' ends, setup at global route ranged from -387 to +5 ps and after the
+- the top's closure is sensitive to placement and to the repair's course: across runs T19a to T19e (two
+  placements that differ by the M7 straps' ends, and four courses of repair on the second), setup at global route ranged from -387 to +5 ps and after the
   repair on the extraction from -81 to +27 ps, through the far slices' clock and bus wires over slices 4
   and 5 and the hold buffers on the input ports' paths; T19 passes with +29.1 ps at sign-off;
 - the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
