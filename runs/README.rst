@@ -389,6 +389,15 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 3,760 (60.7%)
      - :doc:`top_closure`
+   * - S15
+     - slice, S14's layout, whole sign-off with the release bars (``--release``): SIGNOFF PASS (29 checks, the recorded figures compared 30 of 30)
+     - +23.6 (sign-off)
+     - 0
+     - +8.3 fast (sign-off)
+     - 1
+     - 0
+     - 3,760 (60.7%)
+     - :doc:`top_closure`
    * - R5
      - top T19, sign-off's IR check alone, without the slice's sign-off report, so with no current in the slices: 0.62% VDD, 0.77% VSS (not the layout's drop)
      - -

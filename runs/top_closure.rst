@@ -199,3 +199,17 @@ the same layouts, and all passed: scan shift at both levels, four-state reset, S
 the power ratios and the IR map (the map with that commit's scripts, on the earlier load, 0.99% and
 1.19%; run P2 above is the map on the full load of doc/checks.rst). From the clone to the last check,
 ``make signoff`` took 2 hours 28 minutes.
+
+Release bars
+------------
+
+The slice's layout of S14 was then run once more with the release bars (run S15, ``signoff run
+signoff/phe_slice.toml --release``, 25 minutes at ``-j 8``): SIGNOFF PASS, 29 checks, with the record
+check comparing all 30 recorded figures. At a release the mutants count by the design's own bench alone;
+four of the slice's drawn mutants survive it, above the bars, as listed in the README.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1483 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
