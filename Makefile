@@ -40,7 +40,7 @@ ci: bench-signoff mutants-signoff slice-place slice-check slice-equivalence slic
 SIGNOFF_JOBS ?= 14
 views:
 	$(MAKE) slice-final slice-views
-	$(MAKE) top-final
+	$(MAKE) top-final top-views
 	@ls -l build/phe_slice/final build/phe_top/final
 
 # Every level from a clean checkout to GDS, then the sign-off command at each

@@ -219,6 +219,40 @@ $(TOP_BUILD)/phe_top_routed.png: $(TOP_FINAL_DEF) flow/top/picture.tcl
 	PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_VIEW_LEF)" \
 	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_OUT=$@ $(PICTURE_RUN) flow/top/picture.tcl > $(@D)/picture_routed.log 2>&1
 
+# Hand-off views of the top, one corner a session
+# Each session loads that corner's cells and slice view alone, with the constraints of func without their
+# driving cell. The abstract is written in the slow session. Both modes' constraints are written as the
+# layout was closed with them, the shift ones from the same SDC with SIGNOFF_MODE=shift.
+TOP_VIEW_FILES = $(TOP_TOP).lef $(foreach corner,slow fast typical,$(TOP_TOP)_$(corner).lib) $(TOP_TOP)_shift.sdc
+TOP_VIEW_STAGE = $(TOP_BUILD)/views
+top_view = @echo "View of $(TOP_TOP), $(1) corner"; mkdir -p $(TOP_VIEW_STAGE); \
+  $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP_BUILD)/14_final.odb FLOW_SDC=$(TOP_VIEW_STAGE)/views.sdc FLOW_FINAL=$(TOP_FINAL) \
+  FLOW_LIBS="$(2)" VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEW_STAGE) TOP_STAGE_SCRIPT=flow/top/views.tcl \
+  $(call LAYOUT_RUN,$(TOP_VIEW_STAGE)/view_$(1).log,tools/layout_stage_top.tcl,plan,$(TOP_THREADS)) > /dev/null 2>&1 || \
+  (grep -E "ERROR|Error" $(TOP_VIEW_STAGE)/view_$(1).log | tail -20; exit 1)
+$(TOP_VIEW_STAGE)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+TOP_VIEW_INPUTS = $(TOP_FINAL_DEF) $(TOP_VIEW_STAGE)/views.sdc flow/top/views.tcl tools/layout_stage_top.tcl
+$(TOP_VIEW_STAGE)/$(TOP_TOP)_slow.lib $(TOP_VIEW_STAGE)/$(TOP_TOP).lef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,slow,$(ASAP7_SLOW_CELL_LIBS) $(SLICE_VIEW_SLOW_LIB))
+$(TOP_VIEW_STAGE)/$(TOP_TOP)_fast.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,fast,$(ASAP7_FAST_CELL_LIBS) $(SLICE_VIEW_FAST_LIB))
+$(TOP_VIEW_STAGE)/$(TOP_TOP)_typical.lib: $(TOP_VIEW_INPUTS) $(SLICE_VIEW_TYPICAL_LIB)
+	$(call top_view,typical,$(ASAP7_TYPICAL_CELL_LIBS) $(SLICE_VIEW_TYPICAL_LIB))
+$(TOP_VIEW_STAGE)/$(TOP_TOP)_shift.sdc: $(TOP_VIEW_INPUTS)
+	@echo "Shift constraints of $(TOP_TOP)"
+	@$(TOP_LAYOUT_ENV) FLOW_IN=$(TOP_BUILD)/14_final.odb FLOW_SDC=$(TOP_SDC) SIGNOFF_MODE=shift \
+	  FLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_VIEW_SLOW_LIB)" FLOW_FINAL=$(TOP_FINAL) VIEW_SDC=$@ \
+	  TOP_STAGE_SCRIPT=flow/top/shift_sdc.tcl \
+	  $(call LAYOUT_RUN,$(TOP_VIEW_STAGE)/shift_sdc.log,tools/layout_stage_top.tcl,plan,$(TOP_THREADS)) > /dev/null 2>&1 || \
+	  (rm -f $@; grep -E "ERROR|Error" $(TOP_VIEW_STAGE)/shift_sdc.log | tail -20; exit 1)
+$(addprefix $(TOP_FINAL)/,$(TOP_VIEW_FILES)) &: $(addprefix $(TOP_VIEW_STAGE)/,$(TOP_VIEW_FILES))
+	cp $^ $(TOP_FINAL)/
+
+.PHONY: top-views
+top-views: $(addprefix $(TOP_FINAL)/,$(TOP_VIEW_FILES))
+
 # Slice views for the top's sign-off
 # Sign-off wants a typical view of a hardened block beside the slow and fast ones. Where the slice's final
 # views have none, one is written here from the slice's final layout and parasitics, beside copies of the
