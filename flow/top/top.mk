@@ -234,8 +234,12 @@ $(TOP_VIEW_STAGE)/views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 TOP_VIEW_INPUTS = $(TOP_FINAL_DEF) $(TOP_VIEW_STAGE)/views.sdc flow/top/views.tcl tools/layout_stage_top.tcl
-$(TOP_VIEW_STAGE)/$(TOP_TOP)_slow.lib $(TOP_VIEW_STAGE)/$(TOP_TOP).lef &: $(TOP_VIEW_INPUTS)
+$(TOP_VIEW_STAGE)/$(TOP_TOP)_slow.lib $(TOP_VIEW_STAGE)/$(TOP_TOP)_abstract.lef &: $(TOP_VIEW_INPUTS)
 	$(call top_view,slow,$(ASAP7_SLOW_CELL_LIBS) $(SLICE_VIEW_SLOW_LIB))
+# The abstract obstructs the die's whole rectangle on every layer; integration gets the L, with the notch
+# free on every layer and M8 and M9 left to the supply pins.
+$(TOP_VIEW_STAGE)/$(TOP_TOP).lef: $(TOP_VIEW_STAGE)/$(TOP_TOP)_abstract.lef $(TOP_FINAL_DEF) scripts/top_lef_outline.py
+	python3 scripts/top_lef_outline.py --lef $< --def $(TOP_FINAL_DEF) --out $@
 $(TOP_VIEW_STAGE)/$(TOP_TOP)_fast.lib: $(TOP_VIEW_INPUTS)
 	$(call top_view,fast,$(ASAP7_FAST_CELL_LIBS) $(SLICE_VIEW_FAST_LIB))
 $(TOP_VIEW_STAGE)/$(TOP_TOP)_typical.lib: $(TOP_VIEW_INPUTS) $(SLICE_VIEW_TYPICAL_LIB)

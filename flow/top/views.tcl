@@ -16,5 +16,5 @@ write_timing_model -library_name $::env(FLOW_TOP)_$corner -cell_name $::env(FLOW
 
 # Write the abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_TOP).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_TOP)_abstract.lef
 }
