@@ -85,7 +85,10 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   its synthesized count of 35,777, which the specification now plans;
 - sign-off's release bars (`signoff run ... --release`) have not been run at either level;
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
-  lies in the two grid solutions, not in the load, and is not explained.
+  lies in the two grid solutions, not in the load, and is not explained;
+- the top's hand-off views (`make top-views`: abstract LEF with the L outline, Liberty at the three
+  corners, the shift constraints) are built but not yet read back against the routed DEF and flat timing,
+  and [doc/integration.rst](doc/integration.rst) does not yet describe them.
 
 ## Building
 
@@ -99,7 +102,7 @@ need Debian's `rumur`.
 | `make ci` | what CI runs: lock, design, bench and coverage sign-off with mutants; the slice through global placement with its floorplan check and equivalence; early sign-off of both levels |
 | `make model` | the protocol models (outside CI) |
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
-| `make top-final` | the top to GDS, on the slice's views |
+| `make top-final top-views` | the top to GDS, on the slice's views, and its hand-off views (LEF with the L outline, Liberty per corner, shift constraints) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | scan shift at both levels, four-state, SLVT and flat timing checks |
 | `make top-size` | the top's cells by unit and its growth by kind, for the specification's tables |
