@@ -10,9 +10,12 @@ place and connect it on the die. Its ports and their behaviour are specified in
 Views
 -----
 
-The Makefile builds the views from the routed databases of both levels. The slice
-views exist from run S7 on. The top has reached global routing (run T11), so its views
-are not built yet, and neither level is signed off.
+``make views`` builds the views from the routed databases of both levels: ``make
+slice-final slice-views`` for the slice and ``make top-final top-views`` for the top. Both
+levels are signed off (runs S14 and T19). Each Liberty view is written in a session with
+one corner loaded, from the constraints without their driving cell. The top's LEF is the
+layout tool's abstract redrawn as the L: the device layers and M1 to M7 are obstructed
+over the L, the notch is free on every layer, and M8 and M9 carry only the supply pins.
 
 .. list-table::
    :header-rows: 1
