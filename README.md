@@ -56,7 +56,7 @@ Closed:
   mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice);
 - the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
   and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12, S13 and S14, the same layout built three
-  times);
+  times), and with the release bars too (`signoff run ... --release`, SIGNOFF PASS, run S15);
 - the top from synthesis to GDS on the slice's views (run T19, [runs/top_closure.rst](runs/top_closure.rst)):
   the whole supply mesh drawn by the floorplan's grid script, with the M7 straps run to the die's edges so
   that the mesh above them no longer moves placement; hold repaired on the extraction, with 5 ps of margin in
@@ -83,7 +83,7 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   and 5 and the hold buffers on the input ports' paths; T19 passes with +29.1 ps at sign-off;
 - the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
   its synthesized count of 35,777, which the specification now plans;
-- sign-off's release bars (`signoff run ... --release`) have not been run at either level;
+- sign-off's release bars (`signoff run ... --release`) have not yet passed at the top;
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
   lies in the two grid solutions, not in the load, and is not explained;
 - the top's hand-off views (`make top-views`: abstract LEF with the L outline, Liberty at the three
