@@ -6,7 +6,7 @@ flavours, time the two levels flat, or measure power ratios and IR drop at the s
 load, so short checks of the project cover these. Each is a make target, prints its progress,
 and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
 failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
-checks`` runs the first five; ``make signoff`` runs them all after the layouts.
+checks`` runs the first five and the LEF check; ``make signoff`` runs them all after the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +37,9 @@ checks`` runs the first five; ``make signoff`` runs them all after the layouts.
      - Routed top and slice databases, the full-load activity and figures of ``make power-ratios``,
        sign-off's power of both levels
      - About 2 minutes
+   * - ``make top-lef-check``
+     - The top's hand-off LEF (``make top-views``) and its routed DEF
+     - A few seconds
 
 The checks read build outputs but never start a stage of the layout flow. Build the netlists
 first (``make slice-place``, ``make top-place`` or later stages).
@@ -676,4 +679,18 @@ It reads ``build/phe_top/final`` and ``build/phe_slice/final`` by default. Give 
 the top's view-based figures to compare with ``FLAT_VIEW_SUMMARY=FILE`` (by default the top's
 ``reports/finish_summary.txt`` beside its final folder). A session takes about 40 seconds and
 1.6 GB.
+
+Top LEF
+-------
+
+``make top-lef-check`` reads the top's hand-off LEF back against its routed DEF
+(``scripts/check_top_lef.py``). The LEF's size must equal the die area, every pin must have the same
+shapes on the same layers as in the DEF, no obstruction may lie over the notch, and M8 and M9 may carry
+no obstruction. A pin of another orientation than N, or a pin or blockage line that it cannot read,
+fails it. On T19's views it passes: 496.8 x 492.48 um, 2,487 pins with 5,218 shapes, obstructions on 13
+layers, the notch from (261.792, 0) to (496.8, 237.6) um.
+
+``make top-lef-check-broken`` moves the first pin shape of a copy of the LEF by two tracks and passes
+only when the check then fails. The layout tool's own abstract, which obstructs the die's whole rectangle
+on every layer, fails it with 18 differences.
 

@@ -2,9 +2,9 @@
 
 CHECKS_BUILD = $(BUILD)/checks
 
-.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check
+.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken
 
-checks: scan-check top-scan-check xcheck slvt-check flat-timing
+checks: scan-check top-scan-check xcheck slvt-check flat-timing top-lef-check
 
 # Scan shift simulation of the slice netlist
 # The routed netlist is taken when present, else the placed one. It is copied
@@ -152,3 +152,23 @@ top-size: $(foreach entry,$(TOP_SIZE_STAGES),$(call top_size_stage,$(entry)))
 	  $(foreach entry,$(TOP_SIZE_STAGES),--stage $(firstword $(subst :, ,$(entry))):$(call top_size_stage,$(entry))) \
 	  --rst $(TOP_SIZE_BUILD)/tables.rst > $(TOP_SIZE_BUILD)/tables.txt || status=1; \
 	cat $(TOP_SIZE_BUILD)/tables.txt; exit $$status
+
+# The top's hand-off LEF read back against the routed DEF
+TOP_LEF_CHECK_LEF ?= $(BUILD)/phe_top/final/phe_top.lef
+TOP_LEF_CHECK_DEF ?= $(BUILD)/phe_top/final/phe_top.def
+top-lef-check:
+	@test -f $(TOP_LEF_CHECK_LEF) && test -f $(TOP_LEF_CHECK_DEF) || \
+	  { echo "TOP LEF CHECK FAIL: no $(TOP_LEF_CHECK_LEF) or $(TOP_LEF_CHECK_DEF)"; exit 1; }
+	@python3 scripts/check_top_lef.py --lef $(TOP_LEF_CHECK_LEF) --def $(TOP_LEF_CHECK_DEF)
+
+# The same check on a copy of the LEF with its first pin moved by two tracks
+top-lef-check-broken:
+	@mkdir -p $(CHECKS_BUILD)/top_lef_broken
+	@awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.216); $$4 = sprintf("%.3f", $$4 + 0.216); done = 1 } 1' \
+	  $(TOP_LEF_CHECK_LEF) > $(CHECKS_BUILD)/top_lef_broken/phe_top.lef
+	@if python3 scripts/check_top_lef.py --lef $(CHECKS_BUILD)/top_lef_broken/phe_top.lef --def $(TOP_LEF_CHECK_DEF) \
+	  > $(CHECKS_BUILD)/top_lef_broken/check.log; then cat $(CHECKS_BUILD)/top_lef_broken/check.log; \
+	  echo "TOP LEF CHECK BROKEN CASE FAIL: the check passed a moved pin"; exit 1; fi
+	@grep -E "pin |FAIL" $(CHECKS_BUILD)/top_lef_broken/check.log | head -3
+	@echo "TOP LEF CHECK BROKEN CASE PASS: the check fails on a moved pin"
+
