@@ -87,8 +87,9 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
   lies in the two grid solutions, not in the load, and is not explained;
 - the top's hand-off views (`make top-views`: abstract LEF with the L outline, Liberty at the three
-  corners, the shift constraints) are built but not yet read back against the routed DEF and flat timing,
-  and [doc/integration.rst](doc/integration.rst) does not yet describe them.
+  corners, the shift constraints) are built, and the LEF is read back against the routed DEF (`make
+  top-lef-check`); the Liberty views are not yet compared with flat timing, and
+  [doc/integration.rst](doc/integration.rst) does not yet give their pins, budgets and figures.
 
 ## Building
 
@@ -104,7 +105,7 @@ need Debian's `rumur`.
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final top-views` | the top to GDS, on the slice's views, and its hand-off views (LEF with the L outline, Liberty per corner, shift constraints) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift at both levels, four-state, SLVT and flat timing checks |
+| `make checks` | scan shift at both levels, four-state, SLVT, flat timing and the top LEF's read-back |
 | `make top-size` | the top's cells by unit and its growth by kind, for the specification's tables |
 | `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
 | `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
