@@ -51,7 +51,7 @@ signoff: views
 	$(MAKE) checks power-ratios
 	$(MAKE) ir-map
 
-# Pictures for the README, drawn from the latest placed or routed DEF
+# Pictures for the README, drawn from the latest placed or routed DEF, and the IR maps made small
 .PHONY: pictures
 PICTURE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) build/phe_slice/final/phe_slice.lef
 pictures:
@@ -59,6 +59,10 @@ pictures:
 	  --out doc/images/phe_slice.png --width 320
 	python3 scripts/layout_picture.py --def build/phe_top/final/phe_top.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/phe_top.png --width 480
+	for rail in VDD VSS; do \
+	  test -f build/checks/ir_map/ir_map_$$rail.png || { echo "no IR map of $$rail: run make ir-map first"; exit 1; }; \
+	  convert build/checks/ir_map/ir_map_$$rail.png -resize 360x doc/images/ir_map_$$rail.png; \
+	done
 
 include tools/tools.mk
 -include flow/slice/slice.mk

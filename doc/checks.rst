@@ -599,6 +599,17 @@ slice 0 and 8.75 mV (1.25%) on VSS in the top's own cells at (229.9, 240.3 um), 
 drops 1.01% and 1.25%. Sign-off's IR check of T19 reads 8.62 mV (1.23%) on VDD at slice 6 and
 7.86 mV (1.12%) on VSS at slice 2, at its load of 312.0 mW.
 
+.. figure:: images/ir_map_VDD.png
+   :width: 360
+
+   VDD drop of the top and slices added, at 1.25 times full load (run P2 on T19), drawn by ``make ir-map``
+   and made small by ``make pictures``
+
+.. figure:: images/ir_map_VSS.png
+   :width: 360
+
+   VSS drop at the same load (run P2 on T19)
+
 Sign-off's IR check of the top (T18) reads 9.66 mV (1.38%) at slice 6 at its load of 314.4 mW,
 more than the top's drop at any slice here at 1.25 times a larger load (6.10 mV). That difference
 lies in the two grid solutions, not in the load, and is not explained here.
