@@ -155,7 +155,7 @@ $(SLICE_BUILD)/phe_slice_routed.png: $(SLICE_FINAL_DEF) flow/common/picture.tcl
 	PICTURE_DEF=$(SLICE_FINAL_DEF) PICTURE_OUT=$@ $(PICTURE_RUN) flow/common/picture.tcl > $(@D)/picture_routed.log 2>&1
 
 # Hand-off views, one corner a session, from the constraints without their driving cell
-SLICE_VIEW_FILES = $(SLICE_TOP).lef $(foreach corner,slow fast typical,$(SLICE_TOP)_$(corner).lib)
+SLICE_VIEW_FILES = $(SLICE_TOP).lef $(foreach corner,slow fast typical,$(SLICE_TOP)_$(corner).lib) $(SLICE_TOP)_shift.sdc
 SLICE_VIEW_STAGE_ENV = $(SLICE_LAYOUT_ENV) FLOW_IN=$(SLICE_BUILD)/11_final.odb FLOW_SDC=$(SLICE_STAGE)/views.sdc \
   FLOW_FINAL=$(SLICE_STAGE)
 slice_final_view = @echo "View of $(SLICE_TOP), $(1) corner"; \
@@ -171,6 +171,13 @@ $(SLICE_STAGE)/$(SLICE_TOP)_fast.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_final_view,fast,$(SLICE_FAST_LIBS))
 $(SLICE_STAGE)/$(SLICE_TOP)_typical.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_final_view,typical,$(SLICE_TYPICAL_LIBS))
+# The constraints of shift, as the layout was closed with them (func's are the finishing stage's)
+$(SLICE_STAGE)/$(SLICE_TOP)_shift.sdc: $(SLICE_VIEW_INPUTS) flow/common/shift_sdc.tcl
+	@echo "Shift constraints of $(SLICE_TOP)"
+	@$(SLICE_LAYOUT_ENV) FLOW_IN=$(SLICE_BUILD)/11_final.odb FLOW_SDC=$(SLICE_SDC) SIGNOFF_MODE=shift \
+	  FLOW_LIBS="$(SLICE_SLOW_LIBS)" FLOW_FINAL=$(SLICE_STAGE) VIEW_SDC=$@ \
+	  $(call LAYOUT_RUN,$(SLICE_STAGE)/shift_sdc.log,flow/common/shift_sdc.tcl,plan) > /dev/null 2>&1 || \
+	  (rm -f $@; grep -E "ERROR|Error" $(SLICE_STAGE)/shift_sdc.log | tail -20; exit 1)
 $(addprefix $(SLICE_FINAL)/,$(SLICE_VIEW_FILES)) &: $(addprefix $(SLICE_STAGE)/,$(SLICE_VIEW_FILES))
 	$(call slice_install,$(SLICE_VIEW_FILES))
 

@@ -248,7 +248,7 @@ $(TOP_VIEW_STAGE)/$(TOP_TOP)_shift.sdc: $(TOP_VIEW_INPUTS)
 	@echo "Shift constraints of $(TOP_TOP)"
 	@$(TOP_LAYOUT_ENV) FLOW_IN=$(TOP_BUILD)/14_final.odb FLOW_SDC=$(TOP_SDC) SIGNOFF_MODE=shift \
 	  FLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_VIEW_SLOW_LIB)" FLOW_FINAL=$(TOP_FINAL) VIEW_SDC=$@ \
-	  TOP_STAGE_SCRIPT=flow/top/shift_sdc.tcl \
+	  TOP_STAGE_SCRIPT=flow/common/shift_sdc.tcl \
 	  $(call LAYOUT_RUN,$(TOP_VIEW_STAGE)/shift_sdc.log,tools/layout_stage_top.tcl,plan,$(TOP_THREADS)) > /dev/null 2>&1 || \
 	  (rm -f $@; grep -E "ERROR|Error" $(TOP_VIEW_STAGE)/shift_sdc.log | tail -20; exit 1)
 $(addprefix $(TOP_FINAL)/,$(TOP_VIEW_FILES)) &: $(addprefix $(TOP_VIEW_STAGE)/,$(TOP_VIEW_FILES))

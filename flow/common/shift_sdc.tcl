@@ -1,4 +1,4 @@
-# Top constraints in shift
+# Constraints in shift
 
 # Write them as the layout reads them
 # The SDC selects its mode from SIGNOFF_MODE; in shift the clocks have the 10 ns period and every port
