@@ -73,8 +73,7 @@ the block uses the metal layers up to M9.
 
 The ``ret_*`` fields other than ``ret_valid`` leave through two mux levels after their
 registers, so their clock-to-output delay is longer than that of the other outputs. The
-top's Liberty view will give it. At placement the path meets the 500 ps port budget
-with 80 ps to spare (run T11).
+top's Liberty views give it at each corner.
 
 Supply
 ------
@@ -117,7 +116,9 @@ has a lockup latch. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1 an
 resets high. ``scan_en`` is the test enable of the clock gates, and ``scan_mode``
 bypasses the reset synchronizers. A chain can invert its data, because ASAP7's scan flop
 has only an inverted output. Each slice chain holds 1,131 flops and inverts, as the scan
-shift simulation of the routed slice shows. The top's own chains are not stitched yet.
+shift simulation of the routed slice shows. The top's eight ``mclk`` chains hold 1,071 or
+1,072 flops each and its ``rclk`` chain 55, and all 41 chains shift in the scan shift
+simulation of the routed top with the routed slices inside (run T19). Shift runs at 10 ns.
 
 Obligations of the neighbours
 -----------------------------
@@ -137,4 +138,4 @@ taken as 5 mW for each 64x256, 2 mW for each 128x64 and 1 mW for each 64x28. Tim
 figures through a macro, the IR map and the drop figures are therefore estimates. DRC
 and LVS stop at the macro boundaries, because the macros have no layout. The outline,
 the spine height and the slice size come from synthesis and global routing (runs S5 and
-T1 to T9). The top's timing is from placement with ideal clocks so far.
+T1 to T9). Both levels are signed off on their routed layouts (runs S14 and T19).
