@@ -133,8 +133,9 @@ Estimates
 ---------
 
 The SRAMs are fakeram macros, whose views are typical-only. Their timing at the slow and
-fast corners is the typical view with a 10% derate, and their power for IR analysis is
-taken as 5 mW for each 64x256, 2 mW for each 128x64 and 1 mW for each 64x28. Timing
+fast corners is the typical view with a 10% derate, and their power at full load is their
+Liberty power plus an estimate of 5 mW for each 64x256, 2 mW for each 128x64 and 1 mW for
+each 64x28, as sign-off counts it (:doc:`checks`, full load). Timing
 figures through a macro, the IR map and the drop figures are therefore estimates. DRC
 and LVS stop at the macro boundaries, because the macros have no layout. The outline,
 the spine height and the slice size come from synthesis and global routing (runs S5 and
