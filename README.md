@@ -13,13 +13,13 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
 
 **Status: signed off at both levels, from a clean checkout.** The RTL is frozen at commit `1706ca5`.
-`make signoff` on a clean clone of commit `d860dba` built both levels from the RTL and ran the sign-off
+`make signoff` on a clean clone of commit `bd31b22` built both levels from the RTL and ran the sign-off
 command on each: the slice passes (SIGNOFF PASS, 28 checks, run S14, the layout of S12 built again) and
 so does the top (SIGNOFF PASS, 29 checks, run T19). T19 draws the whole M8 and M9 mesh in the floorplan's grid,
 repairs hold on the extraction rather than on the global-route estimates, and keeps the extra shift hold
 margin on the input ports alone (19,539 hold buffers in T18, 11,147 in T19). The figures below come from
-S12 and S14 (the slice, flow of commit `685c9e1`) and T19 (the top, flow of commit `d860dba`; the
-project's own checks on the same layout at `116b0a9`); each names its run, and the records are in
+S12 and S14 (the slice, flow of commit `685c9e1`) and T19 (the top, flow of commit `bd31b22`; the
+project's own checks on the same layout at `057a0e1`); each names its run, and the records are in
 [runs/](runs/README.rst). Items that stay open are listed below; none is a sign-off miss.
 
 | Target | Limit | Measured | Run |
