@@ -173,7 +173,9 @@ and VSS's rose by 0.6 mV and moved to slice 2.
 Sign-off from a clean checkout
 ------------------------------
 
-``make signoff`` on a clean clone of commit ``bd31b22``, with an empty build folder, built the slice
+``make signoff`` on a clean clone of commit ``bd31b22`` (named ``d860dba`` when the run was made; a
+later rewrite of one merge commit's message renamed it, and its tree is the same), with an empty build
+folder, built the slice
 (run S14) and the top, then ran the sign-off command on each. The top's DEF is the same, byte for byte,
 as the one that the flow's stages wrote in the build folder where T19 was first made, which ran its
 stages at the thread counts that ``flow/top/top.mk`` now fixes. The slice's DEF equals S12's.
