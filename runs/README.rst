@@ -398,6 +398,15 @@ fill) and, for a slice, the utilization over the core.
      - 0
      - 3,760 (60.7%)
      - :doc:`top_closure`
+   * - T19r
+     - top, T19's layout, whole sign-off with the release bars (``--release``): SIGNOFF PASS (30 checks, the recorded figures compared 31 of 31)
+     - +29.1 (sign-off)
+     - 0
+     - +9.6 fast (sign-off)
+     - 9
+     - 0
+     - 9,791
+     - :doc:`top_closure`
    * - R5
      - top T19, sign-off's IR check alone, without the slice's sign-off report, so with no current in the slices: 0.62% VDD, 0.77% VSS (not the layout's drop)
      - -

@@ -215,3 +215,14 @@ four of the slice's drawn mutants survive it, above the bars, as listed in the R
    PASS  mutants      2 of 2 items passed, 1483 s
    PASS  record       30 of 30 items passed, 0 s
    SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's layout of T19 passed the release bars as well (run T19r, ``signoff run signoff/phe_top.toml
+--release``, 1 hour 50 minutes at ``-j 14``, in the build folder where T19 was first made):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1145 s
+   PASS  drc          3 of 3 items passed, 4462 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS phe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+

@@ -61,7 +61,8 @@ Closed:
   the whole supply mesh drawn by the floorplan's grid script, with the M7 straps run to the die's edges so
   that the mesh above them no longer moves placement; hold repaired on the extraction, with 5 ps of margin in
   both modes and 20 ps more on the input ports in shift; no router marker; signed off by the sign-off
-  command (SIGNOFF PASS, 29 checks);
+  command (SIGNOFF PASS, 29 checks), and with the release bars too (`signoff run ... --release`, SIGNOFF
+  PASS, 30 checks, run T19r);
 - `make signoff` from a clean clone builds both levels and signs them off; its top layout equals T19's
   DEF byte for byte, since each top stage runs on a fixed thread count;
 - one basis for full-load power, reconciled with sign-off's power in [doc/checks.rst](doc/checks.rst):
@@ -83,7 +84,6 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   and 5 and the hold buffers on the input ports' paths; T19 passes with +29.1 ps at sign-off;
 - the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
   its synthesized count of 35,777, which the specification now plans;
-- sign-off's release bars (`signoff run ... --release`) have not yet passed at the top;
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
   lies in the two grid solutions, not in the load, and is not explained;
 - the top's hand-off views (`make top-views`: abstract LEF with the L outline, Liberty at the three
