@@ -217,7 +217,7 @@ four of the slice's drawn mutants survive it, above the bars, as listed in the R
    SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top's layout of T19 passed the release bars as well (run T19r, ``signoff run signoff/phe_top.toml
---release``, 1 hour 50 minutes at ``-j 14``, in the build folder where T19 was first made):
+--release``, 1 hour 49 minutes at ``-j 14``, on the layout files of T19 in the working build folder):
 
 .. code-block:: text
 
