@@ -4,7 +4,7 @@ CHECKS_BUILD = $(BUILD)/checks
 
 .PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken
 
-checks: scan-check top-scan-check xcheck slvt-check flat-timing top-lef-check
+checks: scan-check top-scan-check xcheck slvt-check flat-timing top-lef-check view-timing
 
 # Scan shift simulation of the slice netlist
 # The routed netlist is taken when present, else the placed one. It is copied
