@@ -12,7 +12,7 @@ help:
 	@echo "make slice-final   the slice to GDS; make slice-views for its LEF and Liberty"
 	@echo "make top-final     the top to GDS"
 	@echo "make views         the hand-off views of both levels"
-	@echo "make checks        scan shift at both levels, four-state, SLVT and flat timing checks"
+	@echo "make checks        scan shift at both levels, four-state, SLVT, flat timing and the top views' read-back"
 	@echo "make power-ratios  idle and quarter-load power against full load; make ir-map after it"
 	@echo "make pictures      the README pictures"
 	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
@@ -45,9 +45,12 @@ views:
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. Its failures are the next work.
+# The sign-off runs apply the release bars, under which nothing may be open;
+# make signoff SIGNOFF_BARS= applies the plain ones.
+SIGNOFF_BARS ?= --release
 signoff: views
-	$(SIGNOFF_RUN) signoff/phe_slice.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_slice
-	$(SIGNOFF_RUN) signoff/phe_top.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_top
+	$(SIGNOFF_RUN) signoff/phe_slice.toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_slice
+	$(SIGNOFF_RUN) signoff/phe_top.toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_top
 	$(MAKE) checks power-ratios
 	$(MAKE) ir-map
 
@@ -72,3 +75,4 @@ include tools/tools.mk
 -include scripts/power.mk
 -include scripts/ir_map.mk
 -include scripts/flat_timing.mk
+-include scripts/view_timing.mk
