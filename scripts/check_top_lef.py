@@ -3,7 +3,10 @@
 
 Reads the top's hand-off LEF back and compares it with the routed DEF: the outline against the die area,
 every pin's shapes against the DEF's pin shapes, and the obstructions against the notch, which must stay
-free on every layer, and against M8 and M9, which carry only the supply pins. Prints PASS or FAIL.
+free on every layer, and against M8 and M9, which carry only the supply pins. Every signal pin must
+touch the L's outline or have a channel on its layer to the notch's edge, as wide as the pin and the
+layer's spacing on each side, that is free of obstructions in the LEF and of other nets' wires and vias in
+the DEF. A via is taken as a square of twice the layer's width around its point. Prints PASS or FAIL.
 """
 
 import argparse
@@ -11,6 +14,7 @@ import re
 import sys
 
 ORIENTATIONS = {"N"}
+PIN_NETS = {}
 
 
 def fail(message):
@@ -53,9 +57,10 @@ def read_def(path):
                 section = None
                 continue
             if section == "pins":
-                found = re.match(r"- (\S+) \+ NET", text)
+                found = re.match(r"- (\S+) \+ NET (\S+)", text)
                 if found:
                     pin = found.group(1).replace("\\", "")
+                    PIN_NETS[pin] = found.group(2).replace("\\", "")
                     pins[pin] = set()
                     shapes = []
                     continue
@@ -145,17 +150,109 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def layer_rules(tech_lef):
+    """Return {layer: (width, spacing)} from the technology LEF."""
+    rules = {}
+    layer = None
+    width = None
+    with open(tech_lef) as lines:
+        for line in lines:
+            found = re.match(r"^LAYER (\S+)", line)
+            if found:
+                layer, width = found.group(1), None
+                continue
+            found = re.match(r"^\s*WIDTH ([\d.]+) ;", line)
+            if found and layer:
+                width = float(found.group(1))
+            found = re.match(r"^\s*SPACING ([\d.]+) ;", line)
+            if found and layer and width is not None and layer not in rules:
+                rules[layer] = (width, float(found.group(1)))
+    if not rules:
+        fail(f"no layer widths and spacings in {tech_lef}")
+    return rules
+
+
+def channel_of(box, die, notch, spacing):
+    """The channel from a pin off the outline to the notch's west or north edge, or None on the outline."""
+    left, bottom, right, top = box
+    width, height = die[2], die[3]
+    x0, _, _, y1 = notch
+    if left <= 0 or bottom <= 0 or right >= width or top >= height:
+        return None
+    if (abs(right - x0) < 1e-6 and top <= y1) or (abs(bottom - y1) < 1e-6 and left >= x0):
+        return None
+    if right < x0 and top <= y1:
+        return (right, bottom - spacing, x0, top + spacing)
+    if bottom > y1 and left >= x0:
+        return (left - spacing, y1, right + spacing, bottom)
+    return "stranded"
+
+
+def routed_shapes(path, layers, units, rules):
+    """Return {layer: [(net, box)]} of the wires and vias of every net on the given layers, in microns."""
+    shapes = {layer: [] for layer in layers}
+    point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+    section = None
+    net = None
+    with open(path) as lines:
+        for line in lines:
+            text = line.strip()
+            if re.match(r"(SPECIAL)?NETS \d+ ;", text):
+                section = "nets"
+                continue
+            if text.startswith("END NETS") or text.startswith("END SPECIALNETS"):
+                section = None
+                continue
+            if section != "nets":
+                continue
+            found = re.match(r"- (\S+)", text)
+            if found:
+                net = found.group(1).replace("\\", "")
+            found = re.search(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) (M\d)\s+(\d+\s+)?(.*)", text)
+            if not found or found.group(1) not in layers:
+                continue
+            layer = found.group(1)
+            width = int(found.group(2)) / units if found.group(2) else rules[layer][0]
+            rest = found.group(3)
+            points = []
+            previous = (None, None)
+            for x, y in point.findall(rest):
+                x = previous[0] if x == "*" else int(x) / units
+                y = previous[1] if y == "*" else int(y) / units
+                points.append((x, y))
+                previous = (x, y)
+            if not points:
+                fail(f"unread route line in {path}: {text}")
+            half = width / 2
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", rest)
+            if rect:
+                x, y = points[0]
+                a, b, c, d = (int(value) / units for value in rect.groups())
+                shapes[layer].append((net, (x + a, y + b, x + c, y + d)))
+            elif len(points) == 1:
+                x, y = points[0]
+                reach = rules[layer][0]
+                shapes[layer].append((net, (x - reach, y - reach, x + reach, y + reach)))
+            for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                shapes[layer].append((net, (min(xa, xb) - half, min(ya, yb) - half,
+                                            max(xa, xb) + half, max(ya, yb) + half)))
+    return shapes
+
+
+def overlaps(a, b, margin=0.0):
+    """Whether two boxes share more than a margin in both directions."""
+    return a[0] + margin < b[2] and b[0] + margin < a[2] and a[1] + margin < b[3] and b[1] + margin < a[3]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--tech-lef", required=True)
     args = parser.parse_args()
 
-    _, die, def_pins, notch = read_def(args.def_path)
+    units, die, def_pins, notch = read_def(args.def_path)
+    rules = layer_rules(args.tech_lef)
     size, lef_pins, obstructions = read_lef(args.lef)
     faults = []
     if die[:2] != (0.0, 0.0) or rounded(die[2:]) != rounded(size):
@@ -173,6 +270,32 @@ def main():
         for box in boxes:
             if overlaps(box, notch):
                 faults.append(f"an obstruction on {layer} over the notch: {box}")
+    # Channels from the pins off the outline to the notch
+    channels = []
+    for name, shapes in sorted(lef_pins.items()):
+        for layer, box in shapes:
+            if layer in ("M8", "M9"):
+                continue
+            if layer not in rules:
+                faults.append(f"pin {name} on {layer}, which has no width and spacing in the technology LEF")
+                continue
+            channel = channel_of(box, die, notch, rules[layer][1])
+            if channel == "stranded":
+                faults.append(f"pin {name} on {layer} at {box} is neither on the outline nor beside the notch")
+            elif channel:
+                channels.append((name, layer, channel))
+                blocked = [obstruction for obstruction in obstructions.get(layer, [])
+                           if overlaps(obstruction, channel, 0.0005)]
+                if blocked:
+                    faults.append(f"pin {name}: an obstruction on {layer} in its channel to the notch: {blocked[0]}")
+    if channels:
+        routed = routed_shapes(args.def_path, {layer for _, layer, _ in channels}, units, rules)
+        for name, layer, channel in channels:
+            others = [net for net, box in routed[layer] if net != PIN_NETS.get(name) and overlaps(box, channel, 0.0005)]
+            if others:
+                faults.append(f"pin {name}: wires of {sorted(set(others))[:3]} on {layer} in its channel to the notch")
+        print(f"channels from pins to the notch: {len(channels)}, against "
+              f"{sum(len(value) for value in routed.values())} routed shapes on {', '.join(sorted(routed))}")
     shapes = sum(len(value) for value in lef_pins.values())
     print(f"top LEF: {size[0]:g} x {size[1]:g} um, {len(lef_pins)} pins with {shapes} shapes, "
           f"obstructions on {len(obstructions)} layers, notch ({notch[0]:g}, {notch[1]:g}) to "

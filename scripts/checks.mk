@@ -2,7 +2,8 @@
 
 CHECKS_BUILD = $(BUILD)/checks
 
-.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken
+.PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken \
+  top-lef-check-channels-broken
 
 checks: scan-check top-scan-check xcheck slvt-check flat-timing top-lef-check view-timing
 
@@ -159,7 +160,7 @@ TOP_LEF_CHECK_DEF ?= $(BUILD)/phe_top/final/phe_top.def
 top-lef-check:
 	@test -f $(TOP_LEF_CHECK_LEF) && test -f $(TOP_LEF_CHECK_DEF) || \
 	  { echo "TOP LEF CHECK FAIL: no $(TOP_LEF_CHECK_LEF) or $(TOP_LEF_CHECK_DEF)"; exit 1; }
-	@python3 scripts/check_top_lef.py --lef $(TOP_LEF_CHECK_LEF) --def $(TOP_LEF_CHECK_DEF)
+	@python3 scripts/check_top_lef.py --lef $(TOP_LEF_CHECK_LEF) --def $(TOP_LEF_CHECK_DEF) --tech-lef $(ASAP7_TECH_LEF)
 
 # The same check on a copy of the LEF with its first pin moved by two tracks
 top-lef-check-broken:
@@ -167,8 +168,20 @@ top-lef-check-broken:
 	@awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.216); $$4 = sprintf("%.3f", $$4 + 0.216); done = 1 } 1' \
 	  $(TOP_LEF_CHECK_LEF) > $(CHECKS_BUILD)/top_lef_broken/phe_top.lef
 	@if python3 scripts/check_top_lef.py --lef $(CHECKS_BUILD)/top_lef_broken/phe_top.lef --def $(TOP_LEF_CHECK_DEF) \
-	  > $(CHECKS_BUILD)/top_lef_broken/check.log; then cat $(CHECKS_BUILD)/top_lef_broken/check.log; \
+	  --tech-lef $(ASAP7_TECH_LEF) > $(CHECKS_BUILD)/top_lef_broken/check.log; then \
+	  cat $(CHECKS_BUILD)/top_lef_broken/check.log; \
 	  echo "TOP LEF CHECK BROKEN CASE FAIL: the check passed a moved pin"; exit 1; fi
 	@grep -E "pin |FAIL" $(CHECKS_BUILD)/top_lef_broken/check.log | head -3
 	@echo "TOP LEF CHECK BROKEN CASE PASS: the check fails on a moved pin"
+
+# The same check with M4 and M5 spacings of 0.3 um, whose channels to the notch then reach other nets' wires
+top-lef-check-channels-broken:
+	@mkdir -p $(CHECKS_BUILD)/top_lef_broken
+	@sed 's/^ SPACING 0.024 ;/ SPACING 0.3 ;/' $(ASAP7_TECH_LEF) > $(CHECKS_BUILD)/top_lef_broken/wide_spacing.lef
+	@if python3 scripts/check_top_lef.py --lef $(TOP_LEF_CHECK_LEF) --def $(TOP_LEF_CHECK_DEF) \
+	  --tech-lef $(CHECKS_BUILD)/top_lef_broken/wide_spacing.lef > $(CHECKS_BUILD)/top_lef_broken/channels.log; then \
+	  cat $(CHECKS_BUILD)/top_lef_broken/channels.log; \
+	  echo "TOP LEF CHECK BROKEN CASE FAIL: the check passed channels that reach other nets"; exit 1; fi
+	@grep -E "wires of|FAIL" $(CHECKS_BUILD)/top_lef_broken/channels.log | head -3
+	@echo "TOP LEF CHECK BROKEN CASE PASS: the check fails on channels that reach other nets"
 

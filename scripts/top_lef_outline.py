@@ -5,6 +5,9 @@ Takes the layout tool's abstract of the top, which obstructs the die's whole rec
 and writes the abstract that integration uses: the L (the die less the notch) obstructed on the device
 layers and M1 to M7, the notch free on every layer, and M8 and M9 left to the supply pins. The notch is
 read from the routed DEF, as the routing blockage that covers every metal layer.
+
+The pins along the notch stand a short gap inside its edges, so the obstruction on each such pin's layer
+leaves a channel from the pin to the edge, as wide as the pin and the layer's spacing on each side.
 """
 
 import argparse
@@ -56,10 +59,83 @@ def read_notch(def_path):
     return tuple(value / units for value in common.pop())
 
 
+def layer_spacing(tech_lef):
+    """Return {layer: minimum spacing} from the technology LEF."""
+    spacing = {}
+    layer = None
+    with open(tech_lef) as lines:
+        for line in lines:
+            found = re.match(r"^LAYER (\S+)", line)
+            if found:
+                layer = found.group(1)
+                continue
+            found = re.match(r"^\s*SPACING ([\d.]+) ;", line)
+            if found and layer and layer not in spacing:
+                spacing[layer] = float(found.group(1))
+    return spacing
+
+
+def signal_pins(text):
+    """Return [(name, layer, box)] of the signal pins of an abstract."""
+    shapes = []
+    for found in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        body = found.group(2)
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((found.group(1), layer, tuple(float(value) for value in words[1:5])))
+    return shapes
+
+
+def notch_channels(shapes, notch, spacing, reach):
+    """Channels {layer: [box]} from the pins within reach of the notch's west or north edge to that edge."""
+    x0, _, _, y1 = notch
+    channels = {}
+    for name, layer, (left, bottom, right, top) in shapes:
+        gap = spacing.get(layer)
+        if x0 - reach <= right < x0 and top <= y1:
+            box = (right, bottom - gap, x0, top + gap)
+        elif y1 < bottom <= y1 + reach and left >= x0:
+            box = (left - gap, y1, right + gap, bottom)
+        else:
+            continue
+        if gap is None:
+            fail(f"no spacing of {layer} in the technology LEF, for the channel of pin {name}")
+        channels.setdefault(layer, []).append(box)
+    return channels
+
+
+def subtract(piece, holes):
+    """Cover piece less the holes with rectangles, in vertical slabs."""
+    x0, y0, x1, y1 = piece
+    holes = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in holes
+             if a < x1 and c > x0 and b < y1 and d > y0]
+    cuts = sorted({x0, x1} | {value for hole in holes for value in (hole[0], hole[2])})
+    boxes = []
+    for left, right in zip(cuts, cuts[1:]):
+        spans = sorted((hole[1], hole[3]) for hole in holes if hole[0] < right and hole[2] > left)
+        bottom = y0
+        for low, high in spans:
+            if low > bottom:
+                boxes.append((left, bottom, right, low))
+            bottom = max(bottom, high)
+        if bottom < y1:
+            boxes.append((left, bottom, right, y1))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True, help="the layout tool's abstract")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--reach", type=float, default=1.0, help="distance from the notch within which a pin "
+                        "gets a channel, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -82,18 +158,23 @@ def main():
     if (y0, x1) != (0.0, width) or not 0 < x0 < width or not 0 < y1 < height:
         fail(f"the notch ({x0}, {y0}) to ({x1}, {y1}) is not the die's south-east corner")
     pieces = [(0.0, 0.0, x0, y1), (0.0, y1, width, height)]
+
+    # Open a channel from each notch pin to the notch's edge
+    channels = notch_channels(signal_pins(text), (x0, y0, x1, y1), layer_spacing(args.tech_lef), args.reach)
     lines = ["  OBS"]
     for layer in OBSTRUCTED:
         lines.append(f"    LAYER {layer} ;")
         for piece in pieces:
-            lines.append("     RECT  {:g} {:g} {:g} {:g} ;".format(*piece))
+            for box in subtract(piece, channels.get(layer, [])):
+                lines.append("     RECT  " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in box) + " ;")
     lines.append("  END")
     text = text[:obstruction.start()] + "\n".join(lines) + "\n" + text[obstruction.end():]
 
     with open(args.out, "w") as out:
         out.write(text)
     print(f"top_lef_outline: notch ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}) um left free; "
-          f"{len(OBSTRUCTED)} layers obstructed over the L, M8 and M9 left to the supply pins")
+          f"{len(OBSTRUCTED)} layers obstructed over the L, M8 and M9 left to the supply pins; channels to the "
+          f"notch: {', '.join(f'{len(boxes)} on {layer}' for layer, boxes in sorted(channels.items())) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -237,9 +237,9 @@ TOP_VIEW_INPUTS = $(TOP_FINAL_DEF) $(TOP_VIEW_STAGE)/views.sdc flow/top/views.tc
 $(TOP_VIEW_STAGE)/$(TOP_TOP)_slow.lib $(TOP_VIEW_STAGE)/$(TOP_TOP)_abstract.lef &: $(TOP_VIEW_INPUTS)
 	$(call top_view,slow,$(ASAP7_SLOW_CELL_LIBS) $(SLICE_VIEW_SLOW_LIB))
 # The abstract obstructs the die's whole rectangle on every layer; integration gets the L, with the notch
-# free on every layer and M8 and M9 left to the supply pins.
+# free on every layer, a channel from each notch pin to the notch's edge, and M8 and M9 left to the supply pins.
 $(TOP_VIEW_STAGE)/$(TOP_TOP).lef: $(TOP_VIEW_STAGE)/$(TOP_TOP)_abstract.lef $(TOP_FINAL_DEF) scripts/top_lef_outline.py
-	python3 scripts/top_lef_outline.py --lef $< --def $(TOP_FINAL_DEF) --out $@
+	python3 scripts/top_lef_outline.py --lef $< --def $(TOP_FINAL_DEF) --tech-lef $(ASAP7_TECH_LEF) --out $@
 $(TOP_VIEW_STAGE)/$(TOP_TOP)_fast.lib: $(TOP_VIEW_INPUTS)
 	$(call top_view,fast,$(ASAP7_FAST_CELL_LIBS) $(SLICE_VIEW_FAST_LIB))
 $(TOP_VIEW_STAGE)/$(TOP_TOP)_typical.lib: $(TOP_VIEW_INPUTS) $(SLICE_VIEW_TYPICAL_LIB)
