@@ -25,6 +25,10 @@ LAYOUT_CHECKS_placed = placement power_grid clocked
 LAYOUT_RUN = LAYOUT_SCRIPT=$(2) LAYOUT_CHECKS="$(LAYOUT_CHECKS_$(3))" \
   laypnr --no-guess -threads $(or $(4),$(TOOL_THREADS)) -no_init -log $(1) -exit tools/layout_stage.tcl
 
+# Message with which laypnr stops a run on a note that --no-guess does not let pass; the note before it is
+# the cause
+LAYOUT_STOP_MESSAGES = LPN-0300
+
 # Pictures: OpenROAD itself, since the layout tool draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -exit
 
