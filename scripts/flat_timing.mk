@@ -60,4 +60,4 @@ flat-timing:
 	@python3 scripts/flat_timing_summary.py --out $(FLAT_OUT) --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" \
 	  --top "$(FLAT_TOP_FINAL)" --slice "$(FLAT_SLICE_FINAL)" --port-reference $(FLAT_PORT_REFERENCE) \
 	  --extra-sdc "$(FLAT_EXTRA_SDC)" --view-summary "$(FLAT_VIEW_SUMMARY)" \
-	  --limits signoff/phe_top.limits.toml signoff/phe_slice.limits.toml
+	  --limits signoff/phe_top.limits.toml signoff/phe_slice.limits.toml --ignore $(LAYOUT_STOP_MESSAGES)

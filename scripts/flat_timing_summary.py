@@ -21,13 +21,13 @@ def read_results(path):
     return results
 
 
-def first_error(run):
+def first_error(run, ignored):
     """First error of a run's output, before the stop that follows it"""
     path = run / "output.txt"
     if path.exists():
         lines = [line.strip() for line in path.read_text(errors="replace").splitlines()
                  if re.search(r"ERROR|Error|error", line)]
-        causes = [line for line in lines if "LPN-0300" not in line]
+        causes = [line for line in lines if not any(code in line for code in ignored)]
         if causes or lines:
             return (causes or lines)[0]
     return "no error message"
@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--extra-sdc", default="")
     parser.add_argument("--view-summary", default="")
     parser.add_argument("--limits", nargs="+", required=True)
+    parser.add_argument("--ignore", nargs="*", default=[], help="message codes of the run's stop, not its cause")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     faults = []
@@ -100,7 +101,7 @@ def main():
             runs[(corner, mode)] = results
             code = (run / "exit_code").read_text().strip() if (run / "exit_code").exists() else "none"
             if code != "0" or results.get("complete") != "1":
-                faults.append(f"{corner} {mode} did not complete (exit {code}: {first_error(run)})")
+                faults.append(f"{corner} {mode} did not complete (exit {code}: {first_error(run, args.ignore)})")
                 lines.append(f"{corner:6} {mode:5} did not complete")
                 continue
             if results.get("unannotated_loaded") != "0" or results.get("partially_annotated") != "0":
