@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Top abstract against the routed DEF
-
-Reads the top's hand-off LEF back and compares it with the routed DEF: the outline against the die area,
-every pin's shapes against the DEF's pin shapes, and the obstructions against the notch, which must stay
-free on every layer, and against M8 and M9, which carry only the supply pins. Every signal pin must
-touch the L's outline or have a channel on its layer to the notch's edge, as wide as the pin and the
-layer's spacing on each side, that is free of obstructions in the LEF and of other nets' wires and vias in
-the DEF. A via is taken as a square of twice the layer's width around its point. Prints PASS or FAIL.
-"""
+"""Top abstract against the routed DEF"""
 
 import argparse
 import re
@@ -15,6 +7,8 @@ import sys
 
 ORIENTATIONS = {"N"}
 PIN_NETS = {}
+SUPPLY_PINS = set()
+SUPPLY_LAYERS = ("M8", "M9")
 
 
 def fail(message):
@@ -61,6 +55,8 @@ def read_def(path):
                 if found:
                     pin = found.group(1).replace("\\", "")
                     PIN_NETS[pin] = found.group(2).replace("\\", "")
+                    if re.search(r"\+ USE (POWER|GROUND)", text):
+                        SUPPLY_PINS.add(pin)
                     pins[pin] = set()
                     shapes = []
                     continue
@@ -259,6 +255,14 @@ def main():
         faults.append(f"outline {size} against the die area {die}")
     for name in sorted(set(def_pins) ^ set(lef_pins)):
         faults.append(f"pin {name} only in the {'DEF' if name in def_pins else 'LEF'}")
+    # Compare the supply pins on M8 and M9 alone, where the die's grid joins the block
+    if not SUPPLY_PINS:
+        faults.append("no supply pin in the DEF")
+    for name in SUPPLY_PINS:
+        def_pins[name] = {shape for shape in def_pins[name] if shape[0] in SUPPLY_LAYERS}
+        below = sorted({layer for layer, _ in lef_pins.get(name, set()) if layer not in SUPPLY_LAYERS})
+        if below:
+            faults.append(f"supply pin {name} has shapes on {', '.join(below)} in the LEF")
     moved = [name for name in sorted(set(def_pins) & set(lef_pins)) if def_pins[name] != lef_pins[name]]
     for name in moved[:10]:
         faults.append(f"pin {name}: DEF {sorted(def_pins[name])[:2]} against LEF {sorted(lef_pins[name])[:2]}")
@@ -270,7 +274,10 @@ def main():
         for box in boxes:
             if overlaps(box, notch):
                 faults.append(f"an obstruction on {layer} over the notch: {box}")
-    # Channels from the pins off the outline to the notch
+    # Check the channels from the pins off the outline to the notch
+    # The notch pins stand a short gap inside the notch's edges. Each needs a channel on its layer, as wide
+    # as the pin and the layer's spacing each side, free of obstructions and of other nets' metal. A via is
+    # taken as a square of twice the layer's width around its point.
     channels = []
     for name, shapes in sorted(lef_pins.items()):
         for layer, box in shapes:

@@ -1,20 +1,12 @@
 #!/usr/bin/env python3
-"""Top abstract with its L outline
-
-Takes the layout tool's abstract of the top, which obstructs the die's whole rectangle on every layer,
-and writes the abstract that integration uses: the L (the die less the notch) obstructed on the device
-layers and M1 to M7, the notch free on every layer, and M8 and M9 left to the supply pins. The notch is
-read from the routed DEF, as the routing blockage that covers every metal layer.
-
-The pins along the notch stand a short gap inside its edges, so the obstruction on each such pin's layer
-leaves a channel from the pin to the edge, as wide as the pin and the layer's spacing on each side.
-"""
+"""Top abstract with its L outline"""
 
 import argparse
 import re
 import sys
 
 OBSTRUCTED = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYERS = ["M8", "M9"]
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -129,6 +121,24 @@ def subtract(piece, holes):
     return boxes
 
 
+def supply_on_top(text):
+    """Keep the supply pins' shapes on M8 and M9 only, where the die's grid joins the block."""
+    def trim(found):
+        lines = []
+        keep = True
+        for line in found.group(0).splitlines(keepends=True):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                keep = words[1] in SUPPLY_LAYERS
+            elif words[:1] != ["RECT"]:
+                keep = True
+            if keep:
+                lines.append(line)
+        return "".join(lines)
+    return re.sub(r"^  PIN (\S+)\n(?:(?!^  END \1\n).)*?USE (?:POWER|GROUND).*?^  END \1\n", trim, text,
+                  flags=re.M | re.S)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True, help="the layout tool's abstract")
@@ -153,13 +163,18 @@ def main():
     if missing:
         fail(f"the abstract obstructs no {', '.join(missing)}")
 
-    # Split the L into two rectangles: the part beside the notch and the full-width part above it
+    # Obstruct the L, not the notch
+    # The layout tool's abstract obstructs the die's whole rectangle on every layer. The notch is the routing
+    # blockage that covers every metal layer of the routed DEF. The L is the part beside the notch and the
+    # full-width part above it.
     x0, y0, x1, y1 = read_notch(args.def_path)
     if (y0, x1) != (0.0, width) or not 0 < x0 < width or not 0 < y1 < height:
         fail(f"the notch ({x0}, {y0}) to ({x1}, {y1}) is not the die's south-east corner")
     pieces = [(0.0, 0.0, x0, y1), (0.0, y1, width, height)]
 
     # Open a channel from each notch pin to the notch's edge
+    # The notch pins stand a short gap inside its edges, under the obstruction, so each pin's layer gets a
+    # channel to the edge, as wide as the pin and the layer's spacing on each side.
     channels = notch_channels(signal_pins(text), (x0, y0, x1, y1), layer_spacing(args.tech_lef), args.reach)
     lines = ["  OBS"]
     for layer in OBSTRUCTED:
@@ -169,6 +184,9 @@ def main():
                 lines.append("     RECT  " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in box) + " ;")
     lines.append("  END")
     text = text[:obstruction.start()] + "\n".join(lines) + "\n" + text[obstruction.end():]
+
+    # Keep the supply pins on M8 and M9
+    text = supply_on_top(text)
 
     with open(args.out, "w") as out:
         out.write(text)
