@@ -14,11 +14,10 @@ help:
 	@echo "make views         the hand-off views of both levels"
 	@echo "make checks        scan shift at both levels, four-state, SLVT, flat timing and the top views' read-back"
 	@echo "make power-ratios  idle and quarter-load power against full load; make ir-map after it"
-	@echo "make pictures      the README pictures"
+	@echo "make pictures      the README pictures; make pin-table for the integration notes' pin table"
 	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
 
 # Sign-off of the RTL and testbench
-# Coverage runs beside the bench from RTL freeze on, in about the same four minutes.
 .PHONY: bench-signoff mutants-signoff ci
 bench-signoff:
 	$(SIGNOFF_RUN) signoff/phe_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/phe_top.bench
@@ -41,7 +40,7 @@ SIGNOFF_JOBS ?= 14
 views:
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-final top-views
-	@ls -l build/phe_slice/final build/phe_top/final
+	@ls -l $(BUILD)/phe_slice/final $(BUILD)/phe_top/final
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. Its failures are the next work.
@@ -56,16 +55,22 @@ signoff: views
 
 # Pictures for the README, drawn from the latest placed or routed DEF, and the IR maps made small
 .PHONY: pictures
-PICTURE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) build/phe_slice/final/phe_slice.lef
+PICTURE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS) $(BUILD)/phe_slice/final/phe_slice.lef
 pictures:
-	python3 scripts/layout_picture.py --def build/phe_slice/final/phe_slice.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	python3 scripts/layout_picture.py --def $(BUILD)/phe_slice/final/phe_slice.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/phe_slice.png --width 320
-	python3 scripts/layout_picture.py --def build/phe_top/final/phe_top.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	python3 scripts/layout_picture.py --def $(BUILD)/phe_top/final/phe_top.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/phe_top.png --width 480
 	for rail in VDD VSS; do \
-	  test -f build/checks/ir_map/ir_map_$$rail.png || { echo "no IR map of $$rail: run make ir-map first"; exit 1; }; \
-	  convert build/checks/ir_map/ir_map_$$rail.png -resize 360x doc/images/ir_map_$$rail.png; \
+	  test -f $(BUILD)/checks/ir_map/ir_map_$$rail.png || { echo "no IR map of $$rail: run make ir-map first"; exit 1; }; \
+	  convert $(BUILD)/checks/ir_map/ir_map_$$rail.png -resize 360x doc/images/ir_map_$$rail.png; \
 	done
+
+# Pin table of the integration notes, from the top's hand-off LEF of the run named
+.PHONY: pin-table
+PIN_TABLE_RUN ?= T19
+pin-table:
+	python3 scripts/top_pin_table.py --lef $(BUILD)/phe_top/final/phe_top.lef --out doc/top_pins.inc --run $(PIN_TABLE_RUN)
 
 include tools/tools.mk
 -include flow/slice/slice.mk
