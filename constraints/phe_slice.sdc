@@ -1,6 +1,6 @@
 # Slice partition constraints
 
-# Select mode
+# Select the mode
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -9,7 +9,7 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode func
 }
 if {$mode ni {func shift}} {
-  error "unknown mode $mode"
+  error "phe_slice.sdc: unknown mode $mode"
 }
 
 # Clock mclk

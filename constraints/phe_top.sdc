@@ -28,7 +28,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set crossing_bound 1111
 
 # Hold the test inputs
-# Scan enable and scan mode are held at 1 in shift and at 0 in func, so each mode times only its own paths.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en scan_mode}]
 
 # Loads and drivers
@@ -85,7 +84,7 @@ if {$mode eq "func"} {
   set_port_budget $mclk_outside {mc_*} 20 600 0 600
 
   # Scan ports outside shift
-  # The chains carry no data in func; this budget only keeps every port constrained.
+  # The chains carry no data in func, and this budget only keeps every port constrained.
   set_port_budget $mclk_outside $mclk_chains 20 400 0 400
   set_port_budget $rclk_outside $rclk_chains 20 400 0 400
 
@@ -113,16 +112,17 @@ if {$mode eq "func"} {
 
 # Register handshake crossings
 # mclk and rclk are asynchronous. The only paths between them are the request and acknowledge levels
-# into their synchronizers and the address and data that the handshake holds stable.
+# into their synchronizers and the address and data that the handshake holds stable, so each crossing is
+# bounded by one mclk period from launch and takes no hold check.
 
-# Bound the request level, address and data into mclk by one mclk period from launch.
+# Bound the crossings into mclk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks mclk]
 
-# Bound the acknowledge level and read data into rclk by one mclk period from launch.
+# Bound the crossings into rclk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks rclk]
 
-# Skip hold into mclk, which the synchronizer and the held address and data cover.
+# Skip hold into mclk
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks mclk]
 
-# Skip hold into rclk, which the synchronizer and the held read data cover.
+# Skip hold into rclk
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]

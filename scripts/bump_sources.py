@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Bump feed points of the top's supply mesh
-
-Writes the [power] sources of signoff/phe_top.toml: bumps on a square grid over the die, VDD and VSS
-alternating like a checkerboard, each feeding every top-layer strap of its net whose centre line lies
-under the pad, at points every --step um along the part of the strap that the pad covers. Bumps whose
-centre has no strap of their net under them (the notch) are left out.
-"""
+"""Bump feed points of the top's supply mesh"""
 
 import argparse
 import re
@@ -69,6 +63,8 @@ def main():
             sys.exit(f"bump_sources: no {args.layer} stripes of {net} in {args.def_path}")
 
     # Collect the feed points bump by bump
+    # VDD and VSS alternate like a checkerboard. A bump feeds every strap of its net whose centre line lies
+    # under the pad, and a bump with no strap of its net under it (over the notch) is left out.
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
     columns = int(args.die[0] // args.pitch + (1 if args.die[0] % args.pitch >= args.pitch / 2 else 0))

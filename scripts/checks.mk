@@ -1,4 +1,4 @@
-# Project checks: scan shift, four-state reset and SLVT share
+# Project checks
 
 CHECKS_BUILD = $(BUILD)/checks
 

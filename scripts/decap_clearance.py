@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""List the decap cells of a routed DEF that lie under a signal wire.
-
-A decap cell carries metal-1 shapes of its own. A signal wire on metal 1 or
-metal 2 over it gains coupling capacitance to them, which the layout's
-timing did not have before the fill. The finishing stage reads this list and
-puts plain fillers in place of the cells named.
-
-usage: decap_clearance.py ROUTED.def OUT.txt --lef CELLS.lef ... [--nets NETS.txt] [--layers M1,M2]
-
-With --nets, only the wires of the nets listed there (one a line) count.
-Writes one instance name a line, and prints how many decap cells it read and
-how many it lists. Fails on a DEF with no decap cell, on a listed net that the
-DEF does not hold, on a DEF with no routed wire on the layers asked for when
-no net list narrows it, and on a routing line it cannot read.
-"""
+"""Decap cells under signal wires"""
 import argparse
 import bisect
 import collections
@@ -129,6 +115,9 @@ def main():
     for strip, rects in strips.items():
         rects.sort()
         index[strip] = ([rect[0] for rect in rects], rects, max(rect[2] - rect[0] for rect in rects))
+    # List the decap cells under a wire
+    # A wire on M1 or M2 over a decap cell couples to the cell's own M1 shapes, which the layout's timing did
+    # not have before the fill. The finishing stage puts plain fillers in place of the cells listed.
     listed = []
     for name, master, x, y in decaps:
         if master not in sizes:

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-# Placement picture from a DEF
-"""Draw a placed DEF as a PNG: hardened blocks and macros as filled boxes,
-standard cells as a density map, placement blockages in grey."""
+"""Layout picture from a DEF"""
 
 import argparse
 import re

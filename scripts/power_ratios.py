@@ -1,3 +1,4 @@
+#!/usr/bin/env python3
 """Power ratios of the routed slices and top"""
 
 import argparse

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""The top's timing views read back against the routed layout's port timing.
-
-wrapper: writes a netlist module phe_top_model with the routed top's ports and
-one instance of phe_top, so that the Liberty view can be timed alone.
-
-compare: reads the port figures of the sessions of scripts/view_timing.tcl
-(flat, view and model, one corner each) and writes the differences. For each
-input the setup and hold that the port asks for at the clock's edge on its
-port; for each output the latest and earliest arrival after that edge. The
-model is optimistic where it asks for less setup or hold than the flat timing
-or gives a later earliest or an earlier latest arrival. The check fails on a
-missing or failed session, an unread line, ports that differ between the
-sessions, a port timed by one and not the other, or a model more optimistic
-than the bound at any port and corner, unless that port, corner and kind
-stand in the list of known differences (--known) with a limit that the
-optimism does not pass.
-"""
+"""Top timing views against port timing"""
 
 import argparse
 import re
@@ -95,6 +79,8 @@ def kinds_of(direction, values):
     return {"latest": values[0], "earliest": values[1]}
 
 
+# The model is optimistic where it asks for less setup or hold than flat timing, or gives a later earliest
+# or an earlier latest arrival.
 def optimism(kind, model, flat):
     """How much the model promises beyond the flat timing, in ps."""
     if kind in ("setup", "hold", "latest"):
@@ -123,6 +109,7 @@ def read_known(path):
 def compare(args):
     out = Path(args.out)
     corners = args.corners.split()
+    # A difference beyond the bound fails unless the list of known differences holds it with a larger limit
     known = read_known(args.known)
     used = set()
     lines = [f"Port timing of the top's Liberty views against the routed layout (scripts/view_timing.py)",
@@ -194,12 +181,12 @@ def compare(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    make = commands.add_parser("wrapper")
+    make = commands.add_parser("wrapper", help="the top's ports around one instance of its Liberty view")
     make.add_argument("--netlist", required=True)
     make.add_argument("--out", required=True)
-    check = commands.add_parser("compare")
+    check = commands.add_parser("compare", help="the port figures of the flat, view and model sessions compared")
     check.add_argument("--out", required=True)
     check.add_argument("--corners", required=True)
     check.add_argument("--bound", type=float, default=10.0)

@@ -22,7 +22,7 @@ puts [format "%s: before repair, setup %.1f ps at slow, hold %.1f ps at fast, %d
 # Mend the slew misses net by net
 # The routed-timing repair calls the design repair for any slew miss, and that repair also buffers some
 # 5,600 nets into or over the slices for sharper edges, which no limit asks for: the round that routed its
-# 7,500 buffers lost 210 ps of setup and was taken back. Here only the nets that miss a limit on the
+# buffers lost 210 ps of setup and was taken back. Here only the nets that miss a limit on the
 # extraction may change: every other net and cell is held while the design repair runs.
 proc limit_violators {} {
   set report [file join $::reports eco_limit_pins.txt]

@@ -1,8 +1,4 @@
 # Top fill
-#
-# Fills every row gap after the last repair, decap cells first, and lists the nets that
-# come near the slew limit with them in. The finishing stage puts plain fillers in place of the decap cells
-# under those nets' wires (scripts/decap_clearance.py).
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
@@ -73,7 +69,8 @@ write_def $reports/${name}.def
 
 # Nets near the slew limit with the decap cells in
 # A signal wire on metal 1 or 2 over a decap cell couples to the cell's metal 1, which the repair stages did
-# not see. Every pin over 90% of the slow corner's 320 ps limit names its net.
+# not see. Every pin over 90% of the slow corner's 320 ps limit names its net, and the finishing stage puts
+# plain fillers in place of the decap cells under those nets' wires (scripts/decap_clearance.py).
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_layout
 write_spef $reports/${name}.spef

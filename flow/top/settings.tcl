@@ -2,8 +2,8 @@
 
 # Outline
 set channel 12.0
-# The spine was first set by global-route congestion: 120 um left 7.1% of the die over capacity and 140 um
-# 0.3%. With the arm kept free of cells both leave under 80 gcell edges over, and 140 um keeps the placed
+# The spine was first set by global-route congestion: 120 um left 0.7% of the die over capacity (T3) and
+# 140 um 0.3% (T8). With the arm kept free of cells both leave under 80 gcell edges over, and 140 um keeps the placed
 # timing (120 um: -120 ps).
 set spine_height 140.0
 set arm_width 20.0
@@ -25,7 +25,7 @@ set die_grid 2.16
 set tap_distance 25
 
 # Routing layers
-# Slices own M1 to M6 over their area, so the top crosses them on M7 alone; M8 and M9 carry the supply.
+# Slices own M1 to M6 over their area, so the top crosses them on M7 alone, and M8 and M9 carry the supply.
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
@@ -56,7 +56,7 @@ set cell_padding 1
 set repeater_distance 250
 
 # Scan
-# The slices' chains pass through the top on scan_in and scan_out 0 to 31; the top's own mclk flops take
+# The slices' chains pass through the top on scan_in and scan_out 0 to 31. The top's own mclk flops take
 # chains 32 to 39 and its rclk flops chain 40.
 set mclk_chain_numbers {32 33 34 35 36 37 38 39}
 set rclk_chain_number 40
@@ -73,7 +73,7 @@ set clock_leaf_fanout 16
 set clock_max_skew 30
 
 # Timing repair after the trees
-# Hold keeps 10 ps in hand for flat timing across the slices' edges; repair keeps 5% of each slew and
+# Hold keeps 10 ps in hand for flat timing across the slices' edges. Repair keeps 5% of each slew and
 # capacitance limit, since sign-off's extraction reads slews about 1% above the router's.
 set setup_margin 10
 set hold_margin 10
@@ -96,7 +96,7 @@ set route_seconds 900
 
 # Repair on the routed layout
 # Sign-off read setup 15 ps below this stage's own extraction in run T15 (+17.2 against +32.2 ps on the
-# same path), so setup aims 25 ps above the clock here; hold keeps a small margin in both modes. The input
+# same path), so setup aims 25 ps above the clock here, and hold keeps a small margin in both modes. The input
 # ports' hold in shift (no minimum delay) is read 10 to 15 ps worse by sign-off and by flat timing than
 # here (run T15: +4.2 ps at TT, -2.7 ps flat at FF, against +10.3 ps here), since their budget counts from
 # a reference register that each picks a little differently, so those paths alone keep 20 ps more.

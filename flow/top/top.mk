@@ -129,8 +129,7 @@ $(TOP_BUILD)/4_congestion.odb: $(TOP_PLACED) flow/top/congestion.tcl $(TOP_COMMO
 top-check: $(TOP_PLACED)
 	scripts/check_top_floorplan --def $(TOP_BUILD)/placed.def --settings $(TOP_SETTINGS) --slice-lef $(SLICE_VIEW_LEF)
 
-# Early sign-off on the synthesized netlist (what CI builds of the top), with the
-# slice's trial views; and on the placed DEF
+# Early sign-off of the synthesized top and the placed DEF
 top-early: $(TOP_NETLIST) $(SLICE_VIEW_LEF) $(SLICE_VIEW_FAST_LIB) $(SLICE_VIEW_TYPICAL_LIB)
 	$(SIGNOFF_RUN) signoff/phe_top.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP_NETLIST) \
 	  --out $(BUILD)/signoff/phe_top.early

@@ -1,28 +1,4 @@
-// White-box checks of the slices' clock gates and memory macros, for the extra bench
-//
-// The checkers are bound into the kit's clock-gate cell and into the memory macro models, so they
-// read only cell and macro pins. Those instances keep their hierarchical names in the RTL and in a
-// flattened netlist alike, and each checker takes its slice from its own instance path. The bench
-// says which slices a run leaves quiet (idle_slices, empty_slices and held_slices of phe_top_tb,
-// and +idle_slices=HEX for slices that a whole run leaves idle).
-//
-// Checked, from the specification (clocking, power, macro collisions) and the RTL's comments:
-//  - an idle slice (no request, no read data, no live entry) has every clock gate closed, its root
-//    gate included, so a unit that holds its busy or a gate enable high without work is seen;
-//  - an idle or empty slice (no request and no live entry, read data for tags that are not out
-//    allowed) asserts no macro enable: a dropped read line is not written into the line macros;
-//  - a slice that holds a live entry keeps its root gate open;
-//  - the history macro, whose two ports share the slice's root clock, returns the word a row held
-//    before the edge when the same edge writes that row, which the ingress's bypass relies on;
-//  - each history write goes to the row that the interface defines for the line address of the
-//    flit it writes (the 7-bit fold of bits 45:3), so a hint's row is the specified one and not
-//    only a consistent relabelling of the 128 rows, which the ports cannot tell apart.
-//
-// Macro read data is captured in the cycle after the read and not relied on to hold after that
-// (specification, entries and memories). The macro models hold their output until the next read,
-// so the extra bench replaces the output of every macro, after each edge of its clock that is not
-// a read, with the inverse of the last word read. A design that used a word later than the cycle
-// after its read would then show the inverted word at the ports, where the bench's model checks it.
+// Clock-gate and macro checks
 
 package phe_gating_pkg;
 
@@ -267,7 +243,9 @@ module phe_history_port_check (
 endmodule
 
 // Read data that does not hold: after each edge of a macro's clock that is not a read, the
-// macro's output becomes the inverse of the word last read, until the next read sets it again. The
+// macro's output becomes the inverse of the word last read, until the next read sets it again. A
+// design that used a word later than the cycle after its read would then show the inverted word at
+// the ports, where the bench's model checks it. The
 // read of an edge is sampled as the model samples it, and the output is replaced at the falling
 // edge, after the registers that capture the read data at the rising edge have taken it.
 // One module for each macro type, as each writes its own model's output.
@@ -355,6 +333,10 @@ module phe_history_read_poison (
 
 endmodule
 
+// Bind the checkers
+// They sit in the kit's clock-gate cell and in the macro models, so they read only cell and macro
+// pins, which keep their hierarchical names in the RTL and in a flattened netlist alike. Each takes
+// its slice from its own instance path.
 bind phe_top_tb phe_quiet_monitor u_quiet_monitor ();
 bind ICGx1_ASAP7_75t_L phe_gate_check u_gate_check (.enable(ENA));
 bind fakeram7_64x256 phe_macro_enable_check #(.LINE(1'b1)) u_enable_check (.enable(ce_in));
