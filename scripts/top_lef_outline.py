@@ -7,6 +7,7 @@ import sys
 
 OBSTRUCTED = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
+CLOCKS = ["mclk", "rclk"]
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -187,6 +188,13 @@ def main():
 
     # Keep the supply pins on M8 and M9
     text = supply_on_top(text)
+
+    # Mark the clock ports
+    for clock in CLOCKS:
+        text, count = re.subn(rf"^(  PIN {clock}\n(?:    DIRECTION \S+ ;\n)?    USE )SIGNAL ;", r"\1CLOCK ;", text,
+                              flags=re.M)
+        if count != 1:
+            fail(f"no signal pin {clock} to mark as a clock")
 
     with open(args.out, "w") as out:
         out.write(text)
