@@ -17,10 +17,10 @@ checks`` runs the first five and the LEF check; ``make signoff`` runs them all a
      - Run time
    * - ``make scan-check``
      - Routed slice netlist, else the placed one
-     - About 8 s from clean in run P1, the cell models included
+     - About 8 s from clean in run V1, the cell models included
    * - ``make top-scan-check``
      - Routed top and slice netlists
-     - About 15 s in P1, 10 s of it the build
+     - About 15 s in V1, 10 s of it the build
    * - ``make xcheck``
      - RTL of ``design.json``, macro and clock-gate models of ``sim/``
      - A few seconds
@@ -29,14 +29,14 @@ checks`` runs the first five and the LEF check; ``make signoff`` runs them all a
      - A few seconds
    * - ``make flat-timing``
      - Routed top and slice netlists and SPEF
-     - About 3 minutes for four sessions
+     - Four sessions, one after the other, not timed in a recorded run
    * - ``make power-ratios``
      - Routed top and slice netlists and SPEF, the testbench
-     - About 2 minutes from clean in P1
+     - About 2 minutes from clean in V1
    * - ``make ir-map``
      - Routed top and slice databases, the full-load activity and figures of ``make power-ratios``,
        sign-off's power of both levels
-     - About 2 minutes
+     - Not timed in a recorded run
    * - ``make top-lef-check``
      - The top's hand-off LEF (``make top-views``) and its routed DEF
      - A few seconds
@@ -70,7 +70,7 @@ The check works in two steps:
    ``scan_in``, and compares both with the trace.
 
 It passes when every chain is traced and every chain's simulated length and polarity match the
-netlist. On the current routed slice every chain has 1,131 flops (4,524 in all) and inverts.
+netlist. On the routed slice of run S12 every chain has 1,131 flops (4,524 in all) and inverts.
 
 The check was seen to fail on a netlist in which the scan input of the 500th flop of chain 2
 was tied low. Make that netlist and run the check on it with::
@@ -90,7 +90,7 @@ the routed slice netlist inside. It takes ``build/phe_top/final/phe_top.v`` and
 ``build/phe_slice/final/phe_slice.v`` and copies both to ``build/checks/top_scan/`` before
 reading them. Give other files with ``TOP_SCAN_NETLIST=FILE`` and
 ``TOP_SCAN_SLICE_NETLIST=FILE``. A missing netlist fails the check. Its build took 10 seconds
-and the whole check 15 seconds in run P1 (``tools/README.rst``).
+and the whole check 15 seconds in run V1 (``tools/README.rst``).
 
 The two steps are those of the slice check:
 
@@ -134,10 +134,8 @@ On the routed top of run T14b every chain passes:
      - 55
      - inverting
 
-The simulation build reads about 184,000 cell instances. With ``CHECK_THREADS=4`` it took 11.5
-minutes: 9 minutes of conversion, mostly on one thread, and 2.5 minutes of compilation. Its
-largest process used 3.5 GB. The shift itself runs in under a second. The build is skipped when
-neither netlist has changed since the last run.
+The simulation build reads about 184,000 cell instances. The shift itself runs in under a
+second. The build is skipped when neither netlist has changed since the last run.
 
 ``make top-scan-check-broken`` shows that the check fails on a broken chain. It ties low the
 scan input of the 500th flop of chain 37 in a copy of the top netlist
@@ -190,8 +188,8 @@ the run has no read, fewer than 8 responses or no return beat, because the data 
 then have nothing to judge. It also fails when the outputs are already known before any reset
 has acted, which would mean that the run did not start from X.
 
-On the current RTL the run sees 8 reads, 8 responses (8 hits) and 16 return beats, with no
-unknown output.
+On the RTL frozen at commit ``1706ca5`` the run sees 8 reads, 8 responses (8 hits) and 16
+return beats, with no unknown output.
 
 To check another copy of the RTL, give its folder with ``XCHECK_ROOT=FOLDER``. The check was
 seen to fail on a copy in which the reset of the return merge's reservation count was removed::
@@ -236,33 +234,8 @@ A level with none of its files fails the check. With both levels read, the check
 share of the whole block, each slice counted once for every instance in the top, and holds it
 to the same limit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 14 14 22
-
-   * - Level
-     - File
-     - Cells
-     - SLVT
-     - Share
-   * - ``phe_slice``
-     - routed netlist
-     - 25,493
-     - 2,905
-     - 11.4%
-   * - ``phe_top``
-     - synthesized netlist
-     - 34,539
-     - 2,005
-     - 5.8%
-   * - Block
-     - eight slices and the top
-     - 238,483
-     - 25,245
-     - 10.6%
-
-The placed DEF of the top, read on its own, gives 66,411 cells with 6.0% SLVT, and leaves out
-7,736 tap cells.
+On the routed slice of run S12 and the routed top of run T19 the check gives 10.5% at the slice,
+13.5% at the top and 11.2% for the whole block.
 
 The check was seen to fail on ``tests/cases/slvt_over_limit.v``, a small netlist with 10 counted
 cells of which 3 are SLVT (30.0%), beside 4 tap cells and a macro that are left out::
@@ -322,9 +295,9 @@ Run it with::
 
    make power-ratios
 
-It builds the simulation once (31 seconds on 3 cores in run P1), then runs the three simulations
-(23 to 52 seconds each in P1) and the power analyses (about 30 seconds a workload) side by side,
-using ``POWER_THREADS`` (3) processes. A clean run took 2 minutes in P1. Later calls build again
+It builds the simulation once (31 seconds on 3 cores in run V1), then runs the three simulations
+(23 to 52 seconds each in V1) and the power analyses (about 30 seconds a workload) side by side,
+using ``POWER_THREADS`` (3) processes. A clean run took 2 minutes in V1. Later calls build again
 only when a netlist, the testbench or the RTL changed. Give another routed top with ``POWER_TOP_FINAL=FOLDER`` (the folder holds
 ``phe_top.v`` and ``phe_top.spef``), another routed slice with ``POWER_NETLIST=FILE
 POWER_SPEF=FILE POWER_SLICE_LIB=FILE``, and another output folder with ``POWER_OUT=FOLDER``.
@@ -651,7 +624,7 @@ The routed files are copied to ``build/checks/flat_timing/input/`` first, so a l
 rewrites them meanwhile cannot mix two versions between sessions.
 
 The slice's constraints carry no false, multicycle or bounded paths, so no exception has to be
-moved to the slice instances; the check stops if one appears there. It carries over the slice's
+moved to the slice instances. The check stops if one appears there. It carries over the slice's
 10% derate of the memory macros, which have a typical view only. The 5% derates and the
 uncertainties are those of the top's constraints, which match the slice's.
 
@@ -663,7 +636,8 @@ nearest the top's mean; ``FLAT_PORT_REFERENCE=flat`` keeps the mean over both le
 
 Every driver must have parasitics. A driver whose output has no net or no load (unused adder
 carries, unused read bits of the macros) has nothing to time and is listed in
-``unannotated.txt`` but allowed; any other, or a partly annotated one, fails the check.
+``unannotated.txt`` but allowed. Any other driver without parasitics, or a partly annotated one,
+fails the check.
 
 For each corner and mode the check gives setup and hold WNS, TNS and the number of failing
 endpoints for each path group, the five worst paths of each kind and the five worst across a
@@ -688,8 +662,7 @@ It reads ``build/phe_top/final`` and ``build/phe_slice/final`` by default. Give 
 ``FLAT_TOP_FINAL=FOLDER`` (or each file with ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
 ``FLAT_SLICE_NETLIST``, ``FLAT_SLICE_SPEF``), another output folder with ``FLAT_OUT=FOLDER``, and
 the top's view-based figures to compare with ``FLAT_VIEW_SUMMARY=FILE`` (by default the top's
-``reports/finish_summary.txt`` beside its final folder). A session takes about 40 seconds and
-1.6 GB.
+``reports/finish_summary.txt`` beside its final folder).
 
 Top LEF
 -------

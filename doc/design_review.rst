@@ -8,15 +8,15 @@ and reported only faults that it could show with a failing case. Rows R1 to R11 
 those findings. Rows N1 to N5 are further failing cases, whose fixes changed the
 architecture with the ordering rule in the steering, rule H, ``ret_stale``, the wider
 root clock enable and synchronous reset assertion. Those changes were read again in the
-same way, and rows C1 to C5 are what that reading found. Rows B1 to B5 are faults that
+same way, and rows C1 to C5 are what that reading found. Rows B1 to B8 are faults that
 building the design showed, each found by the run that the row names.
 
 The fixes are part of :doc:`specification` and :doc:`interface`. A test is named as a
 testbench run (``+test=NAME``), as the protocol models (``make model``, see
 :doc:`protocol_model`), as the four-state check (``make xcheck``, see :doc:`checks`) or
 as a layout run recorded in ``runs/`` (S for the slice, T for the top).
-All ten testbench runs pass in Verilator. Every named test passes unless its row says
-"listed miss", which gives what still fails or has not run.
+All eleven testbench runs pass in the simulator and in Verilator. Every named test passes
+unless its row says "listed miss", which gives what still fails or has not run.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,9 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
      - A demand read wins. A colliding fill waits, and only a second fill during that
        wait takes the port. With the notice on ``rd_next`` (B4) one waiting fill leaves
        the hit at 7 cycles, and a read that a second fill displaces gives cycle 8.
-     - ``+test=latency`` and ``+test=workload`` (worst hit 7 cycles), ``+test=collide``
-       (one and two fills around a hit), ``make model`` (``pipeline_held_return_request``).
-       Listed miss: bench case for one waiting fill, to be added.
+     - ``+test=latency`` (one and then two fills at every offset around a hit) and
+       ``+test=workload`` (worst hit 7 cycles), ``+test=collide`` (one and two fills around a
+       hit), ``make model`` (``pipeline_held_return_request``).
    * - R7
      - After a lone ``mrst_n`` in mid-traffic an entry is reallocated, the old read for
        its tag returns first, and a demand for the new line gets old data. Credits owed
@@ -171,7 +171,7 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
      - Assertion is synchronized too, by the same two flops as release, and a reset
        lasts at least 4 cycles.
      - ``+test=mrst``, ``+test=rrst``, sign-off crossing check of the slice (sign-off
-       of S8). Listed miss: the crossing check of the top has not run yet.
+       of S8) and of the top (sign-off of T15d and T19)
    * - C1
      - A demand held in steering and a snoop for its line accepted later can be steered
        in one cycle, and are then matched snoop first, against port order.
@@ -249,8 +249,8 @@ All ten testbench runs pass in Verilator. Every named test passes unless its row
        arriving. One waiting fill then leaves the first beat in cycle 7, and a displaced
        read gives cycle 8.
      - ``make model`` (``pipeline_early_return_request``,
-       ``pipeline_held_return_request``, ``pipeline_three``). Listed miss: bench case for
-       one waiting fill, to be added.
+       ``pipeline_held_return_request``, ``pipeline_three``), ``+test=latency`` (one and two
+       fills at every offset around a hit)
    * - B5
      - The kit's abstract of ``fakeregfile_128x64`` starts its supply bars 48 nm from
        the macro edge, too close to its pins. Detailed routing of the slice stopped at

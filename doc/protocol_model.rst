@@ -270,7 +270,7 @@ testbench run that must cover it.
        low. In cycle 3 the line is read and the fill for entry 1 only waits, but a
        ``ret_req`` held back for any waiting fill is low, so the first beat would leave a
        cycle late (cycle 8 at the ports).
-     - ``collide`` (bench case for one waiting fill, to be added)
+     - ``latency``, ``collide``
 
 The runs ``workload`` and ``random`` must keep the assertions that every demand gets exactly
 one response, every hit exactly one line return and every read its data, which are the
