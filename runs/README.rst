@@ -1,12 +1,16 @@
 Runs
 ====
 
-Every layout run that decided something has a record in this folder. The table lists them all, failed
-ones too. Figures are at the slow corner (ASAP7 SS, 0.63 V, 100 C) with 5% derates on cells and nets and
+Every layout run that decided something has a record in this folder, and the table lists those runs,
+failed ones too. Runs T6 and T8 are described only in runs/top_spine.rst and doc/specification.rst. Run P1
+is the power ratios and IR map on the layouts of S12 and T18, and run P2 is the same checks on S12 and
+T19 (doc/checks.rst). Runs V0 and V1 compare the two simulators (tools/README.rst).
+
+Figures are at the slow corner (ASAP7 SS, 0.63 V, 100 C) with 5% derates on cells and nets and
 the specification's uncertainty (33 ps setup, 8 ps hold), ideal clocks before the clock tree, and
 propagated clocks after it. Slices have ENTRIES = 32 from run S5 on. Overflow is global-route overflow in
-tracks. DRC is the router's marker count. Area is standard-cell area in um2 (without macros, taps and
-fill) and, for a slice, the utilization over the core.
+tracks, or in gcell edges where the row says so. DRC is the router's marker count. Area is standard-cell
+area in um2 (without macros, taps and fill) and, for a slice, the utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +177,15 @@ fill) and, for a slice, the utilization over the core.
      -
      -
      - :doc:`top_spine`
+   * - T6
+     - top, global route (T5's spine, 20% more wire than T5, 8.6% of the die over capacity)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_spine`
    * - T7
      - top, global route (spine 120 um, register stage)
      - -423
@@ -182,6 +195,15 @@ fill) and, for a slice, the utilization over the core.
      -
      -
      - :doc:`top_steering`
+   * - T8
+     - top, global route (spine 140 um, 0.3% of the die over capacity)
+     - -
+     - -
+     - -
+     - 1,361
+     - -
+     - -
+     - doc/specification.rst
    * - T9
      - top, global route (spine 140 um)
      - -250

@@ -66,7 +66,7 @@ Its figures are recorded in ``runs/signoff.csv``.
 Run S13: S12 rebuilt from a clean checkout
 ------------------------------------------
 
-With the build folder lost between sessions, ``make slice-final slice-views`` rebuilt the slice from a clean
+With no build folder left from the earlier runs, ``make slice-final slice-views`` rebuilt the slice from a clean
 checkout of ``8b9a7dc`` (flow of ``685c9e1``, four threads a stage, about 12 minutes to GDS and views). Its
 stage figures equal S12's: 3,805.3 um2 of cells, 21,028 logic cells, setup +25.6 ps at SS and hold +8.9 ps
 at FF in the flow's final report. The whole run on it (``signoff run signoff/phe_slice.toml --record -j 8``,

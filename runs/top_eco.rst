@@ -184,8 +184,8 @@ about 10 ps below the flow's extraction. The run reads its list of open items on
 rows that stood then for drc and lvs fail those checks although nothing else in them failed; this run
 cannot give SIGNOFF PASS, and a further whole run with the emptied list is needed.
 
-The session that ran it ended before the run did: routing, IR, clocks, sdc, constrained, exceptions and
-levels were not reported.
+The run was stopped before it ended, so routing, IR, clocks, sdc, constrained, exceptions and levels
+were not reported.
 
 Routing check of T15d (R1)
 --------------------------
@@ -246,11 +246,11 @@ A ``make route-check`` target kept the router's whole-die reading of both levels
 run. It ran the same checker that sign-off's routing check runs, so it was taken out of ``make checks``
 and of the repository; this record stays as the diagnosis of the marks.
 
-An OpenROAD detailed route over the routed DEF, given the router's guides, was tried as a repair in the
-same session: it assigned tracks to every net again and stopped in its first iteration on pins without
-access points (DRT-1231), so it was given up.
+An OpenROAD detailed route over the routed DEF, given the router's guides, was also tried as a repair. It assigned
+tracks to every net again and stopped in its first iteration on pins without access points (DRT-1231), so
+it was given up.
 
-Whole runs on T15d, second session
+Whole runs on T15d, second attempt
 ----------------------------------
 
 Two more whole runs of ``signoff run signoff/phe_top.toml --record`` were started on the unchanged
@@ -266,19 +266,18 @@ layout of T15d, and neither reached its verdict:
 - The second (``-j 10``, from 07:57, with an empty list) had passed lock, design, size, structure,
   bench, coverage, equiv, gatesim (20 of 20), rtl, placement, mutants, grid and lvs when it was
   stopped at 08:58. Its two constraint audits, which run one after the other for about an hour each
-  after every corner's timing, had not begun, so it could not end within the session.
+  after every corner's timing, had not begun, so it could not end in the time left.
 
 Run R2 then started the checks that no whole run had reported, on the same layout, with the testbench
 of ``d8d8cab`` (``--only routing,ir,clocks,levels,power,sdc,constrained,exceptions -j 14``, from 08:58).
 Sign-off ran its six timing sessions one after another, about 9 minutes each, and then the strips of its
-routing check; at 10:11 it had reported no check, and it was stopped with the session. A whole run of
-the top therefore takes about four hours on this machine, most of it in sessions that run one at a
-time, and has to start at the beginning of a session.
+routing check; at 10:11 it had reported no check, and it was stopped. A whole run of the top therefore
+takes about four hours on this machine, most of it in timing sessions that run one at a time.
 
 Run T16: T15d rebuilt, and its whole sign-off run
 -------------------------------------------------
 
-With the build folder lost between sessions, ``make slice-final slice-views`` and then ``make top-final``
+With no build folder left from the earlier runs, ``make slice-final slice-views`` and then ``make top-final``
 rebuilt both levels from a clean checkout of ``8b9a7dc`` (four threads a stage; the top took 25 minutes
 from synthesis to GDS on this machine). The top's stage figures equal T15d's: 35,777 synthesized cells,
 setup +25.8 ps at SS and hold +27.6 ps at FF in the flow's final report, 10,720.6 um2 of cells and 70,303

@@ -32,9 +32,7 @@ slice's S11 views.
      - -69.7
 
 Detailed routing was bounded at 15 minutes. It left 313,613 markers after the first pass and 241,003 after
-the second, then stopped::
-
-  DRT-9984: 68,439 nets met in far more places than rounds can part
+the second, then stopped because 68,439 nets still met in more places than further rounds could part.
 
 By kind the markers were 117,449 shorts, 58,958 end-of-line keep-outs and 24,063 cut spacings; by layer 66,320
 on M2, 37,199 on M6, 35,692 on M4 and 34,241 on M3. They lie in the spine between x = 160 and 360 um and y =

@@ -45,5 +45,6 @@ start one halo above its edge. The north row was moved flush with the die's nort
 strip above it held the worst gcells (205% in T6).
 
 The spine is 140 um from T9 on. The wire demand follows the steering RTL closely (T5 to T6: 20% more wire
-and 8.6% of the die over capacity at the same spine), so the height is to be checked again once the RTL is
-frozen.
+and 8.6% of the die over capacity at the same spine), so the height was checked again once the notch arm was
+closed to cells (run T11). A trial at 120 um then missed timing, and the spine stays at 140 um
+(doc/specification.rst).
