@@ -44,12 +44,14 @@ views:
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. Its failures are the next work.
-# The sign-off runs apply the release bars, under which nothing may be open;
-# make signoff SIGNOFF_BARS= applies the plain ones.
+# The sign-off runs apply the release bars, under which nothing may be open and every figure must equal
+# the record in runs/signoff.csv. make signoff SIGNOFF_BARS= applies the plain bars and writes the figures
+# to the record instead, since a release run may not write it.
 SIGNOFF_BARS ?= --release
+SIGNOFF_RECORD = $(if $(SIGNOFF_BARS),,--record)
 signoff: views
-	$(SIGNOFF_RUN) signoff/phe_slice.toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_slice
-	$(SIGNOFF_RUN) signoff/phe_top.toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_top
+	$(SIGNOFF_RUN) signoff/phe_slice.toml $(SIGNOFF_BARS) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_slice
+	$(SIGNOFF_RUN) signoff/phe_top.toml $(SIGNOFF_BARS) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/phe_top
 	$(MAKE) checks power-ratios
 	$(MAKE) ir-map
 
