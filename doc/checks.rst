@@ -6,7 +6,8 @@ flavours, time the two levels flat, or measure power ratios and IR drop at the s
 load, so short checks of the project cover these. Each is a make target, prints its progress,
 and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
 failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
-checks`` runs the first five and the LEF check; ``make signoff`` runs them all after the layouts.
+checks`` runs the first five, the LEF check and the views' timing; ``make signoff`` runs them all after
+the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,12 @@ checks`` runs the first five and the LEF check; ``make signoff`` runs them all a
        sign-off's power of both levels
      - Not timed in a recorded run
    * - ``make top-lef-check``
-     - The top's hand-off LEF (``make top-views``) and its routed DEF
-     - A few seconds
+     - The top's hand-off LEF (``make top-views``), its routed DEF and the technology LEF
+     - About 2 minutes on T19's layout
+   * - ``make view-timing``
+     - The top's Liberty views and the views' constraints (``make top-views``), the routed top and
+       slice netlists and SPEF, the slice's Liberty views
+     - Nine sessions, about 2 minutes on T19's layout
 
 The checks read build outputs but never start a stage of the layout flow. Build the netlists
 first (``make slice-place``, ``make top-place`` or later stages).
@@ -668,13 +673,47 @@ Top LEF
 -------
 
 ``make top-lef-check`` reads the top's hand-off LEF back against its routed DEF
-(``scripts/check_top_lef.py``). The LEF's size must equal the die area, every pin must have the same
-shapes on the same layers as in the DEF, no obstruction may lie over the notch, and M8 and M9 may carry
-no obstruction. A pin of another orientation than N, or a pin or blockage line that it cannot read,
-fails it. On T19's views it passes: 496.8 x 492.48 um, 2,487 pins with 5,218 shapes, obstructions on 13
-layers, the notch from (261.792, 0) to (496.8, 237.6) um.
+(``scripts/check_top_lef.py``). The LEF's size must equal the die area, every signal pin must have
+the same shapes on the same layers as in the DEF, and the supply pins the DEF's shapes on M8 and M9
+with none lower. No obstruction may lie over the notch or on M8 and M9. Every signal pin must touch
+the outline, or have a channel on its layer to the notch's edge, as wide as the pin with the layer's
+spacing on each side, that no obstruction of the LEF and no wire or via of another net in the DEF
+enters. A via is taken as a square of twice the layer's width around its point. A pin of another
+orientation than N, or a pin, blockage or route line that it cannot read, fails it. In run REL1 it
+passes: 496.8 x 492.48 um, 2,487 pins, obstructions on 13 layers, the notch from (261.792, 0) to
+(496.8, 237.6) um, and 582 channels against 686,175 routed shapes on M4 and M5.
 
 ``make top-lef-check-broken`` moves the first pin shape of a copy of the LEF by two tracks and passes
-only when the check then fails. The layout tool's own abstract, which obstructs the die's whole rectangle
-on every layer, fails it with 18 differences.
+only when the check then fails. ``make top-lef-check-channels-broken`` runs the check with a copy of the
+technology LEF whose M4 and M5 spacings are 0.3 um, and passes only when the check then finds other
+nets' wires in the channels. On T19's layout both fail the check as they should. The layout tool's own
+abstract, which obstructs the die's whole rectangle on every layer and has supply shapes down to M1,
+fails it at every notch pin.
 
+Top views' timing
+-----------------
+
+``make view-timing`` reads the top's Liberty views back against the routed layout
+(``scripts/view_timing.mk``). At each corner it times the top three ways in sessions of its own: flat,
+with both netlists and the parasitics of every slice; with the slice's Liberty view, as the top's views
+are written; and as the top's own Liberty view alone, in a wrapper of the same ports
+(``scripts/view_timing.py wrapper``). Each session reads the views' constraints, replaces every port
+budget by a zero delay at the clock port and sets no uncertainty. It then writes for each input the
+setup and hold that it asks for, and for each output the latest and earliest arrival. The flat and
+slice-view sessions add the macros' 10% derate, as the slice's constraints do.
+
+The check fails on a session that does not end cleanly, an unread line, ports or timed ports that differ
+between the sessions, or a view that promises more than 10 ps beyond flat timing at any port and corner.
+A difference beyond that bound passes only when ``scripts/view_timing_known.txt`` lists it, with its
+reason and a limit it does not pass, and a listed difference that is not seen fails too. The list holds
+one entry: at the slow corner, ``hint_valid[1]`` asks 20.3 ps less setup in the view than its flat worst
+path, which runs through a full adder's carry output into its own sum output. Its cause in the view
+writer was not traced.
+
+In run REL1 the view agrees with flat timing within 3.1 ps at every other port and corner but two,
+``hint_valid[1]`` at the typical corner (6.4 ps) and ``snp_valid[7]`` at the slow one (8.5 ps), both
+under the bound (2,455 timed ports at each corner, 24 untimed in every session). The slice's view agrees
+within 2.7 ps.
+``make view-timing-broken`` times the slow view as the fast one, the trap of views written with several
+corners loaded, and passes only when the check then fails. On T19's views it fails with 143.4 ps of
+setup, 45.2 ps of hold and 409.8 ps of earliest arrival promised beyond flat timing.

@@ -10,3 +10,4 @@ Luanda-PHE
    design_review
    integration
    checks
+   release

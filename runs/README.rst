@@ -438,3 +438,12 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - -
      - -
      - :doc:`top_closure`
+   * - REL1
+     - release 1.0: ``make signoff`` from a clean clone of ``c9344ec``, both levels rebuilt (the layout of S14 and T19, byte for byte), sign-off with the release bars: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); own checks, power ratios and IR map pass
+     - +29.1 (sign-off)
+     - 0
+     - +9.6 fast (sign-off)
+     - 9
+     - 0
+     - 9,791
+     - :doc:`release`

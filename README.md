@@ -7,40 +7,37 @@ home agent demands it, a snoop or writeback removes it, or it times out. The blo
 as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside one hardened, L-shaped top
 (`phe_top`), notched at its south-east corner around the channel's memory controller.
 
-![The routed top (run T19): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
+![The routed top (run REL1): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
 
-*The top after routing (run T19), drawn by `make pictures`: slices in blue, the top's cells by density,
-placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
+*The top after routing (run REL1, the same layout as T19), drawn by `make pictures`: slices in blue, the top's
+cells by density, placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
 
-**Status: signed off at both levels, from a clean checkout.** The RTL is frozen at commit `1706ca5`.
-`make signoff` on a clean clone of commit `bd31b22` built both levels from the RTL and ran the sign-off
-command on each: the slice passes (SIGNOFF PASS, 28 checks, run S14, the layout of S12 built again) and
-so does the top (SIGNOFF PASS, 29 checks, run T19). T19 draws the whole M8 and M9 mesh in the floorplan's grid,
-repairs hold on the extraction rather than on the global-route estimates, and keeps the extra shift hold
-margin on the input ports alone (19,539 hold buffers in T18, 11,147 in T19). The figures below come from
-S12 and S14 (the slice, flow of commit `685c9e1`) and T19 (the top, flow of commit `bd31b22`; the
-project's own checks on the same layout at `057a0e1`); each names its run, and the records are in
-[runs/](runs/README.rst). Items that stay open are listed below; none is a sign-off miss.
+**Release 1.0** ([doc/release.rst](doc/release.rst)). `make signoff` on a clean clone of commit `c9344ec`
+(run REL1) built both levels from the RTL, wrote the hand-off views of both, passed the sign-off command
+with the release bars at both levels (slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks),
+and passed the project's own checks, the power ratios and the IR map on the same layouts. The figures below
+come from REL1 unless another run is named, and the records are in [runs/](runs/README.rst). How to place,
+connect and time the block is in [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top +29.1 ps (sign-off); flat across both levels +24.7 ps | S14, T19 |
-| Hold at FF | met | slice +8.3 ps (sign-off); top +9.6 ps (sign-off); flat +9.4 ps | S14, T19 |
-| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top setup +382.3 ps, hold +9.6 ps (sign-off); flat hold +9.4 ps | S14, T19 |
-| Scan chains | stitched, shifted | slice 4 chains of 1,131 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check` on S12, T19 |
+| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +23.6 ps (sign-off); top +29.1 ps (sign-off); flat across both levels +24.7 ps | REL1 |
+| Hold at FF | met | slice +8.3 ps (sign-off); top +9.6 ps (sign-off); flat +9.4 ps | REL1 |
+| Scan shift mode (10 ns) | met | slice setup +3,579 ps, hold +8.3 ps (sign-off); top setup +382.3 ps, hold +9.6 ps (sign-off); flat hold +9.4 ps | REL1 |
+| Scan chains | stitched, shifted | slice 4 chains of 1,131 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check`, REL1 |
 | Throughput, full load | 8 hints, 8 demands, 8 snoops, 1 read line and 1 return beat a cycle | 8.000, 8.000, 8.000, 1.000, 1.000 | `+test=workload` |
 | Demand hit to first beat | at most 7 cycles | 7 (also with one fill waiting; 8 when a second fill takes the port) | `+test=latency` |
 | Demand and snoop match with the state update | one cycle | one cycle, response in a fixed cycle 5 | `+test=latency` |
-| SLVT share | at most 28% | slice 10.5%, top 13.5%, whole block 11.2% | `make slvt-check` on S12, T19 |
-| Idle power against full load | at most 15% | 4.9% (standard cells of the eight routed slices and the routed top, 5.3 of 108.3 mW) | `make power-ratios` on S12, T19 |
-| Quarter load against full load | at most 35% | 31.9% (34.5 of 108.3 mW) | `make power-ratios` on S12, T19 |
-| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios` on S12, T19 |
-| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.21%, VSS 1.25% at 1.25 times a full load of 313.6 mW (top and slice added, 20 um bumps); sign-off at full load: slice 0.267% (limit 0.6%), top 1.23% on VDD and 1.12% on VSS (limit 1.8%) | `make ir-map` on S12, T19 (run P2); sign-off S14, T19 |
-| Sign-off of the slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (mutants, coverage 100%, the die-area goal); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | S14, M2 |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, ir, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, goals, power 312.0 mW), from a clean checkout | T19 |
+| SLVT share | at most 28% | slice 10.5%, top 13.5%, whole block 11.2% | `make slvt-check`, REL1 |
+| Idle power against full load | at most 15% | 4.9% (standard cells of the eight routed slices and the routed top, 5.3 of 108.3 mW) | `make power-ratios`, REL1 |
+| Quarter load against full load | at most 35% | 31.9% (34.5 of 108.3 mW) | `make power-ratios`, REL1 |
+| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios`, REL1 |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.21%, VSS 1.25% at 1.25 times a full load of 313.6 mW (top and slice added, 20 um bumps); sign-off at full load: slice 0.267% (limit 0.6%), top 1.23% on VDD and 1.12% on VSS (limit 1.8%) | `make ir-map` and sign-off, REL1 |
+| Sign-off of the slice | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks (mutants, coverage 100%, the die-area goal, record 30 of 30); with the gating run and the extra bench, mutants 30 of 30 and 20 of 20 | REL1, M2 |
+| Sign-off of the top | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (slack 36 of 36, gatesim 22 of 22, mutants, coverage 100%, ir, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, goals, power 312.0 mW, record 31 of 31), from a clean checkout | REL1 |
 | Slice size | about 21,000 instances | 20,503 placed, 25,923 routed (taps and fill apart), ENTRIES = 32 | S5, S12 |
-| Top size | planned at its synthesized count, 35,777 instances | 35,777 synthesized, 69,650 routed (taps, decap cells and fill apart) | T19 |
-| Die area | slice at most 13,000 um2, top at most 245,000 um2 | slice 12,975 um2 (114.97 x 112.86 um), top 244,664 um2 (496.8 x 492.48 um) | S14, T19 |
+| Top size | planned at its synthesized count, 35,777 instances | 35,777 synthesized, 69,650 routed (taps, decap cells and fill apart) | REL1 |
+| Die area | slice at most 13,000 um2, top at most 245,000 um2 | slice 12,975 um2 (114.97 x 112.86 um), top 244,664 um2 (496.8 x 492.48 um) | REL1 |
 
 Figures that rest on the SRAM macros (their timing, the macros' share of power and of IR drop) are estimates,
 because the fakeram views are typical-only abstracts.
@@ -48,55 +45,52 @@ because the fakeram views are typical-only abstracts.
 ## What is closed and what is open
 
 Closed:
-- the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`);
-- the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5`;
+- the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`)
+- the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5`
 - the self-checking testbench: eleven runs that pass in the simulator and in Verilator, with sign-off's
   bench, coverage (100% of lines and branches, in CI from the freeze on), gate-level runs and mutants
-  passing, and an extra bench of white-box clock-gate and macro checks; with it every one of the 50 drawn
-  mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice);
-- the slice from synthesis to GDS with its LEF, Liberty (slow, typical, fast, one corner a session), netlist
-  and SPEF, signed off by the sign-off command (SIGNOFF PASS on S12, S13 and S14, the same layout built three
-  times), and with the release bars too (`signoff run ... --release`, SIGNOFF PASS, run S15);
-- the top from synthesis to GDS on the slice's views (run T19, [runs/top_closure.rst](runs/top_closure.rst)):
-  the whole supply mesh drawn by the floorplan's grid script, with the M7 straps run to the die's edges so
-  that the mesh above them no longer moves placement; hold repaired on the extraction, with 5 ps of margin in
-  both modes and 20 ps more on the input ports in shift; no router marker; signed off by the sign-off
-  command (SIGNOFF PASS, 29 checks), and with the release bars too (`signoff run ... --release`, SIGNOFF
-  PASS, 30 checks, run T19r);
-- `make signoff` from a clean clone builds both levels and signs them off; its top layout equals T19's
-  DEF byte for byte, since each top stage runs on a fixed thread count;
-- one basis for full-load power, reconciled with sign-off's power in [doc/checks.rst](doc/checks.rst):
-  the IR map runs at 1.25 times that full load;
-- the project's own checks on the routed design (`make checks power-ratios ir-map`): scan shift at both
-  levels and the power-ratio runs in the team's simulator, four-state reset, SLVT share, flat timing across
-  the hierarchy at SS and FF in both modes, the power ratios with the top's own cells, and the IR map with
-  the specification's 20 um bumps (all on T19's layout).
+  passing, and an extra bench of white-box clock-gate and macro checks, with which every one of the 50 drawn
+  mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice)
+- both levels from synthesis to GDS, the top on the slice's views, signed off with the release bars from one
+  clean checkout (REL1, [runs/release.rst](runs/release.rst)); the layout is that of S14 and T19
+  ([runs/top_closure.rst](runs/top_closure.rst)), rebuilt byte for byte, since each stage runs on a fixed
+  thread count
+- the hand-off views of both levels (`make views`: GDS, LEF, Liberty at three corners, each written with one
+  corner loaded, netlist, SPEF and the SDC of both modes); the top's LEF is the L with the notch free, a
+  channel from each notch pin to the notch's edge and the supply pins on M8 and M9, read back against the
+  routed DEF (`make top-lef-check`), and its Liberty views are read back against flat timing at each corner
+  (`make view-timing`)
+- the integration notes ([doc/integration.rst](doc/integration.rst)): views, outline and pins by edge, port
+  budgets, clock latency, resets, scan, supply, power and what rests on estimates
+- one basis for full-load power, reconciled with sign-off's power in [doc/checks.rst](doc/checks.rst), and the
+  project's own checks on the release layout (`make checks power-ratios ir-map`): scan shift at both levels,
+  four-state reset, SLVT share, flat timing at SS and FF in both modes, the views' read-back, the power
+  ratios with the SRAM enables of idle slices, and the IR map at 1.25 times full load
 
 Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
 - by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
-  the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars): they change no port
+  the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars). They change no port
   (a clock gate held open, a history row renumbered the same way for read and write, stray read data
   that a later fill overwrites), and only the white-box checks of the extra bench
-  ([tests/gating/](tests/gating/README.rst)) catch them;
-- the top's closure is sensitive to placement and to the repair's course: across runs T19a to T19e (two
-  placements that differ by the M7 straps' ends, and four courses of repair on the second), setup at global route ranged from -387 to +5 ps and after the
-  repair on the extraction from -81 to +27 ps, through the far slices' clock and bus wires over slices 4
-  and 5 and the hold buffers on the input ports' paths; T19 passes with +29.1 ps at sign-off;
-- the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
-  its synthesized count of 35,777, which the specification now plans;
+  ([tests/gating/](tests/gating/README.rst)) catch them
+- the top's closure is sensitive to placement and to the repair's course. Across runs T19a to T19e setup
+  at global route ranged from -387 to +5 ps and after the repair on the extraction from -81 to +27 ps,
+  through the far slices' clock and bus wires over slices 4 and 5 and the hold buffers on the input ports'
+  paths, so a change to the top's flow or RTL must be closed again
+- the top's Liberty views ask less setup than flat timing at `hint_valid[1]` (20.3 ps slow, 6.4 ps typical)
+  and at `snp_valid[7]` (8.5 ps slow), on paths through a full adder's carry into its own sum. Both ports keep
+  over 700 ps of slack at their budgets, and the cause in the view writer was not traced
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
-  lies in the two grid solutions, not in the load, and is not explained;
-- the top's hand-off views (`make top-views`: abstract LEF with the L outline, Liberty at the three
-  corners, the shift constraints) are built, and the LEF is read back against the routed DEF (`make
-  top-lef-check`); the Liberty views are not yet compared with flat timing, and
-  [doc/integration.rst](doc/integration.rst) does not yet give their pins, budgets and figures.
+  lies in the two grid solutions, not in the load, and is not explained
+- the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
+  its synthesized count of 35,777, which the specification now plans
 
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off), the team's synthesis, place and
 route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
-Yosys, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models
-need Debian's `rumur`.
+Yosys, KLayout, Python 3.11 with numpy, ImageMagick's `convert` (pictures only) and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
@@ -105,12 +99,13 @@ need Debian's `rumur`.
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final top-views` | the top to GDS, on the slice's views, and its hand-off views (LEF with the L outline, Liberty per corner, shift constraints) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift at both levels, four-state, SLVT, flat timing and the top LEF's read-back |
+| `make checks` | scan shift at both levels, four-state, SLVT, flat timing, the top LEF's read-back and the top's Liberty views against flat timing |
 | `make top-size` | the top's cells by unit and its growth by kind, for the specification's tables |
 | `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
 | `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
-| `make pictures` | the layout pictures of this page and of the slice, from the latest DEFs |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make pictures` | the layout pictures of this page and of the slice, from the latest DEFs, and the IR maps made small |
+| `make pin-table` | the integration notes' pin table, from the top's LEF |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command with the release bars and the project's own checks (`SIGNOFF_BARS=` for the plain bars, which also write `runs/signoff.csv`) |
 
 The test command, which CI runs, is `make ci`. Build results go to `build/`, which you may link to a larger disk.
 
