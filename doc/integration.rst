@@ -51,7 +51,7 @@ REL1). The files are in ``build/phe_slice/final`` and ``build/phe_top/final``.
 Each Liberty view is written in a session with one corner loaded, from the constraints
 without their driving cell, because with several corners loaded the fast view takes the
 slow clock-to-output, and a driving cell on the clock port would be counted into every
-arc. The views hold no clock uncertainty. Their delay arcs are underated, so you apply
+arc. The views hold no clock uncertainty. Their delay arcs carry no derate, so you apply
 your own derates to them, while their setup and hold arcs already hold the block's 5%
 derate on its inner paths.
 

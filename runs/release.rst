@@ -12,8 +12,8 @@ Liberty views against flat timing
 ``make view-timing`` times the routed top at each corner flat, with the slice's view, and
 as its own Liberty view in a wrapper of the same ports, with every port budget replaced by a
 zero delay at the clock port. The first try on T19's views read the view's output arcs 5%
-early at every output (41.5 ps at the slow corner on average). Its delay arcs are
-underated, while its setup and hold arcs already hold the derated inner paths, so the view's
+early at every output (41.5 ps at the slow corner on average). Its delay arcs carry
+no derate, while its setup and hold arcs already hold the derated inner paths, so the view's
 session now keeps the constraints' derates. With that, on T19's views::
 
   slow corner: 2455 ports timed, 24 untimed in every session
