@@ -57,6 +57,18 @@ Deliverables
 routed netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. How to place, connect
 and time the block is in :doc:`integration`.
 
+Read as a new user
+------------------
+
+The release was tried from fresh clones with the README alone. ``make ci`` (its test
+command) passed with an empty home folder, and ``make signoff`` is run REL1. That read
+found and fixed four faults: the README did not name numpy and ImageMagick's ``convert``,
+``make signoff`` asked the sign-off command for the record in a release run, which it
+refuses, the top's LEF covered the notch pins with its obstruction, and it carried supply
+shapes below M8. It leaves one gap open: ``make model`` needs Debian's ``rumur``, which is
+not installed on the machine that ran REL1, so the protocol models were not run again for
+the release.
+
 Closed
 ------
 
