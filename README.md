@@ -82,6 +82,8 @@ Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
   over 700 ps of slack at their budgets, and the cause in the view writer was not traced
 - the own IR map reads a lower drop at the top than sign-off's IR check at the same layout; the difference
   lies in the two grid solutions, not in the load, and is not explained
+- `make model` needs Debian's `rumur`, which is not installed on the machine that ran REL1, so the protocol
+  models were not run again for the release
 - the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
   its synthesized count of 35,777, which the specification now plans
 
