@@ -54,6 +54,8 @@ module phe_slice_return
   logic [ENTRIES-1:0]               ready_next;
   logic [ENTRIES-1:0]               pick;
   logic                             ready_any;
+  logic [ENTRIES-1:0]               after_last_q;
+  logic [ENTRIES-1:0]               after_pick;
 
   logic [LANE_W-1:0]                pick_lane;
   logic [DMD_ID_W-1:0]              pick_id;
@@ -113,15 +115,35 @@ module phe_slice_return
     assign id_q[e]   = entry_id_q;
   end
 
-  // pick lowest ready entry
+  // Round robin over the entries: pick the lowest ready entry above the one
+  // read last, else the lowest ready entry. A waiting line is so passed by at
+  // most ENTRIES - 1 others. A read that loses the macro port is requested
+  // again in the next cycle, and may then take another entry.
   always_comb begin
+    logic found_after;
     logic found;
-    found = 1'b0;
+    logic [ENTRIES-1:0] pick_after;
+    logic [ENTRIES-1:0] pick_any;
+    found_after = 1'b0;
+    found       = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pick[e] = ready_q[e] && !found;
-      found   = found || ready_q[e];
+      pick_after[e] = ready_q[e] && after_last_q[e] && !found_after;
+      found_after   = found_after || (ready_q[e] && after_last_q[e]);
+      pick_any[e]   = ready_q[e] && !found;
+      found         = found || ready_q[e];
     end
+    pick      = found_after ? pick_after : pick_any;
     ready_any = found;
+  end
+
+  // the entries above the one picked
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      after_pick[e] = seen;
+      seen          = seen || pick[e];
+    end
   end
 
   always_comb begin
@@ -153,12 +175,16 @@ module phe_slice_return
   always_ff @(posedge clock_root) begin
     if (reset) begin
       ready_q       <= '0;
+      after_last_q  <= '0;
       slot_busy_q   <= 1'b0;
       read_fresh_q  <= 1'b0;
       send_second_q <= 1'b0;
       ret_req_q     <= 1'b0;
     end else begin
       ready_q       <= ready_next;
+      if (read_go) begin
+        after_last_q <= after_pick;
+      end
       slot_busy_q   <= slot_busy_next;
       read_fresh_q  <= read_go;
       send_second_q <= send_first;

@@ -110,8 +110,9 @@ module phe_regs
     end
   end
 
-  // one access for each request level, then the acknowledge follows it down
-  assign access = request_synced & ~ack_level;
+  // One access for each request level, then the acknowledge follows it down.
+  // No access starts while the domain is in reset.
+  assign access = request_synced & ~ack_level & mrst_n;
   assign write_access = access & request_write;
 
   always_comb begin
@@ -138,15 +139,22 @@ module phe_regs
   // in, so every read is exact and no adder sits in the read path.
   assign read_repeat = access & ~request_write & selected_carry;
 
+  // The reset keeps an access that the rclk half still holds: the acknowledge
+  // level may only follow the request down, and the read data stays, so an
+  // acknowledge on its way returns the data from before the reset, and a
+  // request still high after the reset is not served a second time. Read data
+  // changes only at an access, which waits for the acknowledge level to fall.
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
-      ack_level <= 1'b0;
-      read_data <= '0;
+      ack_level <= ack_level & request_synced;
     end else begin
       ack_level <= request_synced & ~read_repeat;
-      if (access) begin
-        read_data <= request_write ? 32'b0 : read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (access) begin
+      read_data <= request_write ? 32'b0 : read_value;
     end
   end
 
