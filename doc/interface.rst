@@ -390,7 +390,10 @@ between them. A beat is transferred at each edge at which ``ret_valid`` and
 ``ret_ready`` are both high. Once ``ret_valid`` is high, it and the beat stay unchanged
 until the transfer. Both beats carry the same lane, identifier, requester, stream,
 directory state and error flag. Lines of different demands return in the order that the
-return merge grants them, which need not be the order of their responses. The lane and
+return merge grants them, which need not be the order of their responses. Inside a
+slice the order is free, but from the cycle in which a line can be sent (a hit on a FILLED
+entry, or the fill of a DEMANDED entry) until its beat 0, at most ``ENTRIES`` - 1 other lines
+of its slice are returned. Which waiting line a repeated read takes is free. The lane and
 identifier tell them apart.
 
 The block issues an early read as a one-cycle pulse on ``mc_req_valid``, at most one a
@@ -771,7 +774,8 @@ the ``mclk`` domain and reset with ``mrst_n``.
 
 An RC register is a 32-bit counter that wraps. A write of any value clears it and a read
 leaves it unchanged. Each counter adds, in each cycle, the number of slices (or lanes,
-for HINTS_ACCEPTED) that report its event. Bits outside a register's field and addresses
+for HINTS_ACCEPTED) that report its event. A slice reports each entry that times out,
+one a cycle, so TIMEOUTS counts entries. Bits outside a register's field and addresses
 that are not in the table read 0 and ignore writes. A write to CREDITS is ignored.
 
 The request level is synchronized into ``mclk`` and the acknowledge level into ``rclk``.
@@ -787,8 +791,8 @@ Resets
 Each reset is synchronized in assertion and release by two flops of its own clock. It
 must last at least 4 cycles of that clock, and the clock must run during it.
 
-``mrst_n`` alone resets the whole ``mclk`` domain, slices included. Lanes and trackers
-are emptied, 16 credits are held again, and the registers and counters return to their
+``mrst_n`` alone resets the whole ``mclk`` domain, slices included. Lanes, trackers and
+the hint history are emptied, 16 credits are held again, and the registers and counters return to their
 reset values. The controller must be reset with ``mrst_n``. No credit or read data for an
 older request then arrives after it.
 
@@ -811,8 +815,12 @@ the reset. An access whose ``reg_req`` is held high across the reset is served a
 and a write whose request reached the ``mclk`` side before the reset takes effect
 exactly once.
 
-A register access during ``mrst_n`` is acknowledged after the reset ends, against the
-reset values. An access that starts in the first cycle after either reset ends is served
+An access that starts while ``mrst_n`` is low is served after the reset ends, against the
+reset values, and a write then takes effect. An access that is open when ``mrst_n`` falls
+is served either before the reset acts (a read returns the value from before the reset,
+and the reset then clears a write) or after it, as above, and which one is free. Either
+way the access gets exactly one acknowledge, and the next access is served normally. An
+access that starts in the first cycle after either reset ends is served
 normally.
 
 Requirements on the neighbours

@@ -187,7 +187,9 @@ has already synchronized.
        while it holds two or more. The top's grant lasts one cycle. A slice granted in
        cycle g pops its head and drives the request bus in cycle g+1, and drives zeros
        otherwise, which lets the top OR the buses. The same slice is granted in
-       consecutive cycles only while ``req_more`` is high.
+       consecutive cycles only while ``req_more`` is high. The top grants a slice in
+       cycle g only if its ``req_valid`` was high in cycle g-1, and in both g and g+1
+       only if ``req_more`` was high in cycle g.
    * - ``rsp_*``
      - Exactly one response for each demand, one cycle, in the cycle after the match
        (cycle 4 in the pipeline below)
@@ -195,13 +197,18 @@ has already synchronized.
      - ``ret_req`` is high while the slice has a hit whose line it can send. Granted in
        cycle g, the slice drives beat 0 in cycle g+1 and beat 1 (with ``ret_bus_last``)
        in cycle g+2, and zeros otherwise. The top grants at least two cycles apart, and
-       only when its east output queue has room for both beats.
+       only when its east output queue has room for both beats. The top grants a slice
+       in cycle g only if its ``ret_req`` was high in cycle g-1.
    * - ``cfg_hint_enable``, ``cfg_timeout``, ``tick``
      - Registered copies of the configuration, and ``tick``, a one-cycle pulse at each
-       tick of the free-running prescaler in the top
+       tick of the free-running prescaler in the top. The slice registers all three and
+       uses them one cycle later. A hint takes the hint enable that is at the port in the
+       same cycle as the hint. A tick at the port in cycle t acts in cycle t+1 on every
+       entry allocated in cycle t or earlier, against the timeout at the port in cycle t.
    * - ``slice_event``
      - Registered one-cycle event pulses, one bit for each event of ``phe_pkg``, counted
-       in the top
+       in the top. Bit i is the i-th event of the counter table, from EV_HINT_REPEAT at
+       bit 0 to EV_RD_ERR at bit 11.
 
 Pipeline
 --------
