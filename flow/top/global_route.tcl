@@ -25,8 +25,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_buffering -setup_margin $setup_margin
 
 # Buffer ports that repair left bare
-# Repair can hang new logic straight on a port's net, past its buffer. No
-# repair follows this one, so each port keeps its buffer from here on.
+# Repair can hang new logic straight on a port's net, past its buffer. The
+# repair on the routed layout (eco.tcl) follows this one, and the check in
+# finish.tcl then stops on any port without its buffer.
 source $::env(FLOW_DIR)/port_buffers.tcl
 set port_buffers [buffer_ports global_route]
 puts "global_route: [llength $port_buffers] ports buffered again"
