@@ -71,7 +71,8 @@
    "+test=collide",
    "+test=random",
    "+test=regs",
-   "+test=gating"
+   "+test=gating",
+   "+test=fairness"
   ]
  },
  "spec": "doc/specification.rst",

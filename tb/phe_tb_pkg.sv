@@ -121,6 +121,10 @@ package phe_tb_pkg;
     longint hit_cycle;
     bit filled_at_hit;
     bit timed;
+    longint rsp_cycle;
+    bit anchored;
+    longint anchor_cycle;
+    int passed_by;
   endclass
 
   // one tracker entry that is not free

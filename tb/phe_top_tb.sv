@@ -180,6 +180,12 @@ module phe_top_tb;
   longint demand_accept_cycle [logic [LINE_ADDR_W-1:0]];
   longint beat0_cycle [logic [LINE_ADDR_W-1:0]];
 
+  // return fairness (run fairness)
+  bit fair_on;
+  int fair_most;
+  longint fair_lines;
+  longint fair_anchored;
+
   // reset bookkeeping
   longint mrst_low_cycle;
   logic mrst_at_edge;
@@ -721,6 +727,7 @@ module phe_top_tb;
     ret.stale = STALE_NONE;
     ret.accept_cycle = demand.accept_cycle;
     ret.hit_cycle = match_cycle;
+    ret.rsp_cycle = cycle;
     ret.timed = hit_timed;
     if (ghost != null) begin
       ret.owners = ghost.owners;
@@ -978,6 +985,9 @@ module phe_top_tb;
       returns_out.delete(found);
       if (!(ret.data_known)) fail($sformatf("line lane %0d id %0d returned before its read data", ret_lane, ret_id));
       check_beat(ret, 0);
+      if (fair_on) begin
+        fair_returned(ret);
+      end
       beat_line = ret;
       beat_stale0 = ret_stale;
       beat0_cycle[ret.line] = cycle;
@@ -3089,6 +3099,293 @@ module phe_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: fairness of the slice returns
+  // ------------------------------------------------------------------
+
+  // From the cycle in which a line can be sent until its beat 0, at most ENTRIES - 1 other lines
+  // of its slice are returned. Every waiting line counts the other lines of its slice whose beat 0
+  // is at the port in or after its anchor cycle.
+  //
+  // Anchor. A slice returns a line by loading beat 0 into its return register at its grant, in cycle
+  // s; with ret_ready high in every cycle that beat is at the port in s + 2 exactly (return bus in
+  // s + 1, merge arrival register in s + 2, the merge store unused). A line can be sent from the
+  // match cycle m of a hit on a FILLED entry, whose response is at the port in m + 2 exactly, or
+  // from the fill cycle f of a DEMANDED entry. Read data at mc_rd_* in cycle t is in the slice's
+  // read-data register in t + 3 and is written in t + 3, or in t + 4 when a return read takes the
+  // line macro in t + 3 (that read sets the slot busy, so the fill goes in the next cycle). The
+  // anchor max(response cycle, t + 6) is therefore never before max(m, f) + 2, so no line loaded
+  // before the line could be sent is counted. It is late by at most one cycle, and a slice loads at
+  // most one line in two cycles, so the check is lenient by at most one line. An anchor one cycle
+  // earlier could count a line loaded in m - 1 as well as the one read in m, 32 on a correct design.
+  localparam longint FAIR_READ_TO_PORT = 6;
+  localparam int FAIR_ROWS = 3;
+  localparam int FAIR_ROW_LINES = 4;
+  localparam int FAIR_POOL = FAIR_ROWS * FAIR_ROW_LINES;
+
+  logic [LINE_ADDR_W-1:0] fair_pool [SLICES][FAIR_POOL];
+
+  // port cycle from which other lines count against a waiting line, or -1 while its data is out
+  function automatic longint fair_anchor(return_c ret);
+    entry_c entry;
+    if (ret.anchored) begin
+      return ret.anchor_cycle;
+    end
+    entry = null;
+    foreach (entries[ret.slice][index]) begin
+      if (entries[ret.slice][index].ret == ret) begin
+        entry = entries[ret.slice][index];
+      end
+    end
+    if (entry == null || entry.read_sent_cycle < 0) begin
+      return -1;
+    end
+    ret.anchored = 1'b1;
+    ret.anchor_cycle = entry.read_sent_cycle + FAIR_READ_TO_PORT > ret.rsp_cycle ? entry.read_sent_cycle + FAIR_READ_TO_PORT : ret.rsp_cycle;
+    return ret.anchor_cycle;
+  endfunction
+
+  // beat 0 of a line at the port: it passes every anchored line of its slice still waiting
+  function automatic void fair_returned(return_c ret);
+    longint anchor;
+    fair_lines++;
+    if (fair_anchor(ret) >= 0) begin
+      fair_anchored++;
+    end
+    if (ret.passed_by > fair_most) begin
+      fair_most = ret.passed_by;
+    end
+    foreach (returns_out[index]) begin
+      if (returns_out[index].slice == ret.slice) begin
+        anchor = fair_anchor(returns_out[index]);
+        if (anchor >= 0 && anchor <= cycle) begin
+          returns_out[index].passed_by++;
+          if (!(returns_out[index].passed_by <= ENTRIES - 1)) fail($sformatf("line %h lane %0d id %0d of slice %0d (response in cycle %0d, anchor %0d) passed by %0d other lines of its slice, more than %0d",
+            returns_out[index].line, returns_out[index].lane, returns_out[index].id, ret.slice, returns_out[index].rsp_cycle, anchor, returns_out[index].passed_by, ENTRIES - 1));
+        end
+      end
+    end
+  endfunction
+
+  // a lane and identifier pair whose demand or line is still out
+  function automatic bit demand_id_out(int lane, int id);
+    foreach (returns_out[index]) begin
+      if (returns_out[index].lane == lane && returns_out[index].id == id) begin
+        return 1'b1;
+      end
+    end
+    if (beat_line != null && beat_line.lane == lane && beat_line.id == id) begin
+      return 1'b1;
+    end
+    foreach (demands_out[lane][index]) begin
+      if (demands_out[lane][index].id == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The model follows only some of the free orders between a hint, a demand and a snoop for one
+  // line, so the traffic keeps them apart on a line: a hint or snoop counts as pending until
+  // FAIR_QUIET cycles after the model has applied it, past any hold in steering.
+  localparam longint FAIR_QUIET = 24;
+
+  longint fair_hint_seen [logic [LINE_ADDR_W-1:0]];
+  longint fair_snoop_seen [logic [LINE_ADDR_W-1:0]];
+
+  function automatic bit fair_recent(ref longint seen [logic [LINE_ADDR_W-1:0]], input logic [LINE_ADDR_W-1:0] line);
+    return seen.exists(line) && seen[line] + FAIR_QUIET >= cycle;
+  endfunction
+
+  function automatic bit fair_demanded(logic [LINE_ADDR_W-1:0] line);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (demand_queue[lane][index]) begin
+        if (demand_queue[lane][index] == line) begin
+          return 1'b1;
+        end
+      end
+      foreach (demands_out[lane][index]) begin
+        if (demands_out[lane][index].line == line) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit fair_snoop_queued(logic [LINE_ADDR_W-1:0] line);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (snoop_queue[lane][index]) begin
+        if (snoop_queue[lane][index][LINE_ADDR_W-1:0] == line) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // hints and snoops not yet applied by the model are pending now
+  function automatic void fair_mark_pending();
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (hint_queue[lane][index]) begin
+        fair_hint_seen[hint_queue[lane][index][LINE_ADDR_W-1:0]] = cycle;
+      end
+      foreach (snoop_queue[lane][index]) begin
+        fair_snoop_seen[snoop_queue[lane][index][LINE_ADDR_W-1:0]] = cycle;
+      end
+    end
+    foreach (hints_in_flight[index]) begin
+      fair_hint_seen[hints_in_flight[index].flit[LINE_ADDR_W-1:0]] = cycle;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (snoops_out[slice][index]) begin
+        fair_snoop_seen[snoops_out[slice][index].line] = cycle;
+      end
+    end
+  endfunction
+
+  // A hint needs no other hint, demand or snoop near it, and no DEMANDED or DROPPED entry for its
+  // line, whose freeing the model would not expect before the hint's compare.
+  function automatic bit fair_hint_ok(logic [LINE_ADDR_W-1:0] line);
+    int slice;
+    if (fair_recent(fair_hint_seen, line) || fair_demanded(line) || fair_recent(fair_snoop_seen, line)) begin
+      return 1'b0;
+    end
+    slice = home_slice(line);
+    foreach (entries[slice][index]) begin
+      if (entries[slice][index].line == line && (entries[slice][index].state == S_DEMANDED || entries[slice][index].state == S_DROPPED)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // every entry the model holds for the line has issued its early read, so its allocation is known
+  function automatic bit fair_settled(logic [LINE_ADDR_W-1:0] line);
+    int slice;
+    slice = home_slice(line);
+    foreach (entries[slice][index]) begin
+      if (entries[slice][index].line == line && entries[slice][index].index < 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a demand needs no hint near it, no snoop not yet accepted, no other demand and a settled line
+  function automatic bit fair_demand_ok(logic [LINE_ADDR_W-1:0] line);
+    return !fair_recent(fair_hint_seen, line) && !fair_snoop_queued(line) && !fair_demanded(line) && fair_settled(line);
+  endfunction
+
+  // a snoop needs no hint near it, no demand not yet answered and a settled line
+  function automatic bit fair_snoop_ok(logic [LINE_ADDR_W-1:0] line);
+    return !fair_recent(fair_hint_seen, line) && !fair_demanded(line) && fair_settled(line);
+  endfunction
+
+  // the model's entry state of a line, or -1 without an entry
+  function automatic int fair_state(logic [LINE_ADDR_W-1:0] line);
+    entry_c entry;
+    entry = line_entry(line);
+    return entry == null ? -1 : int'(entry.state);
+  endfunction
+
+  // A line of a random slice allowed for the request (0 hint, 1 demand, 2 snoop), preferring free
+  // lines for a hint, so that a freed entry is allocated again, and WAIT or FILLED lines for a
+  // demand, so that it hits; found is 0 when the slice has none.
+  function automatic logic [LINE_ADDR_W-1:0] fair_pick(int kind, output bit found);
+    int slice;
+    logic [LINE_ADDR_W-1:0] line;
+    logic [LINE_ADDR_W-1:0] allowed [$];
+    logic [LINE_ADDR_W-1:0] preferred [$];
+    int state;
+    slice = $urandom_range(SLICES - 1, 0);
+    foreach (fair_pool[slice][index]) begin
+      line = fair_pool[slice][index];
+      if (kind == 0 ? fair_hint_ok(line) : kind == 1 ? fair_demand_ok(line) : fair_snoop_ok(line)) begin
+        allowed.push_back(line);
+        state = fair_state(line);
+        if ((kind == 0 && state < 0) || (kind == 1 && (state == int'(S_WAIT) || state == int'(S_FILLED)))) begin
+          preferred.push_back(line);
+        end
+      end
+    end
+    found = allowed.size() > 0;
+    if (preferred.size() > 0) begin
+      return preferred[$urandom_range(preferred.size() - 1, 0)];
+    end
+    if (allowed.size() > 0) begin
+      return allowed[$urandom_range(allowed.size() - 1, 0)];
+    end
+    return '0;
+  endfunction
+
+  // each lane: a hint with probability 1/2, a demand with 1/2, a snoop with 1/10
+  function automatic void fairness_cycle();
+    int id;
+    bit found;
+    logic [LINE_ADDR_W-1:0] line;
+    fair_mark_pending();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ($urandom_range(1, 0) == 1 && hint_queue[lane].size() < 2) begin
+        line = fair_pick(0, found);
+        if (found) begin
+          push_hint(lane, line);
+          fair_hint_seen[line] = cycle;
+        end
+      end
+      if ($urandom_range(1, 0) == 1 && demand_queue[lane].size() < 2) begin
+        id = (demand_id_next[lane] + demand_queue[lane].size()) % 256;
+        line = fair_pick(1, found);
+        if (found && !demand_id_out(lane, id)) begin
+          push_demand(lane, line);
+        end
+      end
+      if ($urandom_range(9, 0) == 0 && snoop_queue[lane].size() < 2) begin
+        line = fair_pick(2, found);
+        if (found) begin
+          push_snoop(lane, line, 1'b0);
+          fair_snoop_seen[line] = cycle;
+        end
+      end
+    end
+  endfunction
+
+  // Every slice busy with ret_ready high, so a slice is granted about once in 16 cycles. Each slice
+  // has 12 lines, four on each of three history rows. A line freed by its return is soon hinted
+  // again into the lowest free entry, filled after 3 to 8 cycles and demanded, and is ready again
+  // within a few grants of its slice, ahead of every higher entry if the slice read the lowest.
+  task automatic run_fairness();
+    longint hits_before;
+    int first_row;
+    read_latency = 3;
+    read_latency_spread = 5;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first_row = $urandom_range(ROWS - 1, 0);
+      for (int index = 0; index < FAIR_POOL; index++) begin
+        fair_pool[slice][index] = fresh_line(slice, (first_row + index / FAIR_ROW_LINES) % ROWS);
+      end
+    end
+    fair_most = 0;
+    fair_lines = 0;
+    fair_anchored = 0;
+    fair_on = 1'b1;
+    hits_before = count_hits;
+    for (int index = 0; index < 2400; index++) begin
+      if (index == 200) begin
+        window_open();
+      end
+      fairness_cycle();
+      step();
+    end
+    $display("FIGURE fairness_return_beats_per_cycle %0.3f", window_rate(count_beats, window_beats));
+    check(window_rate(count_beats, window_beats) > 0.95, "return port below one beat a cycle, slice grants not contended");
+    drain(3000);
+    if (!(fair_lines == count_hits - hits_before)) fail($sformatf("%0d hits, %0d lines returned", count_hits - hits_before, fair_lines));
+    $display("cycle %0d: %0d lines returned, %0d of them anchored", cycle, fair_lines, fair_anchored);
+    check(fair_anchored > 500, "too few anchored lines");
+    $display("FIGURE fairness_most_passes %0d", fair_most);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: registers
   // ------------------------------------------------------------------
 
@@ -3356,6 +3653,7 @@ module phe_top_tb;
     hit_latency_samples = 0;
     exact_latency = 1'b0;
     hit_timed = 1'b1;
+    fair_on = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       demand_id_next[lane] = 0;
     end
@@ -3376,6 +3674,7 @@ module phe_top_tb;
       "random": run_random();
       "regs": run_regs();
       "gating": run_gating();
+      "fairness": run_fairness();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
