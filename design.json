@@ -72,7 +72,8 @@
    "+test=random",
    "+test=regs",
    "+test=gating",
-   "+test=fairness"
+   "+test=fairness",
+   "+test=regreset"
   ]
  },
  "spec": "doc/specification.rst",

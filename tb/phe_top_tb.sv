@@ -93,12 +93,19 @@ module phe_top_tb;
     end
   end
 
+  // A run may lengthen one low phase of rclk to move its edges against mclk.
+  real rclk_stretch_ns = 0.0;
+
   initial begin
     rclk = 1'b0;
     #3.3;
     forever begin
       #(RCLK_PERIOD_NS / 2.0);
       rclk = ~rclk;
+      if (!rclk && rclk_stretch_ns > 0.0) begin
+        #(rclk_stretch_ns);
+        rclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -1354,6 +1361,17 @@ module phe_top_tb;
   bit reg_ack_previous = 1'b1;
   bit mrst_n_rclk;
   bit rclk_reset_acted;
+  bit reg_open_at_mrst;
+
+  // An access open when mrst_n falls may be served before the reset acts, so its acknowledge
+  // may rise while mrst_n is low; an access that starts while mrst_n is low may not.
+  always @(negedge mrst_n) begin
+    reg_open_at_mrst = reg_req === 1'b1;
+  end
+
+  always @(posedge reg_req) begin
+    reg_open_at_mrst = 1'b0;
+  end
 
   // rrst_n as the design samples it
   always @(posedge rclk) begin
@@ -1367,7 +1385,7 @@ module phe_top_tb;
       if (!(reg_ack === 1'b0)) fail($sformatf("reg_ack high %0d rclk cycles after rrst_n was sampled low", rrst_low_edges));
     end
     // A netlist starts from a random state, so reg_ack is judged only once the rclk reset has acted.
-    if (rclk_reset_acted && !mrst_n_rclk && !reg_ack_previous) begin
+    if (rclk_reset_acted && !mrst_n_rclk && !reg_ack_previous && !reg_open_at_mrst) begin
       check(reg_ack !== 1'b1, "reg_ack rose while mrst_n is low");
     end
     mrst_n_rclk = mrst_n;
@@ -3599,6 +3617,203 @@ module phe_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: mrst_n while a register access is open
+  // ------------------------------------------------------------------
+
+  // For a read and for a write, mrst_n falls in each of the first REGRESET_STARTS mclk cycles
+  // after reg_req rises, for REGRESET_LENGTH_MIN to REGRESET_LENGTH_MIN + REGRESET_LENGTHS - 1
+  // cycles, with the rising rclk edges at one of REGRESET_PHASES places in the mclk period. Length
+  // and phase step with the start, so each kind of access meets every start once and every pair
+  // of length and phase; the seed turns the phases.
+  localparam int REGRESET_STARTS = 40;
+  localparam int REGRESET_LENGTH_MIN = 4;
+  localparam int REGRESET_LENGTHS = 9;
+  localparam int REGRESET_PHASES = 4;
+  localparam logic [31:0] REGRESET_OLD = 32'h2b;
+  localparam logic [31:0] REGRESET_NEW = 32'h5a;
+  localparam logic [31:0] TIMEOUT_RESET = 32'h40;
+  // mrst_n stays low this long after reg_req of an access that starts in the reset rises, longer
+  // than an acknowledge takes
+  localparam int REGRESET_HOLD_CYCLES = 60;
+
+  // Handshake monitor, on in run regreset: reg_req and reg_addr as the design samples them at
+  // each rising rclk edge, and at the falling edge after it the reg_ack that the rising edge gave.
+  // The master drops reg_req at the first acknowledge it sees, so a second acknowledge of one
+  // request can only rise while reg_req is low.
+  bit reg_watch;
+  string reg_watch_case;
+  bit reg_req_sampled;
+  logic [7:0] reg_addr_sampled;
+  bit reg_ack_watched;
+
+  always @(posedge rclk) begin
+    reg_req_sampled = reg_req === 1'b1;
+    reg_addr_sampled = reg_addr;
+  end
+
+  always @(negedge rclk) begin
+    if (reg_watch && reg_ack === 1'b1 && !reg_ack_watched && !reg_req_sampled) begin
+      fail($sformatf("reg_ack rose while reg_req is low (last address %h) in %s", reg_addr_sampled, reg_watch_case));
+    end
+    reg_ack_watched = reg_ack === 1'b1;
+  end
+
+  // From the next rising rclk edge on, the rising rclk edges fall a fraction of the mclk period
+  // after the rising mclk edges. The low phase that is lengthened for this is the one in which
+  // the register port master starts its next access.
+  task automatic rclk_phase(real fraction);
+    real offset;
+    @(posedge rclk);
+    offset = $realtime + RCLK_PERIOD_NS - period_ns / 2.0;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    rclk_stretch_ns = fraction * period_ns - offset;
+    if (rclk_stretch_ns < 0.0) begin
+      rclk_stretch_ns = rclk_stretch_ns + period_ns;
+    end
+  endtask
+
+  int regreset_reads_before;
+  int regreset_reads_after;
+  int regreset_writes_lost;
+  int regreset_writes_kept;
+
+  // One access to TIMEOUT open while mrst_n falls start mclk cycles after reg_req rose, for length
+  // cycles, then a read of CREDITS in the rclk cycle after the access completes. A read returns
+  // the value from before the reset or the reset value; a write is cleared by the reset or takes
+  // effect after it.
+  task automatic regreset_case(bit write, int start, int length, int phase);
+    logic [31:0] value;
+    logic [31:0] credits_value;
+    string kind;
+    string what;
+    if (write) begin
+      kind = "write";
+    end
+    else begin
+      kind = "read";
+    end
+    what = $sformatf("%s of TIMEOUT, mrst_n low %0d cycles from cycle %0d after reg_req, rclk phase %0d",
+                     kind, length, start, phase);
+    reg_watch_case = what;
+    rclk_phase((real'(phase) + 0.5) / real'(REGRESET_PHASES));
+    if (!write) begin
+      reg_write_word(8'h04, REGRESET_OLD);
+    end
+    reg_command_write = write;
+    reg_command_addr = 8'h04;
+    reg_command_wdata = write ? REGRESET_NEW : 32'd0;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    while (reg_req !== 1'b1) begin
+      step();
+    end
+    steps(start);
+    if (!(reg_busy && !reg_done)) fail($sformatf("%s: access ended before mrst_n fell", what));
+    mrst_n = 1'b0;
+    steps(length);
+    mrst_n = 1'b1;
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    value = reg_result;
+    reg_read_word(8'h08, credits_value);
+    if (!(credits_value === 32'd16)) fail($sformatf("%s: CREDITS read next reads %0d, expected 16", what, credits_value));
+    if (write) begin
+      reg_read_word(8'h04, value);
+      if (!(value === REGRESET_NEW || value === TIMEOUT_RESET)) fail($sformatf("%s: TIMEOUT reads %h after the write, expected %h or %h", what, value, REGRESET_NEW, TIMEOUT_RESET));
+      if (value === REGRESET_NEW) begin
+        regreset_writes_kept++;
+      end
+      else begin
+        regreset_writes_lost++;
+      end
+      model_timeout_old = model_timeout;
+      model_timeout = int'(value[7:0]);
+      model_timeout_change = cycle;
+    end
+    else begin
+      if (!(value === REGRESET_OLD || value === TIMEOUT_RESET)) fail($sformatf("%s: read returns %h, expected %h or %h", what, value, REGRESET_OLD, TIMEOUT_RESET));
+      if (value === REGRESET_OLD) begin
+        regreset_reads_before++;
+      end
+      else begin
+        regreset_reads_after++;
+      end
+    end
+    if (trace) begin
+      $display("cycle %0d: %s: %h", cycle, what, value);
+    end
+  endtask
+
+  // An access that starts while mrst_n is low, served after the reset against the reset values,
+  // a write then taking effect; its acknowledge may not rise in the reset.
+  task automatic regreset_in_reset(bit write);
+    logic [31:0] value;
+    logic [31:0] credits_value;
+    logic [31:0] expected;
+    if (write) begin
+      reg_watch_case = "write of TIMEOUT that starts while mrst_n is low";
+      expected = REGRESET_NEW;
+    end
+    else begin
+      reg_watch_case = "read of TIMEOUT that starts while mrst_n is low";
+      expected = TIMEOUT_RESET;
+      reg_write_word(8'h04, REGRESET_OLD);
+    end
+    mrst_n = 1'b0;
+    reg_command_write = write;
+    reg_command_addr = 8'h04;
+    reg_command_wdata = write ? REGRESET_NEW : 32'd0;
+    reg_done = 1'b0;
+    reg_start = 1'b1;
+    while (reg_req !== 1'b1) begin
+      step();
+    end
+    steps(REGRESET_HOLD_CYCLES);
+    mrst_n = 1'b1;
+    while (!reg_done) begin
+      step();
+    end
+    reg_done = 1'b0;
+    value = reg_result;
+    reg_read_word(8'h08, credits_value);
+    if (!(credits_value === 32'd16)) fail($sformatf("%s: CREDITS read next reads %0d, expected 16", reg_watch_case, credits_value));
+    if (write) begin
+      reg_read_word(8'h04, value);
+      model_timeout_old = model_timeout;
+      model_timeout = int'(value[7:0]);
+      model_timeout_change = cycle;
+    end
+    if (!(value === expected)) fail($sformatf("%s: TIMEOUT reads %h, expected %h", reg_watch_case, value, expected));
+  endtask
+
+  task automatic run_regreset();
+    int length;
+    int phase;
+    int phase_base;
+    regreset_reads_before = 0;
+    regreset_reads_after = 0;
+    regreset_writes_lost = 0;
+    regreset_writes_kept = 0;
+    reg_watch = 1'b1;
+    phase_base = $urandom_range(REGRESET_PHASES - 1, 0);
+    for (int write = 0; write < 2; write++) begin
+      for (int start = 0; start < REGRESET_STARTS; start++) begin
+        length = REGRESET_LENGTH_MIN + (start + 4 * write) % REGRESET_LENGTHS;
+        phase = (phase_base + start + 2 * write) % REGRESET_PHASES;
+        regreset_case(bit'(write), start, length, phase);
+      end
+    end
+    $display("cycle %0d: reads served before the reset %0d, after it %0d; writes cleared by the reset %0d, kept %0d",
+             cycle, regreset_reads_before, regreset_reads_after, regreset_writes_lost, regreset_writes_kept);
+    regreset_in_reset(1'b0);
+    regreset_in_reset(1'b1);
+    // time for a stray acknowledge after the last access
+    repeat (8) @(negedge rclk);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3675,6 +3890,7 @@ module phe_top_tb;
       "regs": run_regs();
       "gating": run_gating();
       "fairness": run_fairness();
+      "regreset": run_regreset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
