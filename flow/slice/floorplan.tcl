@@ -20,13 +20,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size core at the target utilization on the ASAP7 site grid
+# Lay the fixed core on the ASAP7 site grid
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $height_over_width)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($core_utilization - $utilization) > $utilization_tolerance} {
+  error [format "floorplan: the cells fill %.1f%% of the core, against %.0f%% +/- %.0f" \
+    [expr {100 * $core_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

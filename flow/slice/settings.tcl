@@ -1,9 +1,14 @@
 # Slice layout settings
 
 # Outline
+# The core is fixed at 2,049 sites by 402 rows (110.646 x 108.54 um, die 114.966 x 112.86 um), the outline
+# of the hand-off views, on which the top's floorplan and the die-area limit rest. Sized from the cell area,
+# one more row of core came with 0.7% more cell area (run S15a), the die passed the 13,000 um2 limit and
+# every slice edge of the top moved. The cells must fill it to the target utilization within the tolerance.
 set utilization 0.52
 set utilization_tolerance 0.05
-set height_over_width 0.982
+set core_sites 2049
+set core_rows 402
 set core_margin 2.16
 
 # Macros
