@@ -39,9 +39,14 @@ proc limit_violators {} {
 }
 proc mend_limit_misses {name label} {
   set open_nets [dict create]
+  # A violator is a cell pin or a port.
   foreach pin [limit_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    dict set open_nets [get_full_name $net] 1
+    set bterm [$::block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      dict set open_nets [[$bterm getNet] getName] 1
+    } else {
+      dict set open_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
   }
   puts "$name: [dict size $open_nets] nets miss a slew or capacitance limit ($label)"
   if {![dict size $open_nets]} return
