@@ -104,6 +104,10 @@ set eco_setup_margin 25
 set eco_hold_margin 5
 set eco_shift_hold_margin 5
 set eco_shift_port_hold_margin 20
+# Setup below which an input-port path's long branch is moved ahead of the port's hold buffers (ps)
+set eco_port_setup_target 10
+# Distance within which a buffer that only drives the next buffer counts as its pair (um)
+set eco_buffer_pair_reach 2.0
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

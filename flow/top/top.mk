@@ -182,8 +182,14 @@ $(TOP_BUILD)/11_eco_shift.odb: $(TOP_BUILD)/10_route.odb flow/top/eco.tcl $(TOP_
 $(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_eco_shift.odb flow/top/eco.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,eco,$<,$@,top_routed,SIGNOFF_MODE=func)
 
+# Input-port paths that miss setup behind their ports' hold buffers: the long branch moved ahead of them
+$(TOP_BUILD)/12_eco_ports.odb: $(TOP_BUILD)/12_eco.odb flow/top/eco_ports.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,eco_ports,$<,$@,top_routed,SIGNOFF_MODE=func)
+$(TOP_BUILD)/12_eco_ports_shift.odb: $(TOP_BUILD)/12_eco_ports.odb flow/top/eco_ports.tcl $(TOP_CORNER_COMMON)
+	$(call top_corner_stage,eco_ports,$<,$@,top_routed,SIGNOFF_MODE=shift,eco_ports_shift)
+
 # Fill, decap cells first, and the nets that come near the slew limit with them in
-$(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb flow/top/fill.tcl $(TOP_CORNER_COMMON)
+$(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco_ports_shift.odb flow/top/fill.tcl $(TOP_CORNER_COMMON)
 	$(call top_corner_stage,fill,$<,$@,top_routed)
 
 # The decap cells under those nets' wires on metal 1 and 2

@@ -1,0 +1,292 @@
+# Top repair of input-port paths behind shared hold buffers
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+set started [clock seconds]
+set name $::env(FLOW_STAGE_NAME)
+
+# Time the routed layout as extracted
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_layout_for_timing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_before.txt
+
+# Move every minimum input delay by the given amount
+proc move_min_input_delays {delta file} {
+  write_sdc -no_timestamp $file
+  set moved 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_input_delay\s+(-?[0-9.]+)\s+(.*-min.*)$} $line -> delay rest]} {
+      eval "set_input_delay [expr {$delay + $delta}] $rest"
+      incr moved
+    }
+  }
+  close $handle
+  if {!$moved} {
+    error "no minimum input delay to move"
+  }
+}
+
+# Pad the input ports' hold in shift as the repair did
+# The shift run of this stage only checks: each minimum input delay is lowered by the ports' extra
+# margin, as in the shift repair, and hold must keep that repair's margin.
+set mode $::env(SIGNOFF_MODE)
+if {$mode eq "shift"} {
+  move_min_input_delays [expr {-$eco_shift_port_hold_margin}] $reports/${name}_shift_constraints.sdc
+}
+set hold_margin [expr {$mode eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
+set hold_before [sta::worst_slack -min -corner fast]
+puts [format "%s: before, setup %.1f ps at slow, hold %.1f ps at fast in %s" $name \
+  [sta::worst_slack -max -corner slow] $hold_before $mode]
+
+# Find the long branches behind each input port's hold buffers
+# The shift repair pads an input port's hold at the port itself, ahead of the point where its net splits
+# into a short path to a register and a long one through logic. The long branch then carries the
+# padding that only the short one needs: in run T20b five such buffers took 145 ps from dmd_addr[324]'s
+# path through the lane's address hash, which missed setup by 74.9 ps. Each long branch on a path that
+# misses the target here is moved to the port's side of the buffers, and the short branches keep them.
+proc pin_inst_name {pin} {
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+set moves [dict create]
+if {$mode eq "func"} {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 20 \
+    -unique_paths_to_endpoint \
+    -slack_max $eco_port_setup_target] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port] != 1} continue
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  # The net into the first hold buffer, or out of it where that buffer is the port's own, and the input
+  # pin after the last buffer of the chain, whichever repair put those buffers in
+  set trunk ""
+  set branch ""
+  set in_chain 0
+  set trunk_at_output 0
+  foreach pin $pins {
+    if {[get_property $pin is_port] == 1} continue
+    set cell [pin_inst_name $pin]
+    set buffer [string match BUF* [get_property [get_cells $cell] ref_name]]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[get_property $pin direction] eq "input"} {
+      if {[regexp {^hold[0-9]+$} $cell] && !$in_chain} {
+        set in_chain 1
+        if {[llength [[$block findNet $net] getBTerms]]} {
+          set trunk_at_output 1
+        } else {
+          set trunk $net
+        }
+      } elseif {$in_chain && !$buffer} {
+        set branch [get_full_name $pin]
+        break
+      }
+    } elseif {$trunk_at_output} {
+      set trunk $net
+      set trunk_at_output 0
+    }
+  }
+  if {$trunk eq "" || $branch eq ""} continue
+  set branch_net [get_nets -of_objects [get_pins $branch]]
+  if {[llength [get_pins -quiet -of_objects $branch_net -filter "direction == input"]] < 2} continue
+  dict set moves $branch [list [pin_inst_name [get_pins $branch]] [get_property [get_pins $branch] lib_pin_name] $trunk]
+}
+}
+puts "$name: [dict size $moves] long branches to move ahead of their ports' hold buffers"
+
+if {[dict size $moves]} {
+  # The extraction holds no wire for a moved pin: estimates stand in until the next extraction.
+  estimate_parasitics -placement
+  global_route -start_incremental
+  dict for {branch move} $moves {
+    lassign $move inst_name pin_name trunk
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set old_net [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [$block findNet $trunk]
+    puts "$name: $branch moved from $old_net to $trunk"
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+    -output_drc $reports/${name}_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+}
+
+# Move hold buffers at a register's data pin onto the input that needs them
+# The hold repair pads a register at its data pin, behind the last gate, which delays every path into
+# that gate, the late ones too: in run T20c five hold buffers sat at the data pin of lane 6's demand
+# queue head behind the mux whose select comes late from dmd_valid, and that path missed setup by 40 ps.
+# Where a path that misses the target ends in such a chain, the chain is moved to the input by which the
+# worst hold path into the register leaves the late path, at the gate where the two part.
+proc chain_to_input {pins} {
+  set end [lindex $pins end]
+  set chain {}
+  set index [expr {[llength $pins] - 2}]
+  while {$index > 0} {
+    set cell [get_cells -of_objects [get_pins [lindex $pins $index]]]
+    set cell_name [get_full_name $cell]
+    if {![string match hold* $cell_name]} break
+    set out_net [get_nets -of_objects [get_pins [lindex $pins $index]]]
+    if {[llength [get_pins -quiet -of_objects $out_net -filter "direction == input"]] != 1} {
+      return {}
+    }
+    set chain [linsert $chain 0 $cell_name]
+    incr index -2
+  }
+  if {![llength $chain]} {
+    return {}
+  }
+  set gate_out [get_pins [lindex $pins $index]]
+  if {[get_property $gate_out direction] ne "output"} {
+    return {}
+  }
+  set gate [get_full_name [get_cells -of_objects $gate_out]]
+  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $gate_out] -filter "direction == input"]] != 1} {
+    return {}
+  }
+  # Walk back along the late path and the worst hold path to the gate where they enter by different inputs
+  set hold_path [find_timing_paths -path_delay min -corner fast -to [get_pins $end] -group_path_count 1]
+  set hold_pins [lmap point [get_property $hold_path points] { get_full_name [get_property $point pin] }]
+  set late_index $index
+  set hold_index [lsearch -exact $hold_pins [get_full_name $gate_out]]
+  if {$hold_index < 1} {
+    return {}
+  }
+  while {$late_index > 0 && $hold_index > 0 && [lindex $pins $late_index] eq [lindex $hold_pins $hold_index]} {
+    incr late_index -1
+    incr hold_index -1
+  }
+  set late_input [lindex $pins $late_index]
+  set early_input [lindex $hold_pins $hold_index]
+  if {$late_input eq $early_input || [get_property [get_pins -quiet $early_input] direction] ne "input"} {
+    return {}
+  }
+  set split [get_full_name [get_cells -of_objects [get_pins $early_input]]]
+  if {$split ne [get_full_name [get_cells -of_objects [get_pins $late_input]]]} {
+    return {}
+  }
+  return [list $end $gate [get_property [get_pins $gate_out] lib_pin_name] $split \
+    [get_property [get_pins $early_input] lib_pin_name] $chain]
+}
+set chains {}
+if {$mode eq "func"} {
+  # the late paths are read first, as the timing changes while each is looked at
+  set late_paths [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $eco_port_setup_target] {
+    lmap point [get_property $path points] { get_full_name [get_property $point pin] }
+  }]
+  foreach pins $late_paths {
+    set move [chain_to_input $pins]
+    if {[llength $move]} {
+      lappend chains $move
+    }
+  }
+}
+puts "$name: [llength $chains] hold chains to move from a data pin to the gate input that needs them"
+if {[llength $chains]} {
+  estimate_parasitics -placement
+  global_route -start_incremental
+  foreach move $chains {
+    lassign $move end gate gate_out_name split early_name chain
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    # the hold buffers are held against the repairs; they move as they are
+    foreach cell $chain {
+      [$block findInst $cell] setDoNotTouch 0
+    }
+    set end_iterm [$block findITerm $end]
+    set gate_inst [$block findInst $gate]
+    set gate_net [[$gate_inst findITerm $gate_out_name] getNet]
+    set early_iterm [[$block findInst $split] findITerm $early_name]
+    set early_net [$early_iterm getNet]
+    set first_iterm [lindex [lmap iterm [[$block findInst $first] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set last_net [[lindex [lmap iterm [[$block findInst $last] getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0] getNet]
+    $end_iterm disconnect
+    $end_iterm connect $gate_net
+    $first_iterm disconnect
+    $first_iterm connect $early_net
+    $early_iterm disconnect
+    $early_iterm connect $last_net
+    foreach cell $chain {
+      [$block findInst $cell] setDoNotTouch 1
+    }
+    puts "$name: the hold chain $first to $last moved from $end to $split/$early_name"
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+    -output_drc $reports/${name}_chains_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+  puts [format "%s: after the chains, setup %.1f ps at slow, hold %.1f ps at fast" $name \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
+# Take out buffers that only drive the next buffer beside them
+# The design repair on the slew misses can leave pairs of buffers side by side on a long net, the first
+# driving only the second's pin: in run T20b the snoop address from lane 7's steering register to slice 7
+# crossed fifteen buffers, four of them such pairs, and missed setup by 20 ps. On the paths that still
+# miss the target, the first buffer of each such pair goes; the hold buffers stay.
+set pair_reach [expr {round($eco_buffer_pair_reach * [$block getDbUnitsPerMicron])}]
+set paired {}
+if {$mode eq "func"} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $eco_port_setup_target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] == 1 || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[string match hold* $cell_name] || ![string match BUF* [get_property $cell ref_name]]} continue
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[llength $loads] != 1} continue
+      set load [get_cells -of_objects $loads]
+      if {[string match hold* [get_full_name $load]] || ![string match BUF* [get_property $load ref_name]]} continue
+      set here [[$block findInst $cell_name] getLocation]
+      set there [[$block findInst [get_full_name $load]] getLocation]
+      if {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1]) > $pair_reach} continue
+      if {$cell_name ni $paired} {
+        lappend paired $cell_name
+      }
+    }
+  }
+}
+puts "$name: [llength $paired] buffers that only drive the next buffer beside them"
+if {[llength $paired]} {
+  # no net may come nearer the slew limit than the repair left it, as fill still adds load
+  set_max_transition [expr {$kit_max_slew * (100 - $slew_margin) / 100.0}] [current_design]
+  set slew_misses_before [sta::max_slew_violation_count]
+  estimate_parasitics -placement
+  global_route -start_incremental
+  remove_buffers {*}$paired
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+    -output_drc $reports/${name}_pairs_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+  puts [format "%s: after the pairs, setup %.1f ps at slow, %d slew misses against %d before" $name \
+    [sta::worst_slack -max -corner slow] [sta::max_slew_violation_count] $slew_misses_before]
+  if {[sta::max_slew_violation_count] > $slew_misses_before} {
+    error "$name: taking out the buffer pairs broke the slew limit less the margin"
+  }
+}
+
+# Report and save
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${name}_limits.txt
+# The moved branches and chains must keep the repair's hold margin in func. In shift, checked by the
+# stage's second run, the worst hold path into a moved chain's register can enter the gate by a third
+# input, from a port: there hold may not fall below zero with the ports' extra margin, which leaves
+# those paths 20 ps against the 10 to 15 ps by which sign-off reads them worse (run T20c: 0.2 ps).
+set hold_after [sta::worst_slack -min -corner fast]
+puts [format "%s: after, setup %.1f ps at slow, hold %.1f ps at fast in %s" $name \
+  [sta::worst_slack -max -corner slow] $hold_after $mode]
+if {$hold_after < ($mode eq "shift" ? 0 : min($hold_margin, $hold_before))} {
+  error "$name: hold in $mode fell to $hold_after ps"
+}
+
+write_summary $name $started
+write_db $::env(FLOW_OUT)
