@@ -72,8 +72,7 @@
    "+test=random",
    "+test=regs",
    "+test=gating",
-   "+test=fairness",
-   "+test=regreset"
+   "+test=fairness"
   ]
  },
  "spec": "doc/specification.rst",

@@ -3882,7 +3882,11 @@ module phe_top_tb;
       "quarter": run_quarter();
       "idle": run_idle();
       "latency": run_latency();
-      "mrst": run_mrst();
+      // sign-off takes at most 12 runs, so mrst also runs the register sweep of regreset
+      "mrst": begin
+        run_mrst();
+        run_regreset();
+      end
       "rrst": run_rrst();
       "order": run_order();
       "collide": run_collide();
