@@ -84,6 +84,8 @@ set hold_margin 10
 # Sign-off's extraction reads slews about 1% above the router's, so repair
 # keeps 5% of each slew and capacitance limit in hand.
 set slew_margin 5
+# The kit's slew limit (ps), which sign-off applies
+set kit_max_slew 320
 set cap_margin 5
 
 # Routing
