@@ -15,18 +15,18 @@ phe_slice,bench_read_lines_per_cycle,1
 phe_slice,bench_return_beats_per_cycle,1
 phe_slice,bench_snoops_per_cycle,8
 phe_slice,bench_workload_hit_latency_cycles,7
-phe_slice,cell_area_um2,3759.76
+phe_slice,cell_area_um2,3839.44
 phe_slice,core_area_um2,12009.5
 phe_slice,die_area_um2,12975.1
 phe_slice,excepted_endpoints,0
 phe_slice,exceptions,1
-phe_slice,hold_slack_ns,0.008346
+phe_slice,hold_slack_ns,0.008437
 phe_slice,period_ns,1.111
-phe_slice,power_mw,32.0342
-phe_slice,setup_slack_ns,0.023582
-phe_slice,synth_cells,19289
-phe_slice,timed_endpoints,20270
-phe_slice,wire_length_um,254801
+phe_slice,power_mw,32.1165
+phe_slice,setup_slack_ns,0.031653
+phe_slice,synth_cells,19450
+phe_slice,timed_endpoints,20398
+phe_slice,wire_length_um,256925
 phe_top,bench_cycles,1917
 phe_top,bench_demands_per_cycle,8
 phe_top,bench_hints_per_cycle,8

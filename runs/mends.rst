@@ -1,0 +1,82 @@
+Layout after the register-port and return-order mends (S15a to T21)
+=====================================================================
+
+The RTL of release 1.0 had two faults: an open register access across ``mrst_n`` could return cleared
+data or meet a stray acknowledge, and a slice returned its waiting lines lowest entry first, so a line
+could wait without bound. The mends (``phe_regs``: the reset keeps an access that the ``rclk`` half still
+holds; ``phe_slice_return``: round robin over the entries) change both levels, so both were laid out
+again. Figures are the flow's own (SS for setup, FF for hold) unless sign-off is named. None of the top
+runs below closed; the top of the current commit is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - What it showed
+   * - S15a
+     - Slice from the mended RTL, its core sized from the cell area as before: 0.7% more cell area
+       rounded the core up by one row, die 115.02 x 113.13 um (13,012 um2, over the 13,000 um2 limit).
+       Finish: setup +31.5 ps, hold +9.3 ps.
+   * - T20a
+     - Top on S15a's views. Every slice edge moved with the taller slice. Global route -220.2 ps.
+       Detailed routing stopped with 292 markers, all on M4 and V3/V4 at y = 238.22 um, the north pin
+       edge of slices 4 and 5, one cluster at each VDD M5 strap (5.4 um apart): the strap started
+       0.21 um above the pins there, and the pins under it had one M4 track to leave by. A second
+       call, another router seed, spreading off track, the failing nets first and their wires
+       removed all ended at 283 to 292 markers. Extraction then refused the four shorts.
+   * - T20b
+     - T20a with each VDD M5 strap over that edge trimmed to start where the VSS straps start
+       (1.06 um from the pins): routed with no marker. Global route -119.1 ps, repair on the routed
+       layout -74.9 ps, on ``dmd_addr[324]`` into lane 7's demand queue head through five hold buffers
+       that the shift repair put ahead of the address hash. A first form of the stage ``eco_ports``
+       took it to -7.3 ps; sign-off's quick run (``--only slack,electrical``) read setup +9.5 ps and
+       hold +10.0 ps, but one slew miss at ``u_slice_7/dmd_addr[30]`` (358 ps) from a buffer pair that
+       the stage had taken out. The strap trim was not kept, since its cause was S15a's outline.
+   * - S15
+     - The slice core fixed at the hand-off outline (2,049 sites by 402 rows, die 114.966 x
+       112.86 um, 52.2% filled). Finish: setup +27.7 ps, hold +5.2 ps. Sign-off read nine pins of the
+       scan_en tree at up to 335 ps against 320 ps, behind one INVx1 with eight loads: the mode holds
+       scan_en constant, so no slew reached that tree in the flow's timing.
+   * - T20c
+     - Top on S15. Global route -87.1 ps. The repair on the routed layout stopped on a slew miss at
+       the output port ``mc_req_addr[1]``, which its list of nets took for a cell pin (mended).
+       After it: -44.9 ps. ``eco_ports`` (16 long branches moved ahead of port hold buffers, 22 hold
+       chains moved from a data pin to the input that needs them, 8 buffer pairs) took it to -9.2 ps,
+       func hold unchanged at +9.7 ps; shift hold +0.2 ps with the ports' extra 20 ps.
+   * - S16
+     - S15 with the slew mend on the extraction after routing, scan_en switching: one net repaired,
+       none left. Same timing as S15. The whole sign-off with the plain bars passed (SIGNOFF PASS,
+       28 checks; setup +31.7 ps, hold +8.4 ps, cell area 3,839.4 um2, die 12,975 um2, power
+       32.12 mW) and wrote the slice's rows of ``runs/signoff.csv``. Mutants: 86.7% (all) and 95.0%
+       (control) by the design's own bench, one survivor in the new round robin (below).
+   * - T21
+     - Top on S16. Global route -38.4 ps, repair on the routed layout -84.1 ps, ``eco_ports``
+       (35 branches, 42 chains) -79.5 ps, final -79.8 ps. The worst paths run from ``dmd_valid[7]``
+       into lane 7's demand queue head; five hold buffers sit between the two mux gates, and the worst
+       hold path through them is the late path itself (the select from ``dmd_valid``), so no edit of
+       the stage applies. The head registers' clock arrives 66 ps before the port budget's reference
+       register at SS.
+   * - T19x
+     - Release 1.0 (commit ``e7824f7``) rebuilt on this machine: global route -62.9 ps, final +27.3 ps,
+       the figures of T19, so the top flow still repeats exactly.
+   * - C1, C2
+     - The clock tree stage alone. T20c's placement took 971 tree buffers against T19's 627, with
+       latencies of 317 to 626 ps against 311 to 620 ps. With S14's slice views on T20c's placement the
+       tree took 977 buffers (C1), and with S16's views on T19's placement 651 (C2): the tree follows
+       the placement of the top's cells, which each new netlist draws anew, not the slice views.
+
+Mutants of the new round robin
+------------------------------
+
+Sign-off draws mutants at each level. At the slice (S16), ``'!found' stuck at 1`` at entry 14 of the
+wrap's pick survived the design's own bench; at the top (CI of ``107c7ce``), ``'!found' stuck at 0`` at
+entry 30 of slice 1's. Both change the pick only on a wrap (nothing ready above the entry read last):
+the first when entry 14 and a lower entry are ready together, the second when entry 30 is the lowest.
+
+Closure
+-------
+
+The top's closure rests on the placement that each synthesized netlist draws: T19, T20b, T20c and T21
+ended at +27.3, -7.3, -9.2 and -79.8 ps with the same flow around them. The open top is listed in the
+README.
