@@ -99,11 +99,16 @@ set route_seconds 900
 # same path), so setup aims 25 ps above the clock here, and hold keeps a small margin in both modes. The input
 # ports' hold in shift (no minimum delay) is read 10 to 15 ps worse by sign-off and by flat timing than
 # here (run T15: +4.2 ps at TT, -2.7 ps flat at FF, against +10.3 ps here), since their budget counts from
-# a reference register that each picks a little differently, so those paths alone keep 20 ps more.
+# a reference register that each picks a little differently, so those paths kept 20 ps more. That padding
+# sits on the input ports' paths in shift, and each hold buffer there costs about 2.5 times its fast delay
+# in setup at SS on the func paths that share it: with 20 ps, run T21 ended at -79.8 ps on dmd_valid[7]
+# into lane 7's demand queue; with 10 ps (run T21b, the same layout up to routing) the repair on the
+# routed layout ended at +28.0 ps and needed 11,564 hold buffers against 12,811. In run T20b sign-off read
+# the worst hold in shift on a register path (+10.0 ps), no port path among its ten worst.
 set eco_setup_margin 25
 set eco_hold_margin 5
 set eco_shift_hold_margin 5
-set eco_shift_port_hold_margin 20
+set eco_shift_port_hold_margin 10
 # Setup below which an input-port path's long branch is moved ahead of the port's hold buffers (ps)
 set eco_port_setup_target 10
 # Distance within which a buffer that only drives the next buffer counts as its pair (um)
