@@ -111,17 +111,34 @@ if {[dict size $moves]} {
   extract_layout_for_timing
 }
 
-# Move hold buffers at a register's data pin onto the input that needs them
-# The hold repair pads a register at its data pin, behind the last gate, which delays every path into
-# that gate, the late ones too: in run T20c five hold buffers sat at the data pin of lane 6's demand
+# Move hold buffers on a late path onto the input that needs them
+# The hold repair pads a register at its data pin or between the last gates, which delays every path into
+# the gate ahead of the buffers, the late ones too: in run T20c five hold buffers sat at the data pin of lane 6's demand
 # queue head behind the mux whose select comes late from dmd_valid, and that path missed setup by 40 ps.
-# Where a path that misses the target ends in such a chain, the chain is moved to the input by which the
-# worst hold path into the register leaves the late path, at the gate where the two part.
+# Where a path that misses the target passes such a chain, its last chain is moved to the input by which
+# the worst hold path into the register leaves the late path, at the gate where the two part (run T21:
+# five buffers between the two mux gates of lane 7's demand queue head, -79.5 ps).
+proc is_port {name} {
+  return [expr {[[ord::get_db_block] findBTerm $name] ne "NULL"}]
+}
 proc chain_to_input {pins} {
-  set end [lindex $pins end]
+  set endpoint [lindex $pins end]
+  # the last hold buffer on the path, and the pin that its chain drives
+  set index -1
+  for {set at [expr {[llength $pins] - 2}]} {$at > 0} {incr at -1} {
+    if {[is_port [lindex $pins $at]]} break
+    set pin [get_pins [lindex $pins $at]]
+    if {[get_property $pin direction] eq "output" && [string match hold* [get_full_name [get_cells -of_objects $pin]]]} {
+      set index $at
+      break
+    }
+  }
+  if {$index < 0} {
+    return {}
+  }
+  set end [lindex $pins [expr {$index + 1}]]
   set chain {}
-  set index [expr {[llength $pins] - 2}]
-  while {$index > 0} {
+  while {$index > 0 && ![is_port [lindex $pins $index]]} {
     set cell [get_cells -of_objects [get_pins [lindex $pins $index]]]
     set cell_name [get_full_name $cell]
     if {![string match hold* $cell_name]} break
@@ -135,6 +152,9 @@ proc chain_to_input {pins} {
   if {![llength $chain]} {
     return {}
   }
+  if {[is_port [lindex $pins $index]]} {
+    return {}
+  }
   set gate_out [get_pins [lindex $pins $index]]
   if {[get_property $gate_out direction] ne "output"} {
     return {}
@@ -143,8 +163,10 @@ proc chain_to_input {pins} {
   if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $gate_out] -filter "direction == input"]] != 1} {
     return {}
   }
-  # Walk back along the late path and the worst hold path to the gate where they enter by different inputs
-  set hold_path [find_timing_paths -path_delay min -corner fast -to [get_pins $end] -group_path_count 1]
+  # Walk back along the late path and the worst hold path through the chain to the gate where they enter by
+  # different inputs
+  set hold_path [find_timing_paths -path_delay min -corner fast -through $gate_out -to [get_pins $endpoint] \
+    -group_path_count 1]
   set hold_pins [lmap point [get_property $hold_path points] { get_full_name [get_property $point pin] }]
   set late_index $index
   set hold_index [lsearch -exact $hold_pins [get_full_name $gate_out]]
@@ -155,8 +177,14 @@ proc chain_to_input {pins} {
     incr late_index -1
     incr hold_index -1
   }
+  if {$late_index < 1 || $hold_index < 1} {
+    return {}
+  }
   set late_input [lindex $pins $late_index]
   set early_input [lindex $hold_pins $hold_index]
+  if {[is_port $late_input] || [is_port $early_input]} {
+    return {}
+  }
   if {$late_input eq $early_input || [get_property [get_pins -quiet $early_input] direction] ne "input"} {
     return {}
   }
@@ -181,7 +209,7 @@ if {$mode eq "func"} {
     }
   }
 }
-puts "$name: [llength $chains] hold chains to move from a data pin to the gate input that needs them"
+puts "$name: [llength $chains] hold chains to move from a late path to the gate input that needs them"
 if {[llength $chains]} {
   estimate_parasitics -placement
   global_route -start_incremental
