@@ -2718,6 +2718,85 @@ module phe_top_tb;
     expect_count(8'h3C, EV_TIMEOUT, "TIMEOUTS");
   endtask
 
+  // early reads of the lines hinted again before the wrap to entry k
+  function automatic bit all_issued(logic [LINE_ADDR_W-1:0] lines [SLICES][ENTRIES], int k);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!read_issued(lines[slice][ENTRIES - 1]) || (k > 0 && !read_issued(lines[slice][k - 1]))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Return round robin on the wrap, in every slice at once with every entry holding a line: for
+  // each entry k below 31, entry 31 is read, which leaves no entry above the one read last, then
+  // the line of entry k is demanded, which only the wrap to the lowest ready entry can take. Before
+  // each k, entry k - 1 and then entry 31 are hinted again (allocation takes the lowest free entry),
+  // so every slice stays full. A line that is not returned fails drain within its limit.
+  task automatic wrap_every_entry();
+    logic [LINE_ADDR_W-1:0] lines [SLICES][ENTRIES];
+    entry_c entry;
+    int count;
+    $display("cycle %0d: every entry taken on the wrap after entry %0d", cycle, ENTRIES - 1);
+    reg_write_word(8'h04, 32'hFF);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        lines[slice][index] = fresh_line(slice, index);
+      end
+    end
+    fill_in_order(lines);
+    for (int k = 0; k < ENTRIES - 1; k++) begin
+
+      // entry 31 read
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][ENTRIES - 1]);
+      end
+      drain(200);
+
+      // entry k - 1 and entry 31 hold new lines
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (k > 0) begin
+          lines[slice][k - 1] = fresh_line(slice, ENTRIES + k - 1);
+          push_hint(slice, lines[slice][k - 1]);
+        end
+        lines[slice][ENTRIES - 1] = fresh_line(slice, 2 * ENTRIES + k);
+        push_hint(slice, lines[slice][ENTRIES - 1]);
+      end
+      count = 0;
+      while (!all_issued(lines, k)) begin
+        step();
+        count++;
+        if (!(count < 40)) fail($sformatf("wrap to entry %0d: new lines issued no early read", k));
+      end
+
+      // the line of entry k, taken on the wrap while the new lines fill
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < ENTRIES; index++) begin
+          entry = line_entry(lines[slice][index]);
+          if (!(entry != null && entry.index == index && (entry.state == S_FILLED || (index != k && entry.state == S_WAIT)) && entry.certain && !timeout_possible(entry)))
+            fail($sformatf("wrap to entry %0d: slice %0d line %h is not live in entry %0d", k, slice, lines[slice][index], index));
+        end
+        push_demand(slice, lines[slice][k]);
+      end
+      drain(200);
+    end
+
+    // every slice left empty
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (index != ENTRIES - 2) begin
+          push_snoop(slice, lines[slice][index], 1'b0);
+        end
+      end
+      step();
+    end
+    drain(400);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(entries[slice].size() == 0, "wrap: model keeps a line after the snoops");
+    end
+    reg_write_word(8'h04, 32'h40);
+  endtask
+
   // Two lines on one history row that differ in every other row bit: line B is line A inverted
   // except for one kept bit, which leaves the row the same. A fault in any row bit then puts them
   // on different rows, and A's second hint is taken for a repeat.
@@ -2788,6 +2867,7 @@ module phe_top_tb;
     int burst_slices [2] = '{6, 0};
 
     every_entry();
+    wrap_every_entry();
     row_bits();
 
     // allocation against a return read of the tracker macro
