@@ -38,6 +38,11 @@ proc limit_violators {} {
   return $pins
 }
 proc mend_limit_misses {name label} {
+  # The mode holds scan_en and scan_mode constant, so no slew reaches their trees in timing: sign-off read
+  # the scan_en pins of lane 1's steering registers at 374 ps against 320 ps in run T21b. Here both switch
+  # while the misses are sought and repaired.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  extract_layout_for_timing
   set open_nets [dict create]
   # A violator is a cell pin or a port.
   foreach pin [limit_violators] {
@@ -49,7 +54,10 @@ proc mend_limit_misses {name label} {
     }
   }
   puts "$name: [dict size $open_nets] nets miss a slew or capacitance limit ($label)"
-  if {![dict size $open_nets]} return
+  if {![dict size $open_nets]} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return
+  }
   set held_nets {}
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [dict exists $open_nets [$net getName]]} continue
@@ -64,9 +72,10 @@ proc mend_limit_misses {name label} {
   detailed_route -droute_end_iter $::route_iterations -droute_time_limit $::route_seconds \
     -output_drc $::reports/${name}_slew_route_drc.rpt -verbose 1
   extract_layout_for_timing
+  set slew_misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   puts [format "%s: after the slew repair (%s), setup %.1f ps at slow, hold %.1f ps at fast, %d slew misses" \
-    $name $label [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
-    [sta::max_slew_violation_count]]
+    $name $label [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] $slew_misses]
 }
 if {$::env(SIGNOFF_MODE) eq "func"} {
   mend_limit_misses $name "kit limits"
