@@ -300,6 +300,50 @@ if {[llength $paired]} {
   }
 }
 
+# Widen the wires of the nets whose slew the repair could not mend
+# A net from a far slice's output crosses another slice, where no buffer can stand, and the design repair
+# left three loads over the kit's 320 ps limit in run T21c (362 ps at the first buffer after slice 6's
+# bus). Such a net gets wires of twice the width and spacing, which halves their resistance, and is
+# routed again. Only nets over the limit itself: a wide net may go round, and one at 304 ps, the limit less
+# the margin, came back at 332 ps.
+set_max_transition $kit_max_slew [current_design]
+report_check_types -max_slew -violators > $reports/${name}_wide_pins.txt
+set wide_nets [dict create]
+set file [open $reports/${name}_wide_pins.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    }
+    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      dict set wide_nets [$net getName] 1
+    }
+  }
+}
+close $file
+puts "$name: [dict size $wide_nets] nets over the slew limit get wide wires"
+if {[dict size $wide_nets]} {
+  create_ndr -name eco_wide -width *2 -spacing *2
+  estimate_parasitics -placement
+  global_route -start_incremental
+  foreach net_name [dict keys $wide_nets] {
+    assign_ndr -ndr eco_wide -net $net_name
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+    -output_drc $reports/${name}_wide_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+  puts [format "%s: after the wide wires, setup %.1f ps at slow, %d slew misses" $name \
+    [sta::worst_slack -max -corner slow] [sta::max_slew_violation_count]]
+}
+
 # Report and save
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${name}_setup_paths.txt
