@@ -304,9 +304,10 @@ if {[llength $paired]} {
 # A net from a far slice's output crosses another slice, where no buffer can stand, and the design repair
 # left three loads over the kit's 320 ps limit in run T21c (362 ps at the first buffer after slice 6's
 # bus). Such a net gets wires of twice the width and spacing, which halves their resistance, and is
-# routed again. Only nets over the limit itself: a wide net may go round, and one at 304 ps, the limit less
-# the margin, came back at 332 ps.
-set_max_transition $kit_max_slew [current_design]
+# routed again. Only nets within 2% of the limit or over it: a wide net may go round, and one at 304 ps,
+# the limit less the repair's margin, came back at 332 ps; but sign-off reads a little more than this
+# extraction, and in run T21d it read 321.2 ps on a fourth such net (load_slew33022/A).
+set_max_transition [expr {$kit_max_slew * (100 - $eco_wide_slew_margin) / 100.0}] [current_design]
 report_check_types -max_slew -violators > $reports/${name}_wide_pins.txt
 set wide_nets [dict create]
 set file [open $reports/${name}_wide_pins.txt]
