@@ -311,7 +311,11 @@ set_max_transition [expr {$kit_max_slew * (100 - $eco_wide_slew_margin) / 100.0}
 report_check_types -max_slew -violators > $reports/${name}_wide_pins.txt
 set wide_nets [dict create]
 set file [open $reports/${name}_wide_pins.txt]
-foreach line [split [read $file] \n] {
+set lines [split [read $file] \n]
+if {$mode ne "func"} {
+  set lines {}
+}
+foreach line $lines {
   if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
     set bterm [$block findBTerm $pin]
     if {$bterm ne "NULL"} {
@@ -327,7 +331,9 @@ foreach line [split [read $file] \n] {
 close $file
 puts "$name: [dict size $wide_nets] nets over the slew limit get wide wires"
 if {[dict size $wide_nets]} {
-  create_ndr -name eco_wide -width *2 -spacing *2
+  if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
+    create_ndr -name eco_wide -width *2 -spacing *2
+  }
   estimate_parasitics -placement
   global_route -start_incremental
   foreach net_name [dict keys $wide_nets] {
