@@ -4,8 +4,10 @@ Release 1.0
 Luanda-PHE 1.0 is the coherent prefetch-hint engine of one DDR5 channel as one hardened,
 L-shaped block in ASAP7 at 900 MHz, with eight hardened slices and 32 SRAM macros inside.
 It is the design at commit ``c9344ec``, whose ``make signoff`` from a clean clone is run
-REL1 below. Later commits on the release branch change only documents and run records,
-so every view and figure of the release is what that commit builds.
+REL1 below. The commits up to ``e7824f7`` change only documents and run records, so every
+view and figure of the release is what that commit builds. Later commits mend the register
+port across ``mrst_n`` and the return order inside a slice, and change the flow; their top
+has not closed (``runs/mends.rst``), so release 1.0 does not carry the mends.
 
 Release run
 -----------

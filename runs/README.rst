@@ -447,3 +447,102 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - 0
      - 9,791
      - :doc:`release`
+   * - S15a
+     - slice, mended RTL, core sized from the cell area: die 115.02 x 113.13 um, over the 13,000 um2 limit
+     - +31.5
+     - 0
+     - +9.3 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T20a
+     - top on S15a, to detailed routing: 292 markers on M4 along the north pin edge of slices 4 and 5, at the VDD M5 straps
+     - -220.2 (global route)
+     - 3.12
+     - -9.7 fast
+     - 1,296 edges
+     - 292
+     - 9,694.0
+     - :doc:`mends`
+   * - T20b
+     - T20a with the VDD straps over that edge trimmed (not kept), to GDS with a first ECO stage; sign-off quick run: setup +9.5, hold +10.0, one slew miss
+     - -7.3
+     - 0.01
+     - +10.3 fast
+     - 38 edges
+     - 0
+     - 10,049.7
+     - :doc:`mends`
+   * - S15
+     - slice with its core fixed at the hand-off outline; sign-off read nine scan_en pins over the slew limit
+     - +27.7
+     - 0
+     - +5.2 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T20c
+     - top on S15, to GDS with the ECO stage eco_ports
+     - -9.2
+     - -
+     - +9.7 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - S16
+     - slice with the slew mend after routing: whole sign-off, plain bars, SIGNOFF PASS (28 checks)
+     - +31.7 (sign-off)
+     - 0
+     - +8.4 fast (sign-off)
+     - -
+     - 0
+     - 3,839.4 (sign-off)
+     - :doc:`mends`
+   * - T21
+     - top on S16, to GDS
+     - -79.8
+     - 0.48
+     - +7.9 fast
+     - 41 edges
+     - 0
+     - 11,365.5
+     - :doc:`mends`
+   * - T21b
+     - T21's layout up to routing, the input ports' extra hold margin in shift at 10 ps
+     - +27.7
+     - 0
+     - +7.9 fast
+     - 41 edges
+     - 0
+     - 11,322.8
+     - :doc:`mends`
+   * - T19x
+     - release 1.0 rebuilt on this machine, to GDS: the figures of T19
+     - +27.3
+     - 0
+     - +9.7 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T21c
+     - T21b with the scan trees in the slew repair; three loads over the slew limit on nets that cross slice 4
+     - +25.9
+     - 0
+     - +7.9 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T21d
+     - T21c with those nets on wide wires: no slew miss in the flow
+     - +25.9
+     - 0
+     - +7.9 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`

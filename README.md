@@ -12,6 +12,20 @@ as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside o
 *The top after routing (run REL1, the same layout as T19), drawn by `make pictures`: slices in blue, the top's
 cells by density, placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
 
+**State of this commit: not a release.** After release 1.0 the RTL took two mends: a register access that is
+open when `mrst_n` falls is served exactly once, before or after the reset (`phe_regs`), and a slice returns its
+waiting lines round robin, so that at most `ENTRIES` - 1 other lines pass a line that can be sent
+(`phe_slice_return`). The interface and specification state both. The bench's `fairness` run and the
+register sweep `regreset` (run inside `mrst`) fail on the RTL of 1.0 and pass on the mended RTL. Both levels
+were laid out again from it ([runs/mends.rst](runs/mends.rst)). The slice (run S16) passes the sign-off
+command with the plain bars (SIGNOFF PASS, 28 checks). The top (run T21d, the layout that this commit
+builds) closes in the flow (setup +25.9 ps, hold +7.9 ps) and passed every check of a whole plain-bar
+sign-off run but one, `electrical`: one pin, `load_slew33022/A`, at 321.2 ps against the 320 ps slew limit
+at SS (the run's routing, DRC, clock, constraint and exception checks were still running when this was
+written; the 19 checks that had ended passed). So the top is not signed off, `make signoff` at this commit fails, and no release
+of the mended RTL exists. Release 1.0 below, with its figures and views, is the last signed-off layout, and
+it carries the RTL before the mends.
+
 **Release 1.0** ([doc/release.rst](doc/release.rst)). `make signoff` on a clean clone of commit `c9344ec`
 (run REL1) built both levels from the RTL, wrote the hand-off views of both, passed the sign-off command
 with the release bars at both levels (slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks),
@@ -45,13 +59,20 @@ because the fakeram views are typical-only abstracts.
 ## What is closed and what is open
 
 Closed:
-- the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`)
-- the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5`
-- the self-checking testbench: eleven runs that pass in the simulator and in Verilator, with sign-off's
-  bench, coverage (100% of lines and branches, in CI from the freeze on), gate-level runs and mutants
-  passing, and an extra bench of white-box clock-gate and macro checks, with which every one of the 50 drawn
-  mutants is caught at both levels (`signoff run ... --only bench,coverage,mutants`, top and slice)
-- both levels from synthesis to GDS, the top on the slice's views, signed off with the release bars from one
+- the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`);
+  the interface and specification now also state the return order inside a slice, a register access across
+  `mrst_n`, the hint history at `mrst_n`, what TIMEOUTS counts, the bit order of `slice_event`, when a slice
+  takes its configuration and tick, and when the top may grant a slice
+- the full RTL of both levels at full size, ENTRIES = 32, frozen at commit `1706ca5` for release 1.0, with the
+  two mends above at commit `93f409e`
+- the self-checking testbench: twelve runs (thirteen with `regreset`, which `mrst` runs) that pass in the
+  simulator and in Verilator, with sign-off's bench, coverage (100% of lines and branches), gate-level runs
+  and mutants passing at both levels on the mended RTL (slice run S16; top in CI), and an extra bench of
+  white-box clock-gate and macro checks
+- the slice of this commit (run S16): SIGNOFF PASS with the plain bars, 28 checks, setup +31.7 ps, hold
+  +8.4 ps, die 12,975 um2, its figures written to [runs/signoff.csv](runs/signoff.csv); its outline is now
+  fixed at the hand-off size
+- release 1.0 (RTL before the mends): both levels from synthesis to GDS, the top on the slice's views, signed off with the release bars from one
   clean checkout (REL1, [runs/release.rst](runs/release.rst)); the layout is that of S14 and T19
   ([runs/top_closure.rst](runs/top_closure.rst)), rebuilt byte for byte, since each stage runs on a fixed
   thread count
@@ -67,16 +88,25 @@ Closed:
   four-state reset, SLVT share, flat timing at SS and FF in both modes, the views' read-back, the power
   ratios with the SRAM enables of idle slices, and the IR map at 1.25 times full load
 
-Open (no sign-off miss: [signoff/pending](signoff/pending) holds no row):
-- by the design's own bench alone, as a release counts, four of the top's 50 drawn mutants and four of
-  the slice's survive (top 93.3% and 90.0%, slice 90.0% and 95.0%, above the bars). They change no port
-  (a clock gate held open, a history row renumbered the same way for read and write, stray read data
-  that a later fill overwrites), and only the white-box checks of the extra bench
-  ([tests/gating/](tests/gating/README.rst)) catch them
-- the top's closure is sensitive to placement and to the repair's course. Across runs T19a to T19e setup
-  at global route ranged from -387 to +5 ps and after the repair on the extraction from -81 to +27 ps,
-  through the far slices' clock and bus wires over slices 4 and 5 and the hold buffers on the input ports'
-  paths, so a change to the top's flow or RTL must be closed again
+Open ([signoff/pending](signoff/pending) holds no row; the top of this commit was not run through sign-off):
+- the top of the mended RTL is not signed off. Its layout (T21d) misses the slew limit at one pin by 1.2 ps
+  in sign-off, on a net from slice 6 that crosses slice 4, where the flow's own extraction reads the net
+  below 300 ps; the ECO stage widens only the nets that the flow reads within 2% of the limit. Closing it
+  took most of the work after the mends: each new netlist draws a new placement (T20b, T20c, T21 ended at
+  -7.3, -9.2 and -79.8 ps), the hold buffers that the input ports need in shift sit on the late func paths
+  into the lanes' demand queues, and the scan trees had no slew repair ([runs/mends.rst](runs/mends.rst)).
+  No release from a clean checkout has been run on the mended RTL, and the views in
+  [doc/integration.rst](doc/integration.rst) are those of release 1.0
+- by the design's own bench alone, a mutant of the new round robin survives at the slice: `'!found' stuck
+  at 1` at entry 14 of the wrap (S16: 86.7% and 95.0% caught, above the bars), which changes the pick only
+  when entry 14 and a lower entry are ready together on the wrap; `collide` now takes every entry below 31
+  on the wrap, one at a time, which catches the top's drawn survivor (`'!found' stuck at 0` at entry 30;
+  top 93.3% and 90.0% in T21d's run), but not two at once. Release 1.0's own survivors (a clock gate held open, a history row renumbered the same way for
+  read and write, stray read data that a later fill overwrites) are caught only by the white-box checks
+  of the extra bench ([tests/gating/](tests/gating/README.rst))
+- the `fairness` run's pool of 12 lines a slice catches a slice without a bound, but not one bounded
+  between 12 and 31 lines, and its traffic keeps clear of three orders that the bench's model does not
+  follow ([tb/README.rst](tb/README.rst))
 - the top's Liberty views ask less setup than flat timing at `hint_valid[1]` (20.3 ps slow, 6.4 ps typical)
   and at `snp_valid[7]` (8.5 ps slow), on paths through a full adder's carry into its own sum. Both ports keep
   over 700 ps of slack at their budgets, and the cause in the view writer was not traced
