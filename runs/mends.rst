@@ -77,7 +77,15 @@ below, T21b closed in the flow.
        ``load_slew33022/A`` at 321.2 ps against 320 ps at SS in both modes, on a net from slice 6 that
        crosses slice 4, which the flow's extraction reads below 300 ps; slack passed 36 of 36, and so did
        lock, size, structure, design, placement, bench, coverage, crossings, equiv, rtl, gatesim, grid,
-       mutants (93.3% and 90.0% by the own bench), power, macros, parasitics, corners, lvs and ir.
+       mutants (93.3% and 90.0% by the own bench), power, macros, parasitics, corners, lvs, ir,
+       routing, drc, clocks, exceptions, constrained, sdc, levels and goals: SIGNOFF FAIL, 28 checks
+       passed, setup +30.9 ps, hold +7.9 ps, cell area 11,098 um2, power 318.6 mW, 35,596
+       synthesized cells. Its figures were not committed as the record, since the run failed. The project's own checks on the same layout (``make checks power-ratios`` on a second
+       build of the same DEF and netlist) passed: scan shift at both levels, four-state reset, SLVT
+       (slice 11.8%, top 15.4%, block 12.8%), flat timing (setup +29.2 ps at SS, hold +7.9 ps at FF),
+       the top LEF's read-back and the views against flat timing; power ratios idle 4.9% and quarter
+       32.1% of 115.0 mW of standard-cell power at full load, no SRAM enable in idle slices. The IR map
+       was not run: it takes its full-load figure from the top's sign-off report.
    * - T19x
      - Release 1.0 (commit ``e7824f7``) rebuilt on this machine: global route -62.9 ps, final +27.3 ps,
        the figures of T19, so the top flow still repeats exactly.

@@ -21,8 +21,8 @@ were laid out again from it ([runs/mends.rst](runs/mends.rst)). The slice (run S
 command with the plain bars (SIGNOFF PASS, 28 checks). The top (run T21d, the layout that this commit
 builds) closes in the flow (setup +25.9 ps, hold +7.9 ps) and passed every check of a whole plain-bar
 sign-off run but one, `electrical`: one pin, `load_slew33022/A`, at 321.2 ps against the 320 ps slew limit
-at SS (the run's routing, DRC, clock, constraint and exception checks were still running when this was
-written; the 19 checks that had ended passed). So the top is not signed off, `make signoff` at this commit fails, and no release
+at SS (SIGNOFF FAIL, 28 checks passed: setup +30.9 ps, hold +7.9 ps, power 318.6 mW; the project's own
+checks and the power ratios passed on the same layout). So the top is not signed off, `make signoff` at this commit fails, and no release
 of the mended RTL exists. Release 1.0 below, with its figures and views, is the last signed-off layout, and
 it carries the RTL before the mends.
 
