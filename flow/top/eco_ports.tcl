@@ -300,55 +300,97 @@ if {[llength $paired]} {
   }
 }
 
-# Widen the wires of the nets whose slew the repair could not mend
-# A net from a far slice's output crosses another slice, where no buffer can stand, and the design repair
-# left three loads over the kit's 320 ps limit in run T21c (362 ps at the first buffer after slice 6's
-# bus). Such a net gets wires of twice the width and spacing, which halves their resistance, and is
-# routed again. Only nets within 2% of the limit or over it: a wide net may go round, and one at 304 ps,
-# the limit less the repair's margin, came back at 332 ps; but sign-off reads a little more than this
-# extraction, and in run T21d it read 321.2 ps on a fourth such net (load_slew33022/A).
-set_max_transition [expr {$kit_max_slew * (100 - $eco_wide_slew_margin) / 100.0}] [current_design]
-report_check_types -max_slew -violators > $reports/${name}_wide_pins.txt
-set wide_nets [dict create]
-set file [open $reports/${name}_wide_pins.txt]
-set lines [split [read $file] \n]
-if {$mode ne "func"} {
-  set lines {}
+# Route again the nets that come near the slew limit as sign-off's extractor reads them
+# The layout tool's extraction cuts a long wire into short pieces, each with its own coupling. OpenROAD's
+# extractor, which sign-off uses, keeps a straight run in one piece and puts much of its coupling at the
+# far end: on a net from slice 6 over slice 4 (load_slew33022/A, run T21d) the first read 257 ps of slew
+# and the second 321 ps, over the kit's 320 ps limit. That net ran 270 um on a detour up the channel
+# between slices 4 and 5, against 140 um straight. Each round here writes the layout as DEF, has OpenROAD
+# extract it as sign-off does (flow/common/openroad_extract.tcl) and times it at the slow corner. Each
+# net within eco_wide_slew_margin percent of the limit, or over it, is routed again alone under a rule of
+# twice the width and spacing, so that the global router finds it room on a shorter path; the router
+# draws its wires at the default width (TAPER in the DEF), so the gain is the path. The fill and the
+# decap clearance that follow move no signal wire.
+proc extract_by_openroad {folder} {
+  set ::env(RCX_LEFS) [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)]
+  set ::env(RCX_DEF) $folder/openroad_extract.def
+  set ::env(RCX_SPEF) $folder/openroad_extract.spef
+  write_def $::env(RCX_DEF)
+  exec openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_COMMON)/openroad_extract.tcl \
+    > $folder/openroad_extract.log 2>@1
+  if {![file exists $::env(RCX_SPEF)]} {
+    error "OpenROAD's extraction wrote no SPEF (see $folder/openroad_extract.log)"
+  }
+  read_spef -corner slow $::env(RCX_SPEF)
+  read_spef -corner fast $::env(RCX_SPEF)
 }
-foreach line $lines {
-  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-    set bterm [$block findBTerm $pin]
-    if {$bterm ne "NULL"} {
-      set net [$bterm getNet]
-    } else {
-      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
-    }
-    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
-      dict set wide_nets [$net getName] 1
+
+# Nets with a load or port over the given slew at the slow corner, read from a violator report
+proc nets_over_slew {slew file} {
+  set_max_transition $slew [current_design]
+  report_check_types -max_slew -violators -corner slow > $file
+  set nets [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      set bterm [$::block findBTerm $pin]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      } else {
+        set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      }
+      if {$net eq "NULL"} {
+        error "no net at the slew violator $pin"
+      }
+      if {[$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] 1
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unread line in the slew violators: $line"
     }
   }
+  close $handle
+  set_max_transition $::kit_max_slew [current_design]
+  return [dict keys $nets]
 }
-close $file
-puts "$name: [dict size $wide_nets] nets over the slew limit get wide wires"
-if {[dict size $wide_nets]} {
-  if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
-    create_ndr -name eco_wide -width *2 -spacing *2
-  }
-  estimate_parasitics -placement
-  global_route -start_incremental
-  foreach net_name [dict keys $wide_nets] {
-    assign_ndr -ndr eco_wide -net $net_name
-    set net [$block findNet $net_name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+if {$mode eq "func"} {
+  set near_slew [expr {$kit_max_slew * (100 - $eco_wide_slew_margin) / 100.0}]
+  set rerouted [dict create]
+  for {set round 1} {1} {incr round} {
+    extract_by_openroad $reports
+    set near [nets_over_slew $near_slew $reports/${name}_openroad_near_${round}.txt]
+    set over [nets_over_slew $kit_max_slew $reports/${name}_openroad_over_${round}.txt]
+    set fresh [lmap net $near { if {[dict exists $rerouted $net]} continue; set net }]
+    puts [format "%s: round %d, OpenROAD's extraction: %d nets within %s%% of the slew limit, %d over it, %d not yet routed again" \
+      $name $round [llength $near] $eco_wide_slew_margin [llength $over] [llength $fresh]]
+    if {![llength $fresh] || $round > $eco_wide_rounds} {
+      break
     }
+    if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
+      create_ndr -name eco_wide -width *2 -spacing *2
+    }
+    estimate_parasitics -placement
+    global_route -start_incremental
+    foreach net_name $fresh {
+      dict set rerouted $net_name 1
+      assign_ndr -ndr eco_wide -net $net_name
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+      -output_drc $reports/${name}_wide_route_drc_${round}.rpt -verbose 1
   }
-  global_route -end_incremental
-  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
-    -output_drc $reports/${name}_wide_route_drc.rpt -verbose 1
+  puts "$name: [dict size $rerouted] nets routed again: [lsort [dict keys $rerouted]]"
+  if {[llength $over]} {
+    error "$name: OpenROAD's extraction still reads [llength $over] nets over the slew limit: $over"
+  }
+  # Back to the layout tool's extraction for the reports and the checks below
   extract_layout_for_timing
-  puts [format "%s: after the wide wires, setup %.1f ps at slow, %d slew misses" $name \
-    [sta::worst_slack -max -corner slow] [sta::max_slew_violation_count]]
+  puts [format "%s: after the rerouted nets, setup %.1f ps at slow" $name [sta::worst_slack -max -corner slow]]
 }
 
 # Report and save

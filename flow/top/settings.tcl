@@ -113,8 +113,10 @@ set eco_shift_port_hold_margin 10
 set eco_port_setup_target 10
 # Distance within which a buffer that only drives the next buffer counts as its pair (um)
 set eco_buffer_pair_reach 2.0
-# Share of the slew limit within which a net that the repair left is widened (%)
-set eco_wide_slew_margin 2
+# Share of the slew limit within which a net, as OpenROAD's extraction reads it, is routed again (%), and the
+# most rounds of that
+set eco_wide_slew_margin 3
+set eco_wide_rounds 3
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
