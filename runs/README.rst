@@ -538,7 +538,17 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - -
      - :doc:`mends`
    * - T21d
-     - T21c with those nets on wide wires: no slew miss in the flow
+     - T21c with those nets routed again under a wide rule: no slew miss in the flow
+     - +25.9
+     - 0
+     - +7.9 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T22a
+     - T21c's layout with the nets near the slew limit, as OpenROAD's extractor reads them, routed
+       again: sign-off slack and electrical pass
      - +25.9
      - 0
      - +7.9 fast

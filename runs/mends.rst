@@ -70,8 +70,9 @@ below, T21b closed in the flow.
        flow's timing gave that tree no slew. Final +25.9 ps, hold +7.9 ps, with three loads still over
        the limit on nets from slices 6 and 7 that cross slice 4 (362 ps at the worst).
    * - T21d
-     - T21c with those three nets on wires of twice the width and spacing (``eco_ports``): no slew
-       miss in the flow, final +25.9 ps, hold +7.9 ps. This is the layout that commit ``ed48d2f``
+     - T21c with those three nets routed again under a rule of twice the width and spacing
+       (``eco_ports``; the router drew them at the default width, so what changed was their paths): no
+       slew miss in the flow, final +25.9 ps, hold +7.9 ps. This is the layout that commit ``ed48d2f``
        builds (the same DEF and netlist, rebuilt from the ECO stage on). Whole sign-off with the plain
        bars (``signoff run signoff/phe_top.toml --record``, started 02:28): ``electrical`` failed at one pin,
        ``load_slew33022/A`` at 321.2 ps against 320 ps at SS in both modes, on a net from slice 6 that
@@ -80,12 +81,24 @@ below, T21b closed in the flow.
        mutants (93.3% and 90.0% by the own bench), power, macros, parasitics, corners, lvs, ir,
        routing, drc, clocks, exceptions, constrained, sdc, levels and goals: SIGNOFF FAIL, 28 checks
        passed, setup +30.9 ps, hold +7.9 ps, cell area 11,098 um2, power 318.6 mW, 35,596
-       synthesized cells. Its figures were not committed as the record, since the run failed. The project's own checks on the same layout (``make checks power-ratios`` on a second
+       synthesized cells. Its figures are the top's rows of ``runs/signoff.csv``. The project's own checks on the same layout (``make checks power-ratios`` on a second
        build of the same DEF and netlist) passed: scan shift at both levels, four-state reset, SLVT
        (slice 11.8%, top 15.4%, block 12.8%), flat timing (setup +29.2 ps at SS, hold +7.9 ps at FF),
        the top LEF's read-back and the views against flat timing; power ratios idle 4.9% and quarter
        32.1% of 115.0 mW of standard-cell power at full load, no SRAM enable in idle slices. The IR map
        was not run: it takes its full-load figure from the top's sign-off report.
+   * - T22a
+     - T21d's cause and its mend. The flow's extraction cuts a long wire into short pieces, each with
+       its coupling; OpenROAD's extractor, which sign-off runs, keeps a straight run whole and put
+       32 fF of the failing net's 53 fF at the far end of a 138 um run on M7 (1,728 ohm). Read in
+       OpenROAD's timer, the flow's SPEF gave that pin 257 ps and sign-off's 321 ps. The net ran 270 um
+       up the channel between slices 4 and 5 and back, against 140 um straight. ``eco_ports`` now
+       writes the layout as DEF in each round, has OpenROAD extract it as sign-off does
+       (``flow/common/openroad_extract.tcl``, the platform's via resistances), and routes again alone
+       each net within 3% of the limit: on T21c's layout (12_eco), round 1 read five nets so, four over
+       the limit, and round 2 none. With no round allowed (``eco_wide_rounds`` 0) the stage stops on
+       those four nets. Final +25.9 ps, hold +7.9 ps. ``signoff run ... --only slack,electrical``:
+       electrical 13 of 13, slack 36 of 36, setup +30.9 ps, hold +7.9 ps (T21d's figures).
    * - T19x
      - Release 1.0 (commit ``e7824f7``) rebuilt on this machine: global route -62.9 ps, final +27.3 ps,
        the figures of T19, so the top flow still repeats exactly.
