@@ -2797,6 +2797,135 @@ module phe_top_tb;
     reg_write_word(8'h04, 32'h40);
   endtask
 
+  // every demand sent and answered
+  function automatic bit demands_answered();
+    if (!lanes_empty()) begin
+      return 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (demands_out[lane].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Return round robin on the wrap with several entries ready together, every slice holding a line in
+  // each entry. First entry 31 with a lower one: entry 31 is read, then holds a new line demanded
+  // before its data, and that data reaches the controller port at an offset from a demand on filled
+  // entry 4 * slice, from -3 cycles in slice 0 to +4 in slice 7, so that in some slice both become
+  // ready in one cycle while entry 31 is the one read last. Then entries 0 to 30 together: with the
+  // return port held low, entry 31 of every slice is demanded, then entries 30 down to 0. The merge
+  // queue takes two lines, so a slice's slot holds the line of entry 31, or that of entry 30 in a
+  // slice whose entry 31 line went into the queue. When the port opens, no ready entry lies above
+  // the one read last. In both cases the wrap must take the lowest ready entry alone; the lines then
+  // leave in ascending entry order, which the model accepts as it accepts any order.
+  task automatic wrap_all_ready();
+    logic [LINE_ADDR_W-1:0] lines [SLICES][ENTRIES];
+    entry_c entry;
+    int count;
+    int offset;
+    $display("cycle %0d: entries ready together on the wrap", cycle);
+    reg_write_word(8'h04, 32'hFF);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        lines[slice][index] = fresh_line(slice, 96 + index);
+      end
+    end
+    fill_in_order(lines);
+
+    // entry 31 read last, then ready again together with entry 4 * slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push_demand(slice, lines[slice][ENTRIES - 1]);
+    end
+    drain(200);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines[slice][ENTRIES - 1] = fresh_line(slice, 64 + slice);
+      hold_line[lines[slice][ENTRIES - 1]] = 1'b1;
+      push_hint(slice, lines[slice][ENTRIES - 1]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      count = 0;
+      while (!read_due(lines[slice][ENTRIES - 1])) begin
+        step();
+        count++;
+        if (!(count < 100)) fail($sformatf("wrap with entry %0d ready: line %h never became due at the controller", ENTRIES - 1, lines[slice][ENTRIES - 1]));
+      end
+      push_demand((slice + 1) % LANES, lines[slice][ENTRIES - 1]);
+    end
+    steps(10);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      entry = line_entry(lines[slice][ENTRIES - 1]);
+      if (!(entry != null && entry.index == ENTRIES - 1 && entry.state == S_DEMANDED && entry.certain))
+        fail($sformatf("wrap with entry %0d ready: slice %0d line %h is not demanded in entry %0d", ENTRIES - 1, slice, lines[slice][ENTRIES - 1], ENTRIES - 1));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      offset = slice - 3;
+      if (offset < 0) begin
+        release_line(lines[slice][ENTRIES - 1]);
+        steps(-offset);
+        push_demand(slice, lines[slice][4 * slice]);
+      end
+      else begin
+        push_demand(slice, lines[slice][4 * slice]);
+        steps(offset);
+        release_line(lines[slice][ENTRIES - 1]);
+      end
+      steps(12);
+      if (!(data_sent_cycle.exists(lines[slice][ENTRIES - 1]) && data_sent_cycle[lines[slice][ENTRIES - 1]] - demand_accept_cycle[lines[slice][4 * slice]] == longint'(offset)))
+        fail($sformatf("wrap with entry %0d ready: slice %0d fill not sent at offset %0d of the demand", ENTRIES - 1, slice, offset));
+    end
+    drain(200);
+
+    // the two freed entries hold new lines again, the lower one first
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines[slice][4 * slice] = fresh_line(slice, 72 + slice);
+      push_hint(slice, lines[slice][4 * slice]);
+    end
+    step();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lines[slice][ENTRIES - 1] = fresh_line(slice, 80 + slice);
+      push_hint(slice, lines[slice][ENTRIES - 1]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wait_filled(lines[slice][4 * slice], 200);
+      wait_filled(lines[slice][ENTRIES - 1], 200);
+    end
+
+    // entries 0 to 30 ready together
+    ret_ready_hold = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push_demand(slice, lines[slice][ENTRIES - 1]);
+    end
+    steps(20);
+    for (int index = ENTRIES - 2; index >= 0; index--) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_demand(slice, lines[slice][index]);
+      end
+      step();
+    end
+    count = 0;
+    while (!demands_answered()) begin
+      step();
+      count++;
+      if (!(count < 200)) fail("wrap with entries ready together: demands got no response");
+    end
+    steps(8);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        entry = line_entry(lines[slice][index]);
+        if (!(entry != null && entry.index == index && entry.state == S_RETURNING && entry.certain))
+          fail($sformatf("wrap with entries ready together: slice %0d line %h is not waiting to return from entry %0d", slice, lines[slice][index], index));
+      end
+    end
+    ret_ready_hold = 1'b0;
+    drain(1500);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(entries[slice].size() == 0, "wrap with entries ready together: model keeps a line after the returns");
+    end
+    reg_write_word(8'h04, 32'h40);
+  endtask
+
   // Two lines on one history row that differ in every other row bit: line B is line A inverted
   // except for one kept bit, which leaves the row the same. A fault in any row bit then puts them
   // on different rows, and A's second hint is taken for a repeat.
@@ -2868,6 +2997,7 @@ module phe_top_tb;
 
     every_entry();
     wrap_every_entry();
+    wrap_all_ready();
     row_bits();
 
     // allocation against a return read of the tracker macro
