@@ -3577,12 +3577,85 @@ module phe_top_tb;
     end
   endfunction
 
+  // Full slices. Every slice keeps all ENTRIES entries live: a fresh line is hinted on the slice's own
+  // lane while the model holds fewer than ENTRIES entries for it (at most FAIR_FULL_PENDING allocations
+  // waiting for their early read), and every entry whose early read was issued is demanded
+  // FAIR_QUIET cycles after its hint. A freed entry is so refilled and ready again about 40 cycles
+  // after its line's beat 0, while the slice returns a line about every 16 cycles, and the round
+  // robin finds nearly every entry ready on its way: a line is passed by about ENTRIES - 3 others,
+  // and an arbiter that makes a line wait through more than ENTRIES - 1 reads of its slice fails.
+  localparam int FAIR_FULL_CYCLES = 3000;
+  localparam int FAIR_FULL_PENDING = 4;
+
+  int fair_full_lane_next;
+
+  // entries of the slice in the model or on their way, and those of them without an early read yet
+  function automatic void fair_full_count(int slice, output int held, output int pending);
+    held = entries[slice].size() + hint_queue[slice].size();
+    pending = hint_queue[slice].size();
+    foreach (entries[slice][index]) begin
+      if (entries[slice][index].index < 0) begin
+        pending++;
+      end
+    end
+    foreach (hints_in_flight[index]) begin
+      if (home_slice(hints_in_flight[index].flit[LINE_ADDR_W-1:0]) == slice) begin
+        held++;
+        pending++;
+      end
+    end
+  endfunction
+
+  // demand every entry line allowed a demand, on the lanes in turn
+  function automatic void fair_full_demands();
+    int id;
+    int lane;
+    entry_c entry;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (entries[slice][index]) begin
+        entry = entries[slice][index];
+        if (entry.index >= 0 && (entry.state == S_WAIT || entry.state == S_FILLED) && fair_demand_ok(entry.line)) begin
+          for (int tries = 0; tries < LANES; tries++) begin
+            lane = fair_full_lane_next;
+            fair_full_lane_next = (fair_full_lane_next + 1) % LANES;
+            id = (demand_id_next[lane] + demand_queue[lane].size()) % 256;
+            if (demand_queue[lane].size() < 2 && !demand_id_out(lane, id)) begin
+              push_demand(lane, entry.line);
+              break;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // a hint for a fresh line into every slice with room, slice k on lane k (LANES = SLICES)
+  function automatic void fair_full_hints();
+    int held;
+    int pending;
+    logic [LINE_ADDR_W-1:0] line;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fair_full_count(slice, held, pending);
+      if (held < ENTRIES && pending < FAIR_FULL_PENDING && hint_queue[slice].size() < 2) begin
+        line = fresh_line(slice, $urandom_range(ROWS - 1, 0));
+        push_hint(slice, line);
+        fair_hint_seen[line] = cycle;
+      end
+    end
+  endfunction
+
   // Every slice busy with ret_ready high, so a slice is granted about once in 16 cycles. Each slice
   // has 12 lines, four on each of three history rows. A line freed by its return is soon hinted
   // again into the lowest free entry, filled after 3 to 8 cycles and demanded, and is ready again
   // within a few grants of its slice, ahead of every higher entry if the slice read the lowest.
+  // Then full slices, where nearly all ENTRIES entries of every slice wait together.
   task automatic run_fairness();
     longint hits_before;
+    longint lines_before;
+    longint anchored_before;
+    longint beats_before;
+    longint window_cycle;
+    int pool_most;
     int first_row;
     read_latency = 3;
     read_latency_spread = 5;
@@ -3608,8 +3681,44 @@ module phe_top_tb;
     check(window_rate(count_beats, window_beats) > 0.95, "return port below one beat a cycle, slice grants not contended");
     drain(3000);
     if (!(fair_lines == count_hits - hits_before)) fail($sformatf("%0d hits, %0d lines returned", count_hits - hits_before, fair_lines));
-    $display("cycle %0d: %0d lines returned, %0d of them anchored", cycle, fair_lines, fair_anchored);
+    $display("cycle %0d: %0d lines returned, %0d of them anchored, at most %0d passes", cycle, fair_lines, fair_anchored, fair_most);
     check(fair_anchored > 500, "too few anchored lines");
+    pool_most = fair_most;
+
+    // full slices
+    $display("cycle %0d: full slices", cycle);
+    fair_most = 0;
+    fair_full_lane_next = 0;
+    hits_before = count_hits;
+    lines_before = fair_lines;
+    anchored_before = fair_anchored;
+    beats_before = 0;
+    window_cycle = 0;
+    for (int index = 0; index < FAIR_FULL_CYCLES; index++) begin
+      if (index == 600) begin
+        beats_before = count_beats;
+        window_cycle = cycle;
+      end
+      fair_mark_pending();
+      fair_full_hints();
+      fair_full_demands();
+      step();
+    end
+    $display("cycle %0d: full slices, %0.3f return beats a cycle", cycle, real'(count_beats - beats_before) / real'(cycle - window_cycle));
+    check(count_beats - beats_before > (cycle - window_cycle) * 95 / 100, "full slices: return port below one beat a cycle, slice grants not contended");
+    for (int index = 0; index < 100; index++) begin
+      fair_mark_pending();
+      fair_full_demands();
+      step();
+    end
+    drain(3000);
+    if (!(fair_lines - lines_before == count_hits - hits_before)) fail($sformatf("full slices: %0d hits, %0d lines returned", count_hits - hits_before, fair_lines - lines_before));
+    $display("cycle %0d: full slices, %0d lines returned, %0d of them anchored, at most %0d passes", cycle, fair_lines - lines_before, fair_anchored - anchored_before, fair_most);
+    check(fair_anchored - anchored_before > 1000, "full slices: too few anchored lines");
+    check(fair_most >= ENTRIES - 8, "full slices: no line passed by ENTRIES - 8 others, the slices were not kept full");
+    if (pool_most > fair_most) begin
+      fair_most = pool_most;
+    end
     $display("FIGURE fairness_most_passes %0d", fair_most);
   endtask
 
