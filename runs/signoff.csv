@@ -29,7 +29,7 @@ phe_slice,timed_endpoints,20398
 phe_slice,wire_length_um,256925
 phe_top,bench_cycles,1917
 phe_top,bench_demands_per_cycle,8
-phe_top,bench_fairness_most_passes,11
+phe_top,bench_fairness_most_passes,29
 phe_top,bench_fairness_return_beats_per_cycle,1
 phe_top,bench_hints_per_cycle,8
 phe_top,bench_hit_latency_cycles,7
