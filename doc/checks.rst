@@ -681,7 +681,8 @@ spacing on each side, that no obstruction of the LEF and no wire or via of anoth
 enters. A via is taken as a square of twice the layer's width around its point. A pin of another
 orientation than N, or a pin, blockage or route line that it cannot read, fails it. In run REL1 it
 passes: 496.8 x 492.48 um, 2,487 pins, obstructions on 13 layers, the notch from (261.792, 0) to
-(496.8, 237.6) um, and 582 channels against 686,175 routed shapes on M4 and M5.
+(496.8, 237.6) um, and 582 channels against 686,175 routed shapes on M4 and M5. In run REL2 it passes with the
+same outline, pins and channels, against 683,407 routed shapes.
 
 ``make top-lef-check-broken`` moves the first pin shape of a copy of the LEF by two tracks and passes
 only when the check then fails. ``make top-lef-check-channels-broken`` runs the check with a copy of the
@@ -714,6 +715,9 @@ In run REL1 the view agrees with flat timing within 3.1 ps at every other port a
 ``hint_valid[1]`` at the typical corner (6.4 ps) and ``snp_valid[7]`` at the slow one (8.5 ps), both
 under the bound (2,455 timed ports at each corner, 24 untimed in every session). The slice's view agrees
 within 2.7 ps.
+In run REL2 the view promises at most 7.5 ps beyond flat timing: 6.8 ps less setup at ``snp_valid[7]``
+and 7.5 ps less hold at ``dmd_addr[293]``, both at the slow corner, and ``hint_valid[1]`` agrees with
+flat timing (0.0 ps against its listed 21 ps).
 ``make view-timing-broken`` times the slow view as the fast one, the trap of views written with several
 corners loaded, and passes only when the check then fails. On T19's views it fails with 143.4 ps of
 setup, 45.2 ps of hold and 409.8 ps of earliest arrival promised beyond flat timing.

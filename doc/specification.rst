@@ -409,7 +409,7 @@ latch, because none mixes clocks. There are 41 chains.
 
 In RTL the slice and the top tie their own ``scan_out`` bits to 0, and the top passes
 the slice chains through. The chains are inserted and stitched by location in the layout
-flow. Each chain of the routed slice holds 1,131 flops and inverts its data, because the
+flow. Each chain of the routed slice holds 1,139 flops and inverts its data, because the
 scan flop has only an inverted output (``make scan-check``). The top's own chains are
 stitched the same way (``make top-scan-check``).
 
@@ -920,41 +920,41 @@ the other corners) or on the SRAM power figures above (drop).
      - S5 (S4)
    * - Slice cells routed, taps and fill apart
      -
-     - 25,923
-     - S12
+     - 26,784
+     - REL2
    * - Slice outline and utilization
      - 112 x 110 um, 52%
      - 114.97 x 112.86 um, 52% at the floorplan
      - S5
    * - Slice setup and hold (sign-off, SS and FF)
      - closed
-     - setup +23.6 ps, hold +8.3 ps (estimate)
-     - sign-off of S12 and S14
+     - setup +31.7 ps, hold +8.4 ps (estimate)
+     - sign-off of REL2
    * - Static drop inside a slice, full load
      - at most 0.6%
      - 0.267% (estimate)
-     - sign-off of S12
+     - sign-off of REL2
    * - Top instances after synthesis
      - 35,777, the synthesized count (first estimate 16,000)
-     - 35,777, of which 8,624 flops and the eight slices
-     - T18, T19
+     - 35,596, of which 8,624 flops and the eight slices
+     - REL2
    * - Top cells routed, taps and fill apart
      -
-     - 69,650, of which 8,624 flops and 11,147 hold buffers
-     - T19
+     - 83,439, of which 8,624 flops
+     - REL2
    * - Instances in all, taps and fill apart
      - 204,000
-     - 277,034 (eight routed slices and the routed top)
-     - S12, T19
+     - 297,711 (eight routed slices and the routed top)
+     - REL2
    * - Top setup and hold after extraction, SS and FF
      - closed
-     - setup +27.3 ps, hold +9.7 ps (the flow's own extraction); sign-off setup +29.1 ps, hold
-       +9.6 ps in func and in shift
-     - T19
+     - setup +25.9 ps, hold +7.9 ps (the flow's own extraction); sign-off setup +30.9 ps, hold
+       +7.9 ps in func and in shift
+     - REL2
    * - Setup and hold across both levels, flat, SS and FF, both modes
      - closed
-     - setup +24.7 ps, hold +9.4 ps
-     - ``make flat-timing`` on T19
+     - setup +29.2 ps, hold +7.9 ps
+     - ``make flat-timing`` on REL2
    * - Spine height
      - 80 um
      - 140 um
@@ -965,11 +965,11 @@ the other corners) or on the SRAM power figures above (drop).
      - T15
    * - SLVT share
      - at most 28%
-     - slice 10.5%, top 13.5%, block 11.2%
-     - ``make slvt-check`` on S12, T19
+     - slice 11.8%, top 15.4%, block 12.8%
+     - ``make slvt-check`` on REL2
    * - Scan chains
      -
-     - slice 4 of 1,131 flops, each inverting; top 41 (32 through the slices, 8 of 1,071 or 1,072
+     - slice 4 of 1,139 flops, each inverting; top 41 (32 through the slices, 8 of 1,071 or 1,072
        mclk flops, 1 of 55 rclk flops)
      - ``make scan-check top-scan-check``
    * - Hit to first beat, uncontended
@@ -982,14 +982,14 @@ the other corners) or on the SRAM power figures above (drop).
      - ``+test=workload``
    * - Idle and quarter-load power ratios
      - at most 15% and 35%
-     - 4.9% and 31.9% of 108.3 mW (standard cells, slices and top)
-     - ``make power-ratios`` on S12, T19 (run P2)
+     - 4.9% and 32.1% of 115.0 mW (standard cells, slices and top)
+     - ``make power-ratios`` on REL2
    * - Static drop at 1.25 times full load, top and slice added
      - at most 3% per rail
-     - VDD 1.21%, VSS 1.25% at 392.0 mW, 1.25 times the full load of 313.6 mW (estimate, 20 um
+     - VDD 1.21%, VSS 1.20% at 400.4 mW, 1.25 times the full load of 320.3 mW (estimate, 20 um
        bumps)
-     - ``make ir-map`` on S12, T19 (run P2)
+     - ``make ir-map`` on REL2
    * - Static drop in the top, full load
      - at most 1.8%
-     - VDD 1.23%, VSS 1.12% (estimate)
-     - sign-off of T19
+     - VDD 1.24%, VSS 1.13% (estimate)
+     - sign-off of REL2

@@ -556,3 +556,12 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - 0
      - -
      - :doc:`mends`
+   * - REL2
+     - release 1.1: ``make signoff`` from a clean clone of ``2c9f186``, both levels rebuilt (the layout of S16 and T22a, byte for byte), sign-off with the release bars: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); own checks, power ratios and IR map pass
+     - +30.9 (sign-off)
+     - 0
+     - +7.9 fast (sign-off)
+     - -
+     - 0
+     - 11,098
+     - :doc:`release`

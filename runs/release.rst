@@ -1,7 +1,8 @@
-Release run (REL1)
-==================
+Release runs (REL1, REL2)
+=========================
 
-Release 1.0 is built and signed off by one ``make signoff`` from a clean clone (run REL1).
+Release 1.0 is built and signed off by one ``make signoff`` from a clean clone (run REL1),
+and release 1.1 by another (run REL2, at the end of this page).
 Before it ran, the top's views were read back against the routed layout of T19, which the
 views of run S14's slice and T19's top describe, and the top's LEF was corrected where
 that read showed it could not be integrated.
@@ -109,3 +110,62 @@ project's IR map reads 1.21% and 1.25% at 1.25 times a full load of 313.6 mW, an
 ratios are 4.9% idle and 31.9% quarter of 108.3 mW. The drc check ran the deck on 500 of the
 top's 2,500 windows, as sign-off samples them, and left 340,865 markers of 14 rules that stock
 blocks break too unjudged, as it does on every ASAP7 block.
+
+Run REL2
+--------
+
+REL2 cloned commit ``2c9f186`` (the mended RTL, the layout of S16 and T22a) into an empty
+folder, linked an empty build folder and ran ``make signoff``. It started at 05:30 and ended
+after 2 hours 31 minutes with every step passed. The top's final DEF and netlist equal
+T22a's byte for byte; its ECO stage again routed five nets anew after OpenROAD's extraction
+(round 1: five nets within 3% of the slew limit, four over it; round 2: none).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Time
+     - Result
+   * - Both levels to GDS and their views
+     - 24 min
+     - top DEF and netlist equal to T22a's
+   * - Slice sign-off, ``--release``
+     - 16 min
+     - SIGNOFF PASS, 29 checks, record 30 of 30
+   * - Top sign-off, ``--release``
+     - 1 h 43 min
+     - SIGNOFF PASS, 30 checks, record 33 of 33
+   * - ``make checks power-ratios ir-map``
+     - 8 min
+     - every check PASS
+
+From its log::
+
+  SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  electrical   13 of 13 items passed, 985 s
+  PASS  slack        36 of 36 items passed, 995 s
+  PASS  drc          3 of 3 items passed, 4963 s
+  PASS  record       33 of 33 items passed, 0 s
+  SIGNOFF PASS phe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SLVT CHECK PASS
+  FLAT TIMING PASS
+  channels from pins to the notch: 582, against 683407 routed shapes on M4, M5
+  TOP LEF CHECK PASS
+    known difference: setup at hint_valid[1], optimism 0.0 ps (listed up to 21.0)
+  VIEW TIMING PASS
+  POWER RATIOS PASS (eight slices and top)
+  IR MAP PASS
+
+The worst slew at the top (``timing/func/SS/max_slew.rpt`` of the top's sign-off)::
+
+  Pin                                        Limit        Slew       Slack
+  load_slew33082/A                        0.320000    0.306938    0.013062 (MET)
+
+Sign-off reads setup +31.7 ps at the slice and +30.9 ps at the top (SS), hold +8.4 and +7.9 ps
+(FF), top power 318.6 mW, IR 1.24% on VDD and 1.13% on VSS at the top and 0.267% in a slice.
+The project's IR map reads 1.21% and 1.20% at 1.25 times a full load of 320.3 mW, and the power
+ratios are 4.9% idle and 32.1% quarter of 115.0 mW. The drc check ran the deck on 500 of the
+top's 2,500 windows and left 336,670 markers of 13 rules that stock blocks break too unjudged.
+The top's record rows then held T21d's whole-run figures; REL2's equal them to four digits but
+for the wire length (2,498,535 um against 2,498,713 um).
