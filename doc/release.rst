@@ -68,7 +68,8 @@ signoff/phe_slice.toml --only bench,coverage,mutants`` caught all 50 drawn mutan
 slice (``'!found'`` stuck at 1, which survived REL2's slice run, now by ``collide``; four by
 the extra bench's white-box checks alone), and ``signoff run signoff/phe_top.toml --only bench
 --record`` passed 16 of 16 and wrote the new ``fairness_most_passes`` (29) to the record. CI
-(``make ci``, which includes the top's mutants) ran on a clean clone of ``77bf7ea``.
+(``make ci``, which includes the top's mutants) passed on a clean clone of ``77bf7ea`` with an
+empty home folder in 13 minutes; the top's mutants stood at 93.3% and 90.0% by the own bench.
 
 Deliverables
 ------------

@@ -21,8 +21,8 @@ before or after the reset (`phe_regs`), and a slice returns its waiting lines ro
 `ENTRIES` - 1 other lines pass a line that can be sent (`phe_slice_return`). Later commits change only the
 testbench, the record's bench figures, the documents and the pin table's run name, so every layout figure
 below is what `2c9f186` builds. The figures come from REL2 unless another run is named, and the records are in
-[runs/](runs/README.rst). How to place, connect and time the block is in
-[doc/integration.rst](doc/integration.rst).
+[runs/](runs/README.rst). CI (`make ci`) passed on a clean clone of `77bf7ea`, whose later commits change
+only documents. How to place, connect and time the block is in [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
