@@ -821,7 +821,8 @@ is served either before the reset acts (a read returns the value from before the
 and the reset then clears a write) or after it, as above, and which one is free. Either
 way the access gets exactly one acknowledge, and the next access is served normally. An
 access that starts in the first cycle after either reset ends is served
-normally.
+normally. At power-on, an access raised before the first clock edge and held across both
+resets is served once after them, against the reset values.
 
 Requirements on the neighbours
 ------------------------------

@@ -4132,6 +4132,68 @@ module phe_top_tb;
     repeat (8) @(negedge rclk);
   endtask
 
+  // Power-on with a register access raised before the first clock edge and held across both
+  // resets, every register starting unknown (or, in a two-state simulator, at random): rrst_n
+  // rises after 6 rclk cycles and mrst_n 8 mclk cycles later. The access is served once after
+  // both resets, so a write of 0 to CONTROL takes effect and a read of TIMEOUT returns 0x40.
+  localparam int POWER_ON_RCLK_CYCLES = 6;
+  localparam int POWER_ON_MCLK_CYCLES = 8;
+  localparam int POWER_ON_ACK_LIMIT = 400;
+  bit power_on_write;
+  logic [31:0] power_on_result;
+
+  task automatic reset_power_on(bit write);
+    int wait_count;
+    power_on_write = write;
+    mrst_n = 1'b0;
+    rrst_n = 1'b0;
+    model_reset();
+    controller_reset();
+    // after the register master has set its idle values, before the first clock edge
+    #0.1;
+    reg_watch_case = write ? "write of 0 to CONTROL held across both resets from power-on"
+                           : "read of TIMEOUT held across both resets from power-on";
+    reg_watch = 1'b1;
+    reg_write = write;
+    reg_addr = write ? 8'h00 : 8'h04;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    repeat (POWER_ON_RCLK_CYCLES) @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (POWER_ON_MCLK_CYCLES) @(negedge mclk);
+    bench_running = 1'b1;
+    mrst_n = 1'b1;
+    wait_count = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge rclk);
+      wait_count++;
+      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: no reg_ack", reg_watch_case));
+    end
+    power_on_result = reg_rdata;
+    $display("cycle %0d: %s: acknowledged, data %h", cycle, reg_watch_case, power_on_result);
+    reg_req = 1'b0;
+    wait_count = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge rclk);
+      wait_count++;
+      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: reg_ack stays high", reg_watch_case));
+    end
+    steps(2);
+    wait_ready(20);
+    // time for a second acknowledge, which the handshake monitor fails
+    repeat (8) @(negedge rclk);
+    if (write) begin
+      model_hint_enable = 1'b0;
+      reg_expect(8'h00, 32'h0, "CONTROL after the write held across both resets");
+      reg_write_word(8'h00, 32'h1);
+    end
+    else begin
+      if (!(power_on_result === 32'h40)) fail($sformatf("%s: returns %h, expected 00000040", reg_watch_case, power_on_result));
+    end
+    reg_expect(8'h04, 32'h40, "TIMEOUT");
+    reg_watch = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -4193,7 +4255,12 @@ module phe_top_tb;
     end
     $display("run %s, seed %0d, mclk period %0.3f ns", test_name, seed, period_ns);
 
-    reset_all();
+    // mrst and rrst start with a register access held across both resets from power-on
+    case (test_name)
+      "mrst": reset_power_on(1'b1);
+      "rrst": reset_power_on(1'b0);
+      default: reset_all();
+    endcase
     mrst_seen_low = 1'b0;
 
     case (test_name)

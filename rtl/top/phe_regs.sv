@@ -58,6 +58,7 @@ module phe_regs
 
   // mclk side
   logic                   request_synced;
+  logic                   front_reset_n;
   logic                   ack_level;
   logic [31:0]            read_data;
   logic [31:0]            read_value;
@@ -89,6 +90,14 @@ module phe_regs
     .clk      (mclk),
     .async_in (request_level),
     .sync_out (request_synced)
+  );
+
+  // The front end's reset in mclk: while it is low, the rclk half holds no
+  // acknowledge.
+  phe_sync u_front_reset_sync (
+    .clk      (mclk),
+    .async_in (rrst_n),
+    .sync_out (front_reset_n)
   );
 
   phe_sync u_ack_sync (
@@ -142,11 +151,15 @@ module phe_regs
   // The reset keeps an access that the rclk half still holds: the acknowledge
   // level may only follow the request down, and the read data stays, so an
   // acknowledge on its way returns the data from before the reset, and a
-  // request still high after the reset is not served a second time. Read data
-  // changes only at an access, which waits for the acknowledge level to fall.
+  // request still high after the reset is not served a second time. While the
+  // front end is in reset too, the rclk half holds no acknowledge, and the level
+  // is cleared: at power-on it starts unknown, and an access that the reset
+  // synchronizers let through before they settle may have set it, so a request
+  // held across both resets is served after them. Read data changes only at an
+  // access, which waits for the acknowledge level to fall.
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
-      ack_level <= ack_level & request_synced;
+      ack_level <= ack_level & request_synced & front_reset_n;
     end else begin
       ack_level <= request_synced & ~read_repeat;
     end
