@@ -108,6 +108,12 @@ if {$mode eq "func"} {
   # like the other ports.
   set_port_budget $mclk_outside [concat {hint_* snp_* dmd_* ret_* mc_* mrst_n} $mclk_chains] 0 4000 0 4000
   set_port_budget $rclk_outside [concat {rrst_n} $rclk_chains] 0 4000 0 4000
+
+  # Through that bypass rrst_n also reaches the first stage of the register port's mclk synchronizer of
+  # the front end's reset (u_regs.u_front_reset_sync). scan_en holds that flop on its scan input in shift,
+  # and the interface holds rrst_n high in shift, so the port's path into mclk, which starts at the end of
+  # its rclk budget, is not bounded as a crossing.
+  set_false_path -from [get_ports rrst_n] -to [get_clocks mclk]
 }
 
 # Register handshake crossings
