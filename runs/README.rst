@@ -556,6 +556,26 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - 0
      - -
      - :doc:`mends`
+   * - T26a
+     - top on S16 from the power-on mend of the register port: closed in the flow; sign-off failed
+       shift setup on ``rrst_n`` into the new synchronizer and listed its crossings
+     - +17.6
+     - 0
+     - +10.2 fast
+     - -
+     - 0
+     - -
+     - :doc:`mends`
+   * - T26b
+     - T26a with that path false in shift and the crossings listed: func stages repeat T26a; sign-off
+       without drc and lvs, writing the record: 25 checks passed (setup +9.4 ps, hold +9.9 ps, power 314.7 mW); levels failed only on the slice's sign-off report, which predates the mend
+     - +17.6
+     - 0
+     - +10.2 fast
+     - -
+     - 0
+     - 10,248
+     - :doc:`mends`
    * - REL2
      - release 1.1: ``make signoff`` from a clean clone of ``2c9f186``, both levels rebuilt (the layout of S16 and T22a, byte for byte), sign-off with the release bars: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); own checks, power ratios and IR map pass
      - +30.9 (sign-off)

@@ -123,3 +123,64 @@ The top's closure rests on the placement that each synthesized netlist draws: T1
 ended at +27.3, -7.3, -9.2 and -79.8 ps with the same flow around them. In T21 the cost lay in the hold
 buffers that the input ports' paths carry in shift; T21b, with less extra margin there, closed at
 +27.7 ps.
+
+The power-on mend (T26a, T26b)
+------------------------------
+
+Release 1.1's register port kept the ``mclk`` acknowledge level through ``mrst_n``; the level has no
+reset, and in the first ``mclk`` edges after power-on, before the reset synchronizer has asserted, the
+request synchronizer's arbitrary state can start an access that raises it. A request raised before the
+first clock edge and held across both resets was then acknowledged without being served. The mend
+(``phe_regs``, commit ``6aa2b4e``) brings the front end's synchronized reset into ``mclk`` through two
+flops and clears the level under ``mrst_n`` while that reset is low. Only the top's RTL changed, so the
+top was laid out again on S16's slice, whose views are unchanged. Figures are the flow's unless sign-off
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - What it showed
+   * - T26a
+     - The bench first. The runs ``mrst`` and ``rrst`` now start from power-on with the access held
+       across both resets (a write of 0 to CONTROL, a read of TIMEOUT). In the four-state simulator
+       release 1.1's ``phe_regs`` failed both (CONTROL read 1 after the write, the read returned 0) and
+       the mended one passed. In Verilator built with ``--x-initial unique``, seeds 1 to 48 of
+       ``+verilator+rand+reset+2``: 1.1 failed 21 of 48 in each run (CONTROL still 1; reads of 0,
+       0x10 and four random words), the mended port passed all 48. Sign-off ``--only
+       lock,design,bench,coverage`` and ``--only mutants`` (93.3% and 90.0% by the own bench, as in
+       1.1) passed on the mended RTL.
+       Layout: synthesis 35,607 cells (11 more than 1.1). The placement differs from T22a's:
+       global route -149.3 ps (T22a: -38.4 ps), the repair on the routed layout +5.6 ps (13,996
+       hold buffers kept, against 11,564), ``eco_ports`` +17.9 ps (one long branch moved; OpenROAD's
+       extraction found no net within 3% of the slew limit), final +17.6 ps, hold +10.2 ps at FF.
+       A whole sign-off without drc and lvs, writing the record, stopped on two findings, and was
+       halted. ``slack`` failed shift setup at all three corners on one endpoint, ``rrst_n`` into
+       ``u_regs.u_front_reset_sync.stage1`` (-3.19 ns at SS): in shift the reset bypasses its
+       synchronizer, and the port, timed against ``rclk`` with its 4 ns shift budget, fell under the
+       one-period bound of the crossings into ``mclk``; the flow's shift stages had shown the same
+       -3,191.8 ps. ``crossings`` listed the new synchronizer's crossing, and ``rrst_n`` reaching
+       ``reg_ack``, ``reg_rdata`` and that first stage through the synchronizer's scan bypass, which
+       synthesis now builds as one OA222 with ``rrst_n`` in a consensus term, as it did for
+       ``mrst_n``. An earlier crossings run, cited in the message of ``6aa2b4e``, had read 1.1's routed
+       DEF, which the layout had not yet replaced. Before halting, the run passed lock, size,
+       structure, design, placement, equiv, bench, rtl, coverage, gatesim, grid, macros, power,
+       parasitics, electrical and corners.
+   * - T26b
+     - The constraints hold the path from ``rrst_n`` into ``mclk`` false in shift, where ``scan_en``
+       keeps the flop on its scan input and the interface holds ``rrst_n`` high (commit ``dd17e48``),
+       and the sign-off configuration lists the two crossings (``faad97d``): ``crossings`` passed
+       10 of 10 on T26a's routed top. The func stages repeat T26a to the figure (global route
+       -149.3 ps, final +17.6 ps, hold +10.2 ps); the shift stages now read +251.6 ps after the tree
+       and +322.0 ps after routing.
+       Whole sign-off without drc and lvs (mutants taken from T26a's RTL run), writing the top's rows of
+       ``runs/signoff.csv`` (``signoff run signoff/phe_top.toml --record --only ...``, started 14:15,
+       1 h 27 min): 25 checks passed, among them slack (36 of 36), electrical (13 of 13), crossings
+       (10 of 10), exceptions, constrained and sdc (the audit took 87 minutes of the run), ir, routing,
+       power and gatesim. ``levels`` failed only because that build's slice sign-off report was older
+       than ``phe_regs.sv``; a release run signs the slice off first. Setup +9.4 ps at SS, hold +9.9 ps
+       at FF, power 314.7 mW, cell area 10,248 um2, wire 2,531,840 um, 8 exceptions over 2,535
+       endpoints. The project's checks on the same build (``make top-views checks power-ratios``)
+       passed; flat timing read setup +2.1 ps at SS on ``dmd_addr[43]`` into lane 0's demand queue
+       head (the views read +17.6 ps there) and hold +10.0 ps at FF.

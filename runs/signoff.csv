@@ -45,16 +45,16 @@ phe_top,bench_read_lines_per_cycle,1
 phe_top,bench_return_beats_per_cycle,1
 phe_top,bench_snoops_per_cycle,8
 phe_top,bench_workload_hit_latency_cycles,7
-phe_top,cell_area_um2,11097.8
+phe_top,cell_area_um2,10247.7
 phe_top,core_area_um2,187522
 phe_top,die_area_um2,244664
-phe_top,excepted_endpoints,2462
-phe_top,exceptions,7
-phe_top,hold_slack_ns,0.007909
+phe_top,excepted_endpoints,2535
+phe_top,exceptions,8
+phe_top,hold_slack_ns,0.009859
 phe_top,max_delays_ns,1.111
 phe_top,period_ns,1.111
-phe_top,power_mw,318.632
-phe_top,setup_slack_ns,0.030859
-phe_top,synth_cells,35596
-phe_top,timed_endpoints,47144
-phe_top,wire_length_um,2.49871e+06
+phe_top,power_mw,314.739
+phe_top,setup_slack_ns,0.009422
+phe_top,synth_cells,35599
+phe_top,timed_endpoints,47152
+phe_top,wire_length_um,2.53184e+06
