@@ -577,16 +577,21 @@ slice 0 and 8.75 mV (1.25%) on VSS in the top's own cells at (229.9, 240.3 um), 
 drops 1.01% and 1.25%. Sign-off's IR check of T19 reads 8.62 mV (1.23%) on VDD at slice 6 and
 7.86 mV (1.12%) on VSS at slice 2, at its load of 312.0 mW.
 
+On the release layout of run REL3 the full load is 316.3 mW and the check passes at 1.25 times it:
+8.49 mV (1.21%) on VDD at slice 0 and 8.68 mV (1.24%) on VSS in the top's own cells at
+``rebuffer17126`` (100.3, 240.3 um), where the top alone drops 1.17% on VDD and 1.24% on VSS.
+Sign-off's IR check of the same layout reads 1.23% on VDD and 1.13% on VSS at its load of 314.7 mW.
+
 .. figure:: images/ir_map_VDD.png
    :width: 360
 
-   VDD drop of the top and slices added, at 1.25 times full load (run P2 on T19), drawn by ``make ir-map``
+   VDD drop of the top and slices added, at 1.25 times full load (run REL3), drawn by ``make ir-map``
    and made small by ``make pictures``
 
 .. figure:: images/ir_map_VSS.png
    :width: 360
 
-   VSS drop at the same load (run P2 on T19)
+   VSS drop at the same load (run REL3)
 
 Sign-off's IR check of the top (T18) reads 9.66 mV (1.38%) at slice 6 at its load of 314.4 mW,
 more than the top's drop at any slice here at 1.25 times a larger load (6.10 mV). That difference
@@ -682,7 +687,7 @@ enters. A via is taken as a square of twice the layer's width around its point. 
 orientation than N, or a pin, blockage or route line that it cannot read, fails it. In run REL1 it
 passes: 496.8 x 492.48 um, 2,487 pins, obstructions on 13 layers, the notch from (261.792, 0) to
 (496.8, 237.6) um, and 582 channels against 686,175 routed shapes on M4 and M5. In run REL2 it passes with the
-same outline, pins and channels, against 683,407 routed shapes.
+same outline, pins and channels, against 683,407 routed shapes, and in run REL3 against 708,746.
 
 ``make top-lef-check-broken`` moves the first pin shape of a copy of the LEF by two tracks and passes
 only when the check then fails. ``make top-lef-check-channels-broken`` runs the check with a copy of the
@@ -717,7 +722,9 @@ under the bound (2,455 timed ports at each corner, 24 untimed in every session).
 within 2.7 ps.
 In run REL2 the view promises at most 7.5 ps beyond flat timing: 6.8 ps less setup at ``snp_valid[7]``
 and 7.5 ps less hold at ``dmd_addr[293]``, both at the slow corner, and ``hint_valid[1]`` agrees with
-flat timing (0.0 ps against its listed 21 ps).
+flat timing (0.0 ps against its listed 21 ps). In run REL3 it promises at most 5.0 ps: less hold at
+``hint_flit[483]`` (5.0 ps at the fast corner) and 1.4 ps less setup at ``snp_valid[7]`` (typical
+corner), with ``hint_valid[1]`` again at 0.0 ps.
 ``make view-timing-broken`` times the slow view as the fast one, the trap of views written with several
 corners loaded, and passes only when the check then fails. On T19's views it fails with 143.4 ps of
 setup, 45.2 ps of hold and 409.8 ps of earliest arrival promised beyond flat timing.

@@ -7,7 +7,7 @@ with the channel's memory controller in its notch. This page gives what you need
 place, connect and time it on the die. Its ports and their behaviour are specified in
 :doc:`interface`, and the derivation of its sizes in :doc:`specification`.
 
-The figures on this page come from run REL2, ``make signoff`` on a clean clone of the
+The figures on this page come from run REL3, ``make signoff`` on a clean clone of the
 release commit (:doc:`release`), unless another run is named.
 
 Views
@@ -16,7 +16,7 @@ Views
 ``make views`` builds the views of both levels from their routed databases. ``make
 slice-final slice-views`` builds the slice's, and ``make top-final top-views`` the top's,
 which is built on the slice's. Both levels pass sign-off with the release bars (run
-REL2). The files are in ``build/phe_slice/final`` and ``build/phe_top/final``.
+REL3). The files are in ``build/phe_slice/final`` and ``build/phe_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Views read back
 ``make top-lef-check`` reads the top's LEF back against the routed DEF. Every pin has the
 DEF's shapes, the outline is the die, no obstruction lies over the notch or on M8 and M9,
 and each notch pin's channel is free of obstructions and of the block's other wires. In
-REL2 it read 2,487 pins and 582 channels against 683,407 routed shapes on M4 and M5.
+REL3 it read 2,487 pins and 582 channels against 708,746 routed shapes on M4 and M5.
 
 ``make view-timing`` times the routed top at each corner three ways, flat with both
 netlists and every slice's parasitics, with the slice's Liberty view, and as its own
@@ -73,7 +73,7 @@ Liberty view in a wrapper of the same ports. Each port budget is replaced by a z
 at the clock port, so the figures are the setup and hold that each input asks for and the
 latest and earliest arrival at each output.
 
-.. list-table:: Top's Liberty view against flat timing (view less flat, ps, run REL2)
+.. list-table:: Top's Liberty view against flat timing (view less flat, ps, run REL3)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -83,30 +83,30 @@ latest and earliest arrival at each output.
      - Output latest
      - Output earliest
    * - slow
-     - -6.8 to +0.9
-     - -7.5 to +0.6
-     - -1.0 to +2.2
-     - -3.1 to +0.8
-   * - typical
-     - -5.2 to +0.6
-     - -1.1 to +0.5
-     - -2.9 to +1.5
+     - -0.7 to +0.8
+     - -2.3 to +0.7
+     - -0.3 to +2.4
      - -2.4 to +0.4
-   * - fast
-     - -3.6 to +0.4
+   * - typical
      - -1.4 to +0.5
-     - -2.9 to +1.2
-     - -2.6 to +0.2
+     - -4.5 to +0.6
+     - -1.6 to +1.5
+     - -2.4 to +0.3
+   * - fast
+     - -1.3 to +0.5
+     - -5.0 to +0.5
+     - -2.1 to +1.1
+     - -2.2 to +0.0
 
-Of 2,455 timed ports, the view promises at most 7.5 ps beyond flat timing, within the
-check's 10 ps bound: it asks less setup than the flat worst path at ``snp_valid[7]`` (6.8 ps
-at the slow corner, 5.2 ps at the typical one, 3.6 ps at the fast one), whose path runs
-through a full adder's carry output into its own sum output, and less hold at
-``dmd_addr[293]`` (7.5 ps at the slow corner). The cause inside the view writer was not
-traced. ``hint_valid[1]``, which the check lists as a known difference of up to 21 ps,
-agrees with flat timing in this layout. The Liberty views as written (view less flat)
-agree within 3.7 ps everywhere. Twenty-four ports (``reg_wdata[31:8]``) reach no register
-and are untimed in every session.
+Of 2,455 timed ports, the view promises at most 5.0 ps beyond flat timing, within the
+check's 10 ps bound: it asks less hold than the flat worst path at ``hint_flit[483]`` (2.3 ps
+at the slow corner, 4.5 ps at the typical one, 5.0 ps at the fast one), and less setup at
+``snp_valid[7]`` (1.4 ps at the typical corner, 1.3 ps at the fast one), whose path runs
+through a full adder's carry output into its own sum output. The cause inside the view
+writer was not traced. ``hint_valid[1]``, which the check lists as a known difference of up
+to 21 ps, agrees with flat timing in this layout. The Liberty views as written (view less
+flat) agree within 2.7 ps everywhere. Twenty-four ports (``reg_wdata[31:8]``) reach no
+register and are untimed in every session.
 
 Outline and pins
 ----------------
@@ -190,7 +190,7 @@ Clocks and resets
 its clock ports, and your clock tree must allow for the latency below, which the
 Liberty views give as their clock tree paths (rising edge, no slew at the port).
 
-.. list-table:: Clock latency at the ports (ps, Liberty views of run REL2)
+.. list-table:: Clock latency at the ports (ps, Liberty views of run REL3)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -201,29 +201,29 @@ Liberty views give as their clock tree paths (rising edge, no slew at the port).
      - ``rclk`` max
      - ``mclk`` minimum period
    * - slow
-     - 402.7
-     - 564.8
-     - 51.3
-     - 54.5
-     - 1,048.2
+     - 399.5
+     - 590.9
+     - 52.6
+     - 55.6
+     - 1,079.7
    * - typical
-     - 309.2
-     - 417.0
-     - 38.3
-     - 40.7
-     - 775.4
+     - 300.2
+     - 443.0
+     - 39.2
+     - 41.5
+     - 786.1
    * - fast
-     - 253.2
-     - 339.2
-     - 30.9
-     - 32.9
-     - 645.2
+     - 243.2
+     - 360.2
+     - 31.6
+     - 33.5
+     - 628.2
 
 The latency spread covers the slices' and the top's registers. The budgets count from the
-mean arrival at the top's own port registers, which sign-off's timing check of REL2 reads
+mean arrival at the top's own port registers, which sign-off's timing check of REL3 reads
 as follows.
 
-.. list-table:: Mean clock arrival at the port registers (ps, sign-off of run REL2)
+.. list-table:: Mean clock arrival at the port registers (ps, sign-off of run REL3)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -232,12 +232,12 @@ as follows.
      - typical
      - fast
    * - ``mclk``
-     - 576.5
-     - 426.7
-     - 341.4
+     - 589.8
+     - 436.0
+     - 348.9
    * - ``rclk``
-     - 62.4
-     - 45.5
+     - 62.0
+     - 45.4
      - 36.0
 
 ``mrst_n`` and ``rrst_n`` are asynchronous inputs, synchronized inside in assertion and
@@ -279,7 +279,7 @@ are held at 1 and both resets high. ``scan_en`` is the test enable of the clock 
 and ``scan_mode`` bypasses the reset synchronizers. No chain mixes clocks, and none has
 a lockup latch. A chain can invert its data, because ASAP7's scan flop has only an
 inverted output. All 41 chains shift in the scan shift simulation of the routed top with
-the routed slices inside (``make top-scan-check``, run REL2).
+the routed slices inside (``make top-scan-check``, run REL3).
 
 Supply
 ------
@@ -293,12 +293,12 @@ and VSS alternating in a checkerboard. Each bump is taken as feed points on its 
 straps under a 20 um pad, which gives about 75 bump sites.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The IR map of run
-REL2 (``make ir-map``) loads the mesh with 1.25 times a full load of 320.3 mW, the top's and
-every slice's own drop added, and reads 1.21% on VDD and 1.20% on VSS. Sign-off's own IR
-check reads 1.24% on VDD and 1.13% on VSS at full load for the top, against its 1.8% share,
+REL3 (``make ir-map``) loads the mesh with 1.25 times a full load of 316.3 mW, the top's and
+every slice's own drop added, and reads 1.21% on VDD and 1.24% on VSS. Sign-off's own IR
+check reads 1.23% on VDD and 1.13% on VSS at full load for the top, against its 1.8% share,
 and 0.267% on VDD and 0.244% on VSS for a slice, against 0.6%. Any drop in the die's bumps and package comes on top.
 
-.. list-table:: IR maps at 1.25 times full load (run REL2)
+.. list-table:: IR maps at 1.25 times full load (run REL3)
    :header-rows: 0
 
    * - .. image:: images/ir_map_VDD.png
@@ -309,7 +309,7 @@ and 0.267% on VDD and 0.244% on VSS for a slice, against 0.6%. Any drop in the d
 Power
 -----
 
-.. list-table:: Power of the standard cells of the routed block (mW, TT, run REL2, ``make power-ratios``)
+.. list-table:: Power of the standard cells of the routed block (mW, TT, run REL3, ``make power-ratios``)
    :header-rows: 1
    :widths: 34 14 14 14 24
 
@@ -320,23 +320,23 @@ Power
      - Against full load
    * - Full (8 hints, demands and snoops a cycle)
      - 47.9
-     - 67.1
-     - 115.0
+     - 63.1
+     - 111.0
      - 100%
    * - Quarter (2 a cycle, two slices busy)
      - 12.9
-     - 24.0
-     - 36.9
-     - 32.1% (limit 35%)
+     - 22.3
+     - 35.3
+     - 31.8% (limit 35%)
    * - Idle (no request)
      - 0.8
-     - 4.9
-     - 5.7
+     - 4.6
+     - 5.4
      - 4.9% (limit 15%)
 
 With the SRAM macros at their Liberty power (101.3 mW at full load) and the estimate below
-(104.0 mW) added, full load is 320.3 mW, which the IR map takes. Sign-off's power of the top is
-318.6 mW, and its leakage at TT 0.29 mW. No SRAM enable is asserted in an idle slice (40 enables
+(104.0 mW) added, full load is 316.3 mW, which the IR map takes. Sign-off's power of the top is
+314.7 mW, and its leakage at TT 0.22 mW. No SRAM enable is asserted in an idle slice (40 enables
 over at least 2,992 idle cycles each in the idle run, 30 over 1,835 in the quarter run).
 
 Obligations of the neighbours

@@ -585,3 +585,13 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - 0
      - 11,098
      - :doc:`release`
+   * - REL3
+     - release 1.2: ``make views`` from a clean clone of ``dd17e48`` (the slice of S16 and the top of T26b, byte for byte), then the rest of ``make signoff`` at ``3abf954`` (the record of T26b): slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); own checks, power ratios and IR map pass
+     - +9.4 (sign-off)
+     - 0
+     - +9.9 fast (sign-off)
+     - -
+     - 0
+     - 10,248
+     - :doc:`release`
+

@@ -1,8 +1,9 @@
-Release runs (REL1, REL2)
-=========================
+Release runs (REL1, REL2, REL3)
+===============================
 
 Release 1.0 is built and signed off by one ``make signoff`` from a clean clone (run REL1),
-and release 1.1 by another (run REL2, at the end of this page).
+release 1.1 by another (run REL2), and release 1.2 by the steps of a third (run REL3, at the
+end of this page).
 Before it ran, the top's views were read back against the routed layout of T19, which the
 views of run S14's slice and T19's top describe, and the top's LEF was corrected where
 that read showed it could not be integrated.
@@ -169,3 +170,67 @@ ratios are 4.9% idle and 32.1% quarter of 115.0 mW. The drc check ran the deck o
 top's 2,500 windows and left 336,670 markers of 13 rules that stock blocks break too unjudged.
 The top's record rows then held T21d's whole-run figures; REL2's equal them to four digits but
 for the wire length (2,498,535 um against 2,498,713 um).
+
+Run REL3
+--------
+
+REL3 cloned commit ``dd17e48`` (the power-on mend of the register port, the shift constraint on
+``rrst_n``, the crossings listed) into an empty folder, linked an empty build folder and, in a
+shell with an empty home folder, ran ``make views`` from 13:52. It then fast-forwarded the clone
+to ``3abf954``, which changes only ``runs/`` (the top's record from T26b and the run records),
+and ran the rest of ``make signoff``'s recipe, with nothing left to build: the slice's sign-off
+from 15:41, the top's from 15:48 while the slice's ran, then ``make checks power-ratios`` and
+``make ir-map``. The record had to be renewed first, because the new top's cell area (10,248
+against 11,098 um2) and setup slack lie outside the record's tolerance, and a run with the
+release bars may not write it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Time
+     - Result
+   * - Both levels to GDS and their views
+     - 25 min (13:52 to 14:17, beside T26b's own build)
+     - slice DEF and netlist equal to S16's, top DEF, netlist, SPEF, LEF and Liberty views equal to T26b's
+   * - Slice sign-off, ``--release``
+     - 21 min
+     - SIGNOFF PASS, 29 checks, record 30 of 30
+   * - Top sign-off, ``--release``
+     - 1 h 37 min
+     - SIGNOFF PASS, 30 checks
+   * - ``make checks power-ratios ir-map``
+     - 10 min
+     - PASS, all seven
+
+From its logs::
+
+  SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  electrical   13 of 13 items passed, 1344 s
+  PASS  slack        36 of 36 items passed, 1352 s
+  PASS  crossings    10 of 10 items passed, 254 s
+  PASS  drc          3 of 3 items passed, 4419 s
+  PASS  sdc          23 of 23 items passed, 5785 s
+  PASS  record       33 of 33 items passed, 0 s
+  SIGNOFF PASS phe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SLVT CHECK PASS
+  FLAT TIMING PASS
+  channels from pins to the notch: 582, against 708746 routed shapes on M4, M5
+  TOP LEF CHECK PASS
+    known difference: setup at hint_valid[1], optimism 0.0 ps (listed up to 21.0)
+  VIEW TIMING PASS
+  POWER RATIOS PASS (eight slices and top)
+  IR MAP PASS
+
+The worst slew at the top (``timing/func/SS/max_slew.rpt`` of the top's sign-off)::
+
+  Pin                                        Limit        Slew       Slack
+  u_slice_7/snp_addr[16]                  0.319545    0.306701    0.012844 (MET)
+
+Sign-off reads setup +31.7 ps at the slice and +9.4 ps at the top (SS), hold +8.4 and +9.9 ps
+(FF), top power 314.7 mW, IR 1.23% on VDD and 1.13% on VSS at the top and 0.267% in a slice.
+The project's IR map reads 1.21% and 1.24% at 1.25 times a full load of 316.3 mW, and the power
+ratios are 4.9% idle and 31.8% quarter of 111.0 mW. Flat timing reads +2.1 ps of setup at SS,
+on ``dmd_addr[43]`` into lane 0's demand queue head.
+

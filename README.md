@@ -7,43 +7,44 @@ home agent demands it, a snoop or writeback removes it, or it times out. The blo
 as eight hardened slice partitions (`phe_slice`, four SRAM macros each) inside one hardened, L-shaped top
 (`phe_top`), notched at its south-east corner around the channel's memory controller.
 
-![The routed top (run REL2): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
+![The routed top (run REL3): the north row of slices, the spine with its cells, the south-west block and the empty notch](doc/images/phe_top.png)
 
-*The top after routing (run REL2, the same layout as T22a), drawn by `make pictures`: slices in blue, the top's
+*The top after routing (run REL3, the same layout as T26b), drawn by `make pictures`: slices in blue, the top's
 cells by density, placement blockages in grey; fill and the M7 to M9 supply straps are left out.*
 
-**Release 1.1** ([doc/release.rst](doc/release.rst)). `make signoff` on a clean clone of commit `2c9f186`
-(run REL2) built both levels from the RTL, wrote the hand-off views of both, passed the sign-off command
-with the release bars at both levels (slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks), and
-passed the project's own checks, the power ratios and the IR map on the same layouts. Against release 1.0
-the RTL carries two mends: a register access that is open when `mrst_n` falls is served exactly once,
-before or after the reset (`phe_regs`), and a slice returns its waiting lines round robin, so that at most
-`ENTRIES` - 1 other lines pass a line that can be sent (`phe_slice_return`). Later commits change only the
-testbench, the record's bench figures, the documents and the pin table's run name, so every layout figure
-below is what `2c9f186` builds. The figures come from REL2 unless another run is named, and the records are in
-[runs/](runs/README.rst). CI (`make ci`) passed on a clean clone of `77bf7ea`, whose later commits change
-only documents. How to place, connect and time the block is in [doc/integration.rst](doc/integration.rst).
+**Release 1.2** ([doc/release.rst](doc/release.rst)). Run REL3 cloned commit `dd17e48` into an empty folder,
+built both levels from the RTL with their hand-off views (`make views`), and, fast-forwarded to `3abf954`,
+which adds only the top's record and run records, ran the rest of `make signoff`: the sign-off command with
+the release bars at both levels (slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks), then the
+project's own checks, the power ratios and the IR map on the same layouts. Against release 1.1 the top's
+RTL carries one mend: an access that the register port's master raises at power-on, before the first clock
+edge, and holds across both resets is served once after them (`phe_regs`); 1.1 could acknowledge it without
+serving it. The slice is unchanged, and its layout is rebuilt byte for byte. Later commits change only the
+documents, the pin table and the pictures, so every layout figure below is what `dd17e48` builds. The
+figures come from REL3 unless another run is named, and the records are in [runs/](runs/README.rst). CI
+(`make ci`) passed on a clean clone of `dd17e48`. How to place, connect and time the block is in
+[doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +31.7 ps (sign-off); top +30.9 ps (sign-off); flat across both levels +29.2 ps | REL2 |
-| Hold at FF | met | slice +8.4 ps (sign-off); top +7.9 ps (sign-off); flat +7.9 ps | REL2 |
-| Scan shift mode (10 ns) | met | slice setup +3,587 ps, hold +8.4 ps (sign-off); top setup +359.7 ps, hold +7.9 ps (sign-off); flat hold +7.9 ps | REL2 |
-| Scan chains | stitched, shifted | slice 4 chains of 1,139 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check`, REL2 |
+| Clock `mclk`, setup at SS with 5% OCV | 1.111 ns (900 MHz) | slice +31.7 ps (sign-off); top +9.4 ps (sign-off); flat across both levels +2.1 ps | REL3 |
+| Hold at FF | met | slice +8.4 ps (sign-off); top +9.9 ps (sign-off); flat +10.0 ps | REL3 |
+| Scan shift mode (10 ns) | met | slice setup +3,587 ps, hold +8.4 ps (sign-off); top setup +338.7 ps, hold +9.9 ps (sign-off); flat hold +10.0 ps | REL3 |
+| Scan chains | stitched, shifted | slice 4 chains of 1,139 flops; top 41 chains (32 through the slices, 8 mclk, 1 rclk), all shift | `make scan-check top-scan-check`, REL3 |
 | Throughput, full load | 8 hints, 8 demands, 8 snoops, 1 read line and 1 return beat a cycle | 8.000, 8.000, 8.000, 1.000, 1.000 | `+test=workload` |
 | Demand hit to first beat | at most 7 cycles | 7 (also with one fill waiting; 8 when a second fill takes the port) | `+test=latency` |
 | Demand and snoop match with the state update | one cycle | one cycle, response in a fixed cycle 5 | `+test=latency` |
 | Return order inside a slice | at most `ENTRIES` - 1 other lines before a sendable line's beat 0 | at most 29 passes seen | `+test=fairness` |
-| SLVT share | at most 28% | slice 11.8%, top 15.4%, whole block 12.8% | `make slvt-check`, REL2 |
-| Idle power against full load | at most 15% | 4.9% (standard cells of the eight routed slices and the routed top, 5.7 of 115.0 mW) | `make power-ratios`, REL2 |
-| Quarter load against full load | at most 35% | 32.1% (36.9 of 115.0 mW) | `make power-ratios`, REL2 |
-| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios`, REL2 |
-| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.21%, VSS 1.20% at 1.25 times a full load of 320.3 mW (top and slice added, 20 um bumps); sign-off at full load: slice 0.267% (limit 0.6%), top 1.24% on VDD and 1.13% on VSS (limit 1.8%) | `make ir-map` and sign-off, REL2 |
-| Sign-off of the slice | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks (mutants, coverage 100%, the die-area goal, record 30 of 30) | REL2 |
-| Sign-off of the top | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (slack 36 of 36, electrical 13 of 13, gatesim, mutants, coverage 100%, ir, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, goals, power 318.6 mW, record 33 of 33), from a clean checkout | REL2 |
-| Slice size | about 21,000 instances | 20,503 placed at 32 entries (S5); 26,784 routed (taps and fill apart) | S5, REL2 |
-| Top size | planned at its synthesized count | 35,596 synthesized, 83,439 routed (taps, decap cells and fill apart) | REL2 |
-| Die area | slice at most 13,000 um2, top at most 245,000 um2 | slice 12,975 um2 (114.97 x 112.86 um), top 244,664 um2 (496.8 x 492.48 um) | REL2 |
+| SLVT share | at most 28% | slice 11.8%, top 16.7%, whole block 13.2% | `make slvt-check`, REL3 |
+| Idle power against full load | at most 15% | 4.9% (standard cells of the eight routed slices and the routed top, 5.4 of 111.0 mW) | `make power-ratios`, REL3 |
+| Quarter load against full load | at most 35% | 31.8% (35.3 of 111.0 mW) | `make power-ratios`, REL3 |
+| SRAM enables in an idle slice | none | none in 40 enables over 2,992 idle cycles | `make power-ratios`, REL3 |
+| Static IR drop | 3% per rail at 1.25 times full load, from bumps on a 50 um grid | VDD 1.21%, VSS 1.24% at 1.25 times a full load of 316.3 mW (top and slice added, 20 um bumps); sign-off at full load: slice 0.267% (limit 0.6%), top 1.23% on VDD and 1.13% on VSS (limit 1.8%) | `make ir-map` and sign-off, REL3 |
+| Sign-off of the slice | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks (mutants, coverage 100%, the die-area goal, record 30 of 30) | REL3 |
+| Sign-off of the top | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (slack 36 of 36, electrical 13 of 13, crossings 10 of 10, gatesim, mutants, coverage 100%, ir, routing, drc, lvs, sdc, exceptions, clocks, constrained, levels, goals, power 314.7 mW, record 33 of 33), from a clean checkout | REL3 |
+| Slice size | about 21,000 instances | 20,503 placed at 32 entries (S5); 26,784 routed (taps and fill apart) | S5, REL3 |
+| Top size | planned at its synthesized count | 35,599 synthesized, 80,977 routed (taps, decap cells and fill apart) | REL3 |
+| Die area | slice at most 13,000 um2, top at most 245,000 um2 | slice 12,975 um2 (114.97 x 112.86 um), top 244,664 um2 (496.8 x 492.48 um) | REL3 |
 
 Figures that rest on the SRAM macros (their timing, the macros' share of power and of IR drop) are estimates,
 because the fakeram views are typical-only abstracts.
@@ -53,18 +54,19 @@ because the fakeram views are typical-only abstracts.
 Closed:
 - the specification, interface and review table ([doc/](doc/index.rst)), and the protocol models (`make model`);
   the interface and specification state the return order inside a slice, a register access across
-  `mrst_n`, the hint history at `mrst_n`, what TIMEOUTS counts, the bit order of `slice_event`, when a slice
+  `mrst_n` and one held across both resets from power-on, the hint history at `mrst_n`, what TIMEOUTS counts, the bit order of `slice_event`, when a slice
   takes its configuration and tick, and when the top may grant a slice
 - the full RTL of both levels at full size, ENTRIES = 32, with the two mends of release 1.1 (commit
-  `93f409e`)
+  `93f409e`) and the power-on mend of the register port (commit `6aa2b4e`)
 - the self-checking testbench: twelve runs (thirteen with `regreset`, which `mrst` runs) that pass in the
   simulator and in Verilator, with sign-off's bench, coverage (100% of lines and branches), gate-level runs
   and mutants passing at both levels, and an extra bench of white-box clock-gate and macro checks; `fairness`
-  and `regreset` fail on the RTL of 1.0, and `collide` catches the round robin's mutants on its wrap, two or
+  and `regreset` fail on the RTL of 1.0, `mrst` and `rrst` (each from power-on with a register access held
+  across both resets) fail on the register port of 1.1, and `collide` catches the round robin's mutants on its wrap, two or
   more entries ready at once included
-- release 1.1: both levels from synthesis to GDS, the top on the slice's views, signed off with the release
-  bars from one clean checkout (REL2, [runs/release.rst](runs/release.rst)); the layout is that of S16 and
-  T22a ([runs/mends.rst](runs/mends.rst)), rebuilt byte for byte, since each stage runs on a fixed thread
+- release 1.2: both levels from synthesis to GDS, the top on the slice's views, signed off with the release
+  bars from one clean checkout (REL3, [runs/release.rst](runs/release.rst)); the layout is that of S16 and
+  T26b ([runs/mends.rst](runs/mends.rst)), rebuilt byte for byte, since each stage runs on a fixed thread
   count. The top's ECO stage judges slew by OpenROAD's extractor, which sign-off uses, and routes again the
   nets near the limit: the flow's own extraction read a net from slice 6 over slice 4 at 257 ps where
   sign-off read 321 ps (T21d)
@@ -74,15 +76,15 @@ Closed:
   routed DEF (`make top-lef-check`), and its Liberty views are read back against flat timing at each corner
   (`make view-timing`)
 - the integration notes ([doc/integration.rst](doc/integration.rst)): views, outline and pins by edge, port
-  budgets, clock latency, resets, scan, supply, power and what rests on estimates, from REL2
+  budgets, clock latency, resets, scan, supply, power and what rests on estimates, from REL3
 - one basis for full-load power, reconciled with sign-off's power in [doc/checks.rst](doc/checks.rst), and the
   project's own checks on the release layout (`make checks power-ratios ir-map`): scan shift at both levels,
   four-state reset, SLVT share, flat timing at SS and FF in both modes, the views' read-back, the power
   ratios with the SRAM enables of idle slices, and the IR map at 1.25 times full load
 
 Open ([signoff/pending](signoff/pending) holds no row):
-- by the design's own bench alone some drawn mutants survive at each level, above the bars (REL2: top
-  93.3% and 90.0%; slice 90.0% and 95.0% on the later bench): a clock gate held open, a history row
+- by the design's own bench alone some drawn mutants survive at each level, above the bars (top
+  93.3% and 90.0% on the RTL of 1.2; slice 90.0% and 95.0%): a clock gate held open, a history row
   renumbered the same way for read and write, stray read data that a later fill overwrites and the like,
   which only the white-box checks of the extra bench catch ([tests/gating/](tests/gating/README.rst))
 - `fairness` sees at most 29 passes on a correct slice, not the 31 allowed, so an arbiter that exceeds the
@@ -92,16 +94,23 @@ Open ([signoff/pending](signoff/pending) holds no row):
 - the flow's setup and hold rest on its own extraction, which reads long wires over the slices faster than
   sign-off's; only slew is judged by OpenROAD's extractor in the flow. The top's closure follows the
   placement that each new netlist draws (T20b, T20c, T21 ended at -7.3, -9.2 and -79.8 ps), so a change to
-  its flow or RTL must be closed again ([runs/mends.rst](runs/mends.rst))
-- the top's Liberty views ask up to 6.8 ps less setup (`snp_valid[7]`) and 7.5 ps less hold
-  (`dmd_addr[293]`) than flat timing at the slow corner, within the check's 10 ps bound; the cause in the
-  view writer was not traced
-- the own IR map reads the top's drop at 1.25 times full load no higher than sign-off's IR check reads it at
-  full load; the difference lies in the two grid solutions, not in the load, and is not explained
-- `make model` needs Debian's `rumur`, which is not installed on the machine that ran REL2, so the protocol
+  its flow or RTL must be closed again ([runs/mends.rst](runs/mends.rst)). The placement of the 1.2 netlist
+  leaves less setup margin than 1.1's: +9.4 ps at sign-off (1.1: +30.9 ps) and +2.1 ps in flat timing, on
+  `dmd_addr[43]` into lane 0's demand queue head (T26b)
+- the top's Liberty views ask up to 1.4 ps less setup (`snp_valid[7]`, typical corner) and 5.0 ps less hold
+  (`hint_flit[483]`, fast corner) than flat timing, within the check's 10 ps bound; the cause in the view
+  writer was not traced
+- two crossings through the reset synchronizers' scan bypass, `mrst_n` and `rrst_n` in a consensus term of
+  one OA222 each, are listed as scheme other, which the crossings check takes on their reason without
+  verifying them; the equivalence proof with `scan_mode` at 0 covers them. The new synchronizer of the
+  register-port reset into `mclk` has its path from `rrst_n` false in shift, where `scan_en` holds the flop
+  on its scan input and the interface holds `rrst_n` high
+- the own IR map reads the top's VDD drop at 1.25 times full load (1.17%) below sign-off's IR check at full
+  load (1.23%); the difference lies in the two grid solutions, not in the load, and is not explained
+- `make model` needs Debian's `rumur`, which is not installed on the machine that ran REL3, so the protocol
   models were not run again for the release
 - the locked limits plan the top's own logic at 32,000 cells (twice the first estimate of 16,000), below
-  its synthesized count of 35,596, which the specification now plans
+  its synthesized count of 35,599, which the specification now plans
 
 ## Building
 
