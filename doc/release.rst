@@ -62,7 +62,7 @@ DEF, netlist and SPEF equal T26b's byte for byte, because each stage runs on a f
 count. Flat timing's setup margin is thin: +2.1 ps at SS on ``dmd_addr[43]`` into lane 0's
 demand queue head, where the views read +17.6 ps and sign-off, with the slice's views, +9.4 ps
 on its worst path. CI (``make ci``) passed on a clean clone of ``dd17e48`` with an empty home
-folder in 14 minutes; the top's mutants stood at 93.3% and 90.0% by the own bench, as in 1.1.
+folder in 14 minutes, and on one of ``fba7d13``, which adds the record and the documents, in 16; the top's mutants stood at 93.3% and 90.0% by the own bench, as in 1.1.
 
 Deliverables
 ------------

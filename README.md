@@ -22,7 +22,7 @@ edge, and holds across both resets is served once after them (`phe_regs`); 1.1 c
 serving it. The slice is unchanged, and its layout is rebuilt byte for byte. Later commits change only the
 documents, the pin table and the pictures, so every layout figure below is what `dd17e48` builds. The
 figures come from REL3 unless another run is named, and the records are in [runs/](runs/README.rst). CI
-(`make ci`) passed on a clean clone of `dd17e48`. How to place, connect and time the block is in
+(`make ci`) passed on clean clones of `dd17e48` and of `fba7d13`, the release documents, in 14 and 16 minutes. How to place, connect and time the block is in
 [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Measured | Run |
