@@ -816,13 +816,15 @@ and a write whose request reached the ``mclk`` side before the reset takes effec
 exactly once.
 
 An access that starts while ``mrst_n`` is low is served after the reset ends, against the
-reset values, and a write then takes effect. An access that is open when ``mrst_n`` falls
+reset values, and a write then takes effect; if ``rrst_n`` is low as well, it is served once
+both have ended. An access that is open when ``mrst_n`` falls
 is served either before the reset acts (a read returns the value from before the reset,
 and the reset then clears a write) or after it, as above, and which one is free. Either
 way the access gets exactly one acknowledge, and the next access is served normally. An
 access that starts in the first cycle after either reset ends is served
 normally. At power-on, an access raised before the first clock edge and held across both
-resets is served once after them, against the reset values.
+resets is served once after them, against the reset values, whichever of the two is released
+first.
 
 Requirements on the neighbours
 ------------------------------

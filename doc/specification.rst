@@ -346,9 +346,9 @@ The two clocks are asynchronous. Setup uncertainty is 33 ps and hold uncertainty
 both modes. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1, and in ``func``
 at 0. The only crossings are the two resets and the register handshake, whose request
 level is synchronized into ``mclk`` and whose acknowledge level is synchronized into
-``rclk`` while address and data are held stable. The register-port front end's
-synchronized reset is also synchronized into ``mclk``, where it clears the acknowledge
-level while both domains are in reset. No divided clock is used. ``tick`` is a
+``rclk`` while address and data are held stable. ``rrst_n`` is also synchronized into
+``mclk`` by two flops of its own: while it is low there and the ``mclk`` domain is in reset,
+the acknowledge level is cleared, and no access starts until it has risen. No divided clock is used. ``tick`` is a
 one-cycle enable on ``mclk`` and not a clock, and ``mclk`` is the only clock at the
 partition boundary.
 

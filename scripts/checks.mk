@@ -3,9 +3,9 @@
 CHECKS_BUILD = $(BUILD)/checks
 
 .PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken \
-  top-lef-check-channels-broken
+  top-lef-check-channels-broken power-on-sweep power-on-sweep-broken
 
-checks: scan-check top-scan-check xcheck slvt-check flat-timing top-lef-check view-timing
+checks: scan-check top-scan-check xcheck power-on-sweep slvt-check flat-timing top-lef-check view-timing
 
 # Scan shift simulation of the slice netlist
 # The routed netlist is taken when present, else the placed one. It is copied
@@ -116,6 +116,34 @@ xcheck:
 	grep -v "warning" $(XCHECK_BUILD)/run.log | head -40; \
 	grep -q "^XCHECK PASS" $(XCHECK_BUILD)/run.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "XCHECK FAIL"; exit 1; fi
+
+# Power-on sweep of the register port (scripts/power_on_sweep.py): run poweron of the top-level bench,
+# built for a random start state, over POWER_ON_CASES cases of each order of the two resets.
+# POWER_ON_ROOT is the folder that holds the RTL named in design.json.
+POWER_ON_ROOT ?= .
+POWER_ON_BUILD ?= $(CHECKS_BUILD)/power_on
+POWER_ON_CASES ?= 300
+POWER_ON_ORDERS ?= mrst_first,mrst_short,random,rrst_first
+POWER_ON_JOBS ?= 8
+
+power-on-sweep:
+	@mkdir -p $(POWER_ON_BUILD)
+	@python3 scripts/design_files.py --root $(POWER_ON_ROOT) \
+	  --more $(wildcard sim/macros/*.sv) $(SCAN_CLOCK_GATE) tb/phe_tb_pkg.sv tb/phe_top_tb.sv > $(POWER_ON_BUILD)/files.f
+	@echo "Power-on sweep of the RTL in $(POWER_ON_ROOT)"
+	@$(call SHIFT_SIM_BUILD,phe_top_tb,$(POWER_ON_BUILD)/obj,-f $(POWER_ON_BUILD)/files.f) \
+	  > $(POWER_ON_BUILD)/build.log 2>&1 && test -x $(POWER_ON_BUILD)/obj/Vphe_top_tb || \
+	  { tail -20 $(POWER_ON_BUILD)/build.log; echo "POWER-ON SWEEP FAIL: the bench did not build"; exit 1; }
+	@python3 scripts/power_on_sweep.py --binary $(POWER_ON_BUILD)/obj/Vphe_top_tb --cases $(POWER_ON_CASES) \
+	  --orders $(POWER_ON_ORDERS) --jobs $(POWER_ON_JOBS) --log $(POWER_ON_BUILD)/sweep.log
+
+# The sweep on the RTL with release 1.2's power-on clear must fail
+power-on-sweep-broken:
+	@python3 tests/cases/power_on_release_1_2.py --out $(CHECKS_BUILD)/cases/power_on_1_2
+	@if $(MAKE) --no-print-directory power-on-sweep POWER_ON_ROOT=$(CHECKS_BUILD)/cases/power_on_1_2 \
+	  POWER_ON_BUILD=$(CHECKS_BUILD)/power_on_broken POWER_ON_CASES=100 POWER_ON_ORDERS=mrst_first,mrst_short; then \
+	  echo "POWER-ON BROKEN CASE FAIL: the sweep passed release 1.2's power-on clear"; exit 1; fi
+	@echo "POWER-ON BROKEN CASE PASS: the sweep fails on release 1.2's power-on clear"
 
 # SLVT share of the newest netlist or DEF of each level, against the specification's limit
 SLVT_LIMIT_PCT = 28

@@ -93,19 +93,36 @@ module phe_top_tb;
     end
   end
 
-  // A run may lengthen one low phase of rclk to move its edges against mclk.
+  // A run may lengthen one low phase of rclk to move its edges against mclk. The first rising
+  // edge comes at 8.3 ns (9.7555 ns, 9.2 ns after the first rising mclk edge, in run regs) unless
+  // +rclk_first_edge_ns sets it, and +rclk_period_ns sets the period.
   real rclk_stretch_ns = 0.0;
+  real rclk_period_ns;
+  real rclk_first_edge_ns;
 
   initial begin
+    string run;
+    if (!$value$plusargs("rclk_period_ns=%f", rclk_period_ns)) begin
+      rclk_period_ns = RCLK_PERIOD_NS;
+    end
+    if (!$value$plusargs("rclk_first_edge_ns=%f", rclk_first_edge_ns)) begin
+      rclk_first_edge_ns = 8.3;
+      if ($value$plusargs("test=%s", run) && run == "regs") begin
+        rclk_first_edge_ns = 9.7555;
+      end
+    end
     rclk = 1'b0;
-    #3.3;
+    #(rclk_first_edge_ns);
+    rclk = 1'b1;
     forever begin
-      #(RCLK_PERIOD_NS / 2.0);
-      rclk = ~rclk;
-      if (!rclk && rclk_stretch_ns > 0.0) begin
+      #(rclk_period_ns / 2.0);
+      rclk = 1'b0;
+      if (rclk_stretch_ns > 0.0) begin
         #(rclk_stretch_ns);
         rclk_stretch_ns = 0.0;
       end
+      #(rclk_period_ns / 2.0);
+      rclk = 1'b1;
     end
   end
 
@@ -3983,7 +4000,7 @@ module phe_top_tb;
   task automatic rclk_phase(real fraction);
     real offset;
     @(posedge rclk);
-    offset = $realtime + RCLK_PERIOD_NS - period_ns / 2.0;
+    offset = $realtime + rclk_period_ns - period_ns / 2.0;
     offset = offset - period_ns * $floor(offset / period_ns);
     rclk_stretch_ns = fraction * period_ns - offset;
     if (rclk_stretch_ns < 0.0) begin
@@ -4133,41 +4150,119 @@ module phe_top_tb;
   endtask
 
   // Power-on with a register access raised before the first clock edge and held across both
-  // resets, every register starting unknown (or, in a two-state simulator, at random): rrst_n
-  // rises after 6 rclk cycles and mrst_n 8 mclk cycles later. The access is served once after
-  // both resets, so a write of 0 to CONTROL takes effect and a read of TIMEOUT returns 0x40.
-  localparam int POWER_ON_RCLK_CYCLES = 6;
-  localparam int POWER_ON_MCLK_CYCLES = 8;
+  // resets, every register starting unknown (or, in a two-state simulator, at random). The access
+  // is served once after both resets, so a write of 0 to CONTROL takes effect and a read of
+  // TIMEOUT returns 0x40; one acknowledge, and the next access is served normally.
+  // In order rrst_first (release 1.2's test), rrst_n rises after power_on_rclk_cycles rclk cycles
+  // and mrst_n power_on_mclk_cycles mclk cycles later. In order from_start both are counted from
+  // the start, so a short mrst_n is released first.
   localparam int POWER_ON_ACK_LIMIT = 400;
+  // the bench's model and monitors start once every register has taken its reset
+  localparam int POWER_ON_BENCH_START = 8;
+  typedef enum {POWER_ON_NONE, POWER_ON_RRST_FIRST, POWER_ON_FROM_START} power_on_order_t;
+  power_on_order_t power_on_order;
+  int power_on_mclk_cycles;
+  int power_on_rclk_cycles;
   bit power_on_write;
   logic [31:0] power_on_result;
 
-  task automatic reset_power_on(bit write);
+  // Each run's power-on case, which plusargs may change: +power_on=none|rrst_first|from_start,
+  // +power_on_write=0|1, +power_on_mclk_cycles=N, +power_on_rclk_cycles=N.
+  task automatic power_on_choose(string run);
+    string order;
+    int value;
+    power_on_order = POWER_ON_NONE;
+    power_on_write = 1'b0;
+    power_on_mclk_cycles = 8;
+    power_on_rclk_cycles = 6;
+    case (run)
+      "mrst": begin
+        power_on_order = POWER_ON_RRST_FIRST;
+        power_on_write = 1'b1;
+      end
+      "rrst": power_on_order = POWER_ON_RRST_FIRST;
+      // mrst_n released first, after 5 mclk cycles, rrst_n after 7 rclk cycles, the first rclk edge
+      // 9.2 ns after the first mclk edge: the domain leaves reset before the front end has sampled
+      // reg_req twice
+      "regs": begin
+        power_on_order = POWER_ON_FROM_START;
+        power_on_mclk_cycles = 5;
+        power_on_rclk_cycles = 7;
+      end
+      // mrst_n released first, after 7 mclk cycles, rrst_n after 10 rclk cycles
+      "random", "poweron": begin
+        power_on_order = POWER_ON_FROM_START;
+        power_on_write = 1'b1;
+        power_on_mclk_cycles = 7;
+        power_on_rclk_cycles = 10;
+      end
+      default: ;
+    endcase
+    if ($value$plusargs("power_on=%s", order)) begin
+      case (order)
+        "none": power_on_order = POWER_ON_NONE;
+        "rrst_first": power_on_order = POWER_ON_RRST_FIRST;
+        "from_start": power_on_order = POWER_ON_FROM_START;
+        default: fail($sformatf("unknown power-on order %s", order));
+      endcase
+    end
+    if ($value$plusargs("power_on_write=%d", value)) power_on_write = value != 0;
+    if ($value$plusargs("power_on_mclk_cycles=%d", value)) power_on_mclk_cycles = value;
+    if ($value$plusargs("power_on_rclk_cycles=%d", value)) power_on_rclk_cycles = value;
+    if (power_on_mclk_cycles < 4 || power_on_rclk_cycles < 4) begin
+      fail("a reset must last at least 4 cycles of its clock");
+    end
+  endtask
+
+  task automatic reset_power_on();
     int wait_count;
-    power_on_write = write;
+    string access_name;
+    string order_name;
     mrst_n = 1'b0;
     rrst_n = 1'b0;
     model_reset();
     controller_reset();
     // after the register master has set its idle values, before the first clock edge
     #0.1;
-    reg_watch_case = write ? "write of 0 to CONTROL held across both resets from power-on"
-                           : "read of TIMEOUT held across both resets from power-on";
+    access_name = "read of TIMEOUT";
+    if (power_on_write) access_name = "write of 0 to CONTROL";
+    order_name = "both from the start";
+    if (power_on_order == POWER_ON_RRST_FIRST) order_name = "rrst_n first";
+    reg_watch_case = $sformatf("%s held across both resets from power-on (%s, mrst_n %0d mclk cycles, rrst_n %0d rclk cycles, first rclk edge at %0.4f ns)",
+                               access_name, order_name, power_on_mclk_cycles, power_on_rclk_cycles, rclk_first_edge_ns);
     reg_watch = 1'b1;
-    reg_write = write;
-    reg_addr = write ? 8'h00 : 8'h04;
+    reg_write = power_on_write;
+    reg_addr = power_on_write ? 8'h00 : 8'h04;
     reg_wdata = '0;
     reg_req = 1'b1;
-    repeat (POWER_ON_RCLK_CYCLES) @(negedge rclk);
-    rrst_n = 1'b1;
-    repeat (POWER_ON_MCLK_CYCLES) @(negedge mclk);
-    bench_running = 1'b1;
-    mrst_n = 1'b1;
+    if (power_on_order == POWER_ON_RRST_FIRST) begin
+      repeat (power_on_rclk_cycles) @(negedge rclk);
+      rrst_n = 1'b1;
+      repeat (power_on_mclk_cycles) @(negedge mclk);
+      bench_running = 1'b1;
+      mrst_n = 1'b1;
+    end
+    else begin
+      fork
+        begin
+          repeat (power_on_mclk_cycles) @(negedge mclk);
+          mrst_n = 1'b1;
+        end
+        begin
+          repeat (power_on_rclk_cycles) @(negedge rclk);
+          rrst_n = 1'b1;
+        end
+        begin
+          repeat (POWER_ON_BENCH_START) @(negedge mclk);
+          bench_running = 1'b1;
+        end
+      join
+    end
     wait_count = 0;
     while (reg_ack !== 1'b1) begin
       @(negedge rclk);
       wait_count++;
-      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: no reg_ack", reg_watch_case));
+      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: no reg_ack (reg_ack %b)", reg_watch_case, reg_ack));
     end
     power_on_result = reg_rdata;
     $display("cycle %0d: %s: acknowledged, data %h", cycle, reg_watch_case, power_on_result);
@@ -4176,13 +4271,13 @@ module phe_top_tb;
     while (reg_ack !== 1'b0) begin
       @(negedge rclk);
       wait_count++;
-      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: reg_ack stays high", reg_watch_case));
+      if (!(wait_count < POWER_ON_ACK_LIMIT)) fail($sformatf("%s: reg_ack stays high (reg_ack %b)", reg_watch_case, reg_ack));
     end
     steps(2);
     wait_ready(20);
     // time for a second acknowledge, which the handshake monitor fails
     repeat (8) @(negedge rclk);
-    if (write) begin
+    if (power_on_write) begin
       model_hint_enable = 1'b0;
       reg_expect(8'h00, 32'h0, "CONTROL after the write held across both resets");
       reg_write_word(8'h00, 32'h1);
@@ -4255,12 +4350,15 @@ module phe_top_tb;
     end
     $display("run %s, seed %0d, mclk period %0.3f ns", test_name, seed, period_ns);
 
-    // mrst and rrst start with a register access held across both resets from power-on
-    case (test_name)
-      "mrst": reset_power_on(1'b1);
-      "rrst": reset_power_on(1'b0);
-      default: reset_all();
-    endcase
+    // mrst, rrst, regs and random start with a register access held across both resets from
+    // power-on, and run poweron does only that
+    power_on_choose(test_name);
+    if (power_on_order == POWER_ON_NONE) begin
+      reset_all();
+    end
+    else begin
+      reset_power_on();
+    end
     mrst_seen_low = 1'b0;
 
     case (test_name)
@@ -4281,6 +4379,7 @@ module phe_top_tb;
       "gating": run_gating();
       "fairness": run_fairness();
       "regreset": run_regreset();
+      "poweron": ;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

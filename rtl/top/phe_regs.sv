@@ -6,6 +6,7 @@ module phe_regs
   input  logic                      rclk,
   input  logic                      mrst_n,
   input  logic                      rrst_n,
+  input  logic                      rrst_n_async,
   input  logic                      scan_en,
 
   // register port, rclk
@@ -59,6 +60,7 @@ module phe_regs
   // mclk side
   logic                   request_synced;
   logic                   front_reset_n;
+  logic                   front_wait;
   logic                   ack_level;
   logic [31:0]            read_data;
   logic [31:0]            read_value;
@@ -92,11 +94,14 @@ module phe_regs
     .sync_out (request_synced)
   );
 
-  // The front end's reset in mclk: while it is low, the rclk half holds no
-  // acknowledge.
+  // The front end's reset in mclk, taken from the rrst_n port through two
+  // mclk flops of its own: low from the second mclk edge at power-on, so it
+  // overlaps the domain's reset, which trails mrst_n by four mclk edges, for
+  // any order and length of the two resets. It rises two mclk edges after
+  // rrst_n does.
   phe_sync u_front_reset_sync (
     .clk      (mclk),
-    .async_in (rrst_n),
+    .async_in (rrst_n_async),
     .sync_out (front_reset_n)
   );
 
@@ -120,8 +125,9 @@ module phe_regs
   end
 
   // One access for each request level, then the acknowledge follows it down.
-  // No access starts while the domain is in reset.
-  assign access = request_synced & ~ack_level & mrst_n;
+  // No access starts while the domain is in reset, nor, after a reset of both
+  // domains, before the front end's reset has ended.
+  assign access = request_synced & ~ack_level & mrst_n & ~front_wait;
   assign write_access = access & request_write;
 
   always_comb begin
@@ -151,17 +157,35 @@ module phe_regs
   // The reset keeps an access that the rclk half still holds: the acknowledge
   // level may only follow the request down, and the read data stays, so an
   // acknowledge on its way returns the data from before the reset, and a
-  // request still high after the reset is not served a second time. While the
-  // front end is in reset too, the rclk half holds no acknowledge, and the level
-  // is cleared: at power-on it starts unknown, and an access that the reset
-  // synchronizers let through before they settle may have set it, so a request
-  // held across both resets is served after them. Read data changes only at an
-  // access, which waits for the acknowledge level to fall.
+  // request still high after the reset is not served a second time.
+  //
+  // While rrst_n is low too, the level is cleared, and it stays clear, with no
+  // access started, until the front end's reset has ended (front_wait). The
+  // rclk half's reset clears the acknowledge no later than the cleared level
+  // would reach it, and a request held across both resets is served once after
+  // both. At power-on the level starts unknown, an access that the reset
+  // synchronizers let through before they settle may have set it, and the
+  // request level holds no sample of reg_req until the first rclk edge, which
+  // can come after mrst_n has ended. Waiting for the front end's reset, which
+  // lasts at least four running rclk cycles, covers every order and length of
+  // the two resets. A reset of one domain alone neither sets front_wait nor
+  // clears the level. Read data changes only at an access, which waits for the
+  // acknowledge level to fall.
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       ack_level <= ack_level & request_synced & front_reset_n;
+    end else if (front_wait) begin
+      ack_level <= 1'b0;
     end else begin
       ack_level <= request_synced & ~read_repeat;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n && !front_reset_n) begin
+      front_wait <= 1'b1;
+    end else if (front_reset_n) begin
+      front_wait <= 1'b0;
     end
   end
 

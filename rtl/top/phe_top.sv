@@ -285,6 +285,7 @@ module phe_top
     .rclk            (rclk),
     .mrst_n          (top_reset_n),
     .rrst_n          (rclk_reset_n),
+    .rrst_n_async    (rrst_n),
     .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
