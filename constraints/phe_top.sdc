@@ -94,8 +94,8 @@ if {$mode eq "func"} {
   set_port_budget {-clock mclk} {mrst_n} 0 0 0 0
   set_port_budget {-clock rclk} {rrst_n} 0 0 0 0
 
-  # Each reset enters only its two-flop synchronizer in func, so it is an asynchronous input: one mclk
-  # period bounds its wire from the port.
+  # Each reset enters only two-flop synchronizers in func (rrst_n its own and the register port's one in
+  # mclk), so it is an asynchronous input: one mclk period bounds its wire from the port.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {mrst_n rrst_n}]
 
   # Hold is not checked on the asynchronous resets, which the synchronizers sample.
@@ -109,10 +109,10 @@ if {$mode eq "func"} {
   set_port_budget $mclk_outside [concat {hint_* snp_* dmd_* ret_* mc_* mrst_n} $mclk_chains] 0 4000 0 4000
   set_port_budget $rclk_outside [concat {rrst_n} $rclk_chains] 0 4000 0 4000
 
-  # Through that bypass rrst_n also reaches the first stage of the register port's mclk synchronizer of
-  # the front end's reset (u_regs.u_front_reset_sync). scan_en holds that flop on its scan input in shift,
-  # and the interface holds rrst_n high in shift, so the port's path into mclk, which starts at the end of
-  # its rclk budget, is not bounded as a crossing.
+  # rrst_n also enters mclk at the first stage of the register port's synchronizer of the front end's
+  # reset (u_regs.u_front_reset_sync). scan_en holds that flop on its scan input in shift, and the
+  # interface holds rrst_n high in shift, so the port's path into mclk, which starts at the end of its
+  # rclk budget, is not bounded as a crossing.
   set_false_path -from [get_ports rrst_n] -to [get_clocks mclk]
 }
 
