@@ -1,12 +1,13 @@
 Project checks
 ==============
 
-Sign-off does not trace scan chains, run a four-state simulation, count threshold-voltage
-flavours, time the two levels flat, or measure power ratios and IR drop at the specification's
-load, so short checks of the project cover these. Each is a make target, prints its progress,
+Sign-off does not trace scan chains, run a four-state simulation, power the register port up
+from many random states, count threshold-voltage flavours, time the two levels flat, or measure
+power ratios and IR drop at the specification's load, so short checks of the project cover
+these. Each is a make target, prints its progress,
 and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
 failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
-checks`` runs the first five, the LEF check and the views' timing; ``make signoff`` runs them all after
+checks`` runs the first six, the LEF check and the views' timing; ``make signoff`` runs them all after
 the layouts.
 
 .. list-table::
@@ -25,6 +26,9 @@ the layouts.
    * - ``make xcheck``
      - RTL of ``design.json``, macro and clock-gate models of ``sim/``
      - A few seconds
+   * - ``make power-on-sweep``
+     - RTL of ``design.json``, the testbench, macro and clock-gate models of ``sim/``
+     - About 8 s with the bench already built, at 8 jobs (commit ``06517bb``)
    * - ``make slvt-check``
      - Newest netlist or DEF of each level
      - A few seconds
@@ -205,6 +209,46 @@ seen to fail on a copy in which the reset of the return merge's reservation coun
 All outputs are known after reset there, because no slice requests a return. At the first hit
 the unknown count makes the return grant unknown, and ``ret_valid`` stays X from then on
 (114 faults, no return beat).
+
+Power-on sweep of the register port
+-----------------------------------
+
+``make power-on-sweep`` builds the top-level bench (``tb/``) in the simulator's Verilator
+interface for a random start state, and runs its ``poweron`` run 1,200 times through
+``scripts/power_on_sweep.py``. Each case raises a register access before the first clock edge
+and holds it across both resets, a write of 0 to CONTROL and a read of TIMEOUT in turn, and
+draws its own start state (``+verilator+seed``), an ``rclk`` period of 9.9 to 10.1 ns and the
+time of the first rising ``rclk`` edge. The four orders, 300 cases each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Order
+     - Resets
+   * - ``mrst_first``
+     - Both low from the start; ``mrst_n`` released after 4 to 16 ``mclk`` cycles, ``rrst_n``
+       after 6 to 10 ``rclk`` cycles, so ``mrst_n`` first
+   * - ``mrst_short``
+     - As ``mrst_first`` with ``mrst_n`` after 4 or 5 cycles and the first ``rclk`` edge in
+       the last sixth of its period, so that the ``mclk`` domain leaves reset about when the
+       front end first samples ``reg_req``
+   * - ``random``
+     - Both low from the start; ``mrst_n`` after 4 to 120 ``mclk`` cycles, ``rrst_n`` after 4
+       to 10 ``rclk`` cycles, either first
+   * - ``rrst_first``
+     - ``rrst_n`` after 4 to 10 ``rclk`` cycles, then ``mrst_n`` 4 to 16 ``mclk`` cycles later
+
+A case passes when the bench ends with ``BENCH PASS``: one acknowledge, CONTROL reads 0 after
+the write, the read returns 0x40, and the next read of TIMEOUT is served normally. A crash, a
+time-out or a run with no verdict fails the case, and any failed case fails the sweep. Each
+case's plusargs and verdict are in ``build/checks/power_on/sweep.log``.
+
+``make power-on-sweep-broken`` copies the RTL with release 1.2's power-on clear
+(``tests/cases/power_on_release_1_2.py``: the front end's reset taken from the ``rclk``
+synchronizer's output, and no wait for it) and runs 100 cases of ``mrst_first`` and
+``mrst_short`` on it. It passes only if the sweep fails; 36 of the 200 cases failed there when it
+was written (commit ``06517bb``).
 
 SLVT share
 ----------
