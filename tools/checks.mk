@@ -6,7 +6,8 @@ CHECK_THREADS ?= 2
 # $(call CELL_MODELS,liberty files,out file)
 CELL_MODELS = TMPDIR=/tmp yosys -q -p "$(foreach lib,$(1),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(2)"
 
-# Two-state simulation build (poppy's Verilator interface): $(call SHIFT_SIM_BUILD,top,build folder,files)
+# Two-state simulation build (poppy's Verilator interface), registers from a random start when run with
+# +verilator+rand+reset+2 (scan checks, power-on sweep): $(call SHIFT_SIM_BUILD,top,build folder,files)
 SHIFT_SIM_BUILD = poppy verilate --binary --timing -j $(CHECK_THREADS) --top-module $(1) -Mdir $(2) \
   -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique $(3)
 
