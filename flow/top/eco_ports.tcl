@@ -300,6 +300,143 @@ if {[llength $paired]} {
   }
 }
 
+# Rebuild the buffer chains into slice pins
+# A long net from a steering register to a slice pin gathers buffers from each repair that meets a slew
+# miss on it, each placed where its own round found room, and the chain can wind back and forth along the
+# spine's edge: in run T29a the snoop address from lane 7's steering register to slice 7 (snp_addr[27])
+# crossed twelve buffers that went 47 um east, back 47 um west and east again at the spine's south edge,
+# pairs 3 to 6 um apart among them, and missed setup by 0.7 ps, where its straight course is about 245 um.
+# On each path that still misses the target and ends at a slice pin behind a chain of single-load buffers,
+# the chain is taken out and two buffers go in: one at the legal row nearest the slice pin, which drives
+# the last stretch, and one beside the chain's driver, which drives the wire to it. The slew rounds below
+# then read the new nets as sign-off does.
+proc slice_pin_chain {pins} {
+  set end [lindex $pins end]
+  if {[is_port $end]} {
+    return {}
+  }
+  set end_cell [get_cells -of_objects [get_pins $end]]
+  if {[get_property $end_cell ref_name] ne "phe_slice"} {
+    return {}
+  }
+  set chain {}
+  set index [expr {[llength $pins] - 2}]
+  while {$index > 0} {
+    set out [lindex $pins $index]
+    if {[is_port $out]} break
+    set out_pin [get_pins $out]
+    if {[get_property $out_pin direction] ne "output"} break
+    set cell [get_cells -of_objects $out_pin]
+    set cell_name [get_full_name $cell]
+    if {[string match hold* $cell_name] || ![string match BUF* [get_property $cell ref_name]]} break
+    if {[[$::block findInst $cell_name] isDoNotTouch]} break
+    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"]] != 1} break
+    set chain [linsert $chain 0 $cell_name]
+    incr index -2
+  }
+  if {[llength $chain] < $::eco_chain_min_buffers} {
+    return {}
+  }
+  # the chain's first buffer, whose input net keeps its driver and any other loads
+  return [list $end [lindex $chain 0] $chain]
+}
+
+# The point of a legal row nearest the given point, in database units
+proc nearest_row_point {x y} {
+  set best {}
+  set best_distance -1
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set px [expr {max([$box xMin], min($x, [$box xMax] - 2 * $::eco_chain_row_inset))}]
+    set px [expr {max($px, [$box xMin] + $::eco_chain_row_inset)}]
+    set py [$box yMin]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set rebuilt {}
+if {$mode eq "func"} {
+  set late_paths [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $eco_chain_setup_target] {
+    lmap point [get_property $path points] { get_full_name [get_property $point pin] }
+  }]
+  set taken [dict create]
+  foreach pins $late_paths {
+    set found [slice_pin_chain $pins]
+    if {![llength $found]} continue
+    lassign $found end first chain
+    if {[dict exists $taken $end]} continue
+    dict set taken $end 1
+    lappend rebuilt $found
+  }
+}
+puts "$name: [llength $rebuilt] buffer chains into slice pins to rebuild"
+if {[llength $rebuilt]} {
+  set setup_before_chains [sta::worst_slack -max -corner slow]
+  set_max_transition [expr {$kit_max_slew * (100 - $slew_margin) / 100.0}] [current_design]
+  set slew_misses_before [sta::max_slew_violation_count]
+  set units [$block getDbUnitsPerMicron]
+  set ::eco_chain_row_inset [expr {round(2.0 * $units)}]
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set count 0
+  foreach found $rebuilt {
+    lassign $found end first chain
+    # the chain's driver, where the near buffer goes
+    set first_input [lindex [lmap iterm [[$block findInst $first] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set driver [lindex [lmap iterm [[$first_input getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    if {$driver eq ""} {
+      error "$name: the chain at $end has no driving cell"
+    }
+    set driver_location [[$driver getInst] getLocation]
+    remove_buffers {*}$chain
+    set end_iterm [$block findITerm $end]
+    set pin_box [$end_iterm getBBox]
+    set far [nearest_row_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    incr count
+    insert_buffer -buffer_cell $eco_chain_cell -load_pins [list [get_pins $end]] \
+      -location [list [expr {[lindex $far 0] / double($units)}] [expr {[lindex $far 1] / double($units)}]] \
+      -buffer_name eco_chain_far_$count -net_name eco_chain_far_$count
+    set far_driver [lindex [lmap iterm [[$end_iterm getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    set far_input [lindex [lmap iterm [[$far_driver getInst] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    insert_buffer -buffer_cell $eco_chain_cell -load_pins [list [get_pins [$far_input getName]]] \
+      -location [list [expr {[lindex $driver_location 0] / double($units)}] \
+        [expr {[lindex $driver_location 1] / double($units)}]] \
+      -buffer_name eco_chain_near_$count -net_name eco_chain_near_$count
+    puts [format "%s: %d buffers into %s rebuilt as two, the far one at (%.1f, %.1f) um" $name \
+      [llength $chain] $end [expr {[lindex $far 0] / double($units)}] [expr {[lindex $far 1] / double($units)}]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+    -output_drc $reports/${name}_rebuilt_route_drc.rpt -verbose 1
+  extract_layout_for_timing
+  set setup_after_chains [sta::worst_slack -max -corner slow]
+  puts [format "%s: after the rebuilt chains, setup %.1f ps at slow (%.1f before), %d slew misses against %d before" \
+    $name $setup_after_chains $setup_before_chains [sta::max_slew_violation_count] $slew_misses_before]
+  if {[sta::max_slew_violation_count] > $slew_misses_before} {
+    error "$name: the rebuilt chains broke the slew limit less the margin"
+  }
+  if {$setup_after_chains < $setup_before_chains} {
+    error "$name: the rebuilt chains made setup worse"
+  }
+  set_max_transition $kit_max_slew [current_design]
+}
+
 # Route again the nets that come near the slew limit as sign-off's extractor reads them
 # The layout tool's extraction cuts a long wire into short pieces, each with its own coupling. OpenROAD's
 # extractor, which sign-off uses, keeps a straight run in one piece and puts much of its coupling at the

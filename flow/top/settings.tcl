@@ -113,6 +113,11 @@ set eco_shift_port_hold_margin 10
 set eco_port_setup_target 10
 # Distance within which a buffer that only drives the next buffer counts as its pair (um)
 set eco_buffer_pair_reach 2.0
+# Setup below which a path's buffer chain into a slice pin is rebuilt (ps), the fewest buffers that such a
+# chain has, and the cell of its two new buffers
+set eco_chain_setup_target 25
+set eco_chain_min_buffers 3
+set eco_chain_cell BUFx12f_ASAP7_75t_L
 # Share of the slew limit within which a net, as OpenROAD's extraction reads it, is routed again (%), and the
 # most rounds of that
 set eco_wide_slew_margin 3
