@@ -110,10 +110,10 @@ if {$mode eq "func"} {
   set_port_budget $rclk_outside [concat {rrst_n} $rclk_chains] 0 4000 0 4000
 
   # rrst_n also enters mclk at the first stage of the register port's synchronizer of the front end's
-  # reset (u_regs.u_front_reset_sync). scan_en holds that flop on its scan input in shift, and the
-  # interface holds rrst_n high in shift, so the port's path into mclk, which starts at the end of its
-  # rclk budget, is not bounded as a crossing.
-  set_false_path -from [get_ports rrst_n] -to [get_clocks mclk]
+  # reset (u_regs.u_front_reset_sync). Its path starts at the end of the port's 4 ns rclk budget, so the
+  # one-period crossing bound below cannot hold it; scan_en holds that flop on its scan input in shift,
+  # and the interface holds rrst_n high in shift, so the crossing is bounded by one shift period instead.
+  set_max_delay $mclk_period -ignore_clock_latency -from [get_ports rrst_n] -to [get_clocks mclk]
 }
 
 # Register handshake crossings
