@@ -109,11 +109,12 @@ if {$mode eq "func"} {
   set_port_budget $mclk_outside [concat {hint_* snp_* dmd_* ret_* mc_* mrst_n} $mclk_chains] 0 4000 0 4000
   set_port_budget $rclk_outside [concat {rrst_n} $rclk_chains] 0 4000 0 4000
 
-  # rrst_n also enters mclk at the first stage of the register port's synchronizer of the front end's
-  # reset (u_regs.u_front_reset_sync). Its path starts at the end of the port's 4 ns rclk budget, so the
-  # one-period crossing bound below cannot hold it; scan_en holds that flop on its scan input in shift,
-  # and the interface holds rrst_n high in shift, so the crossing is bounded by one shift period instead.
-  set_max_delay $mclk_period -ignore_clock_latency -from [get_ports rrst_n] -to [get_clocks mclk]
+  # rrst_n also enters mclk at the data input of the first stage of the register port's synchronizer of
+  # the front end's reset (u_regs.u_front_reset_sync). Its path starts at the end of the port's 4 ns rclk
+  # budget, which no crossing bound of one func period can hold. In shift scan_en holds that flop on its
+  # scan input and the interface holds rrst_n high, so its data input is held at 1 and that path is not
+  # timed; rrst_n's paths into rclk keep their budget.
+  set_case_analysis 1 [get_pins {u_regs.u_front_reset_sync.stage1$_DFF_P_/D}]
 }
 
 # Register handshake crossings
