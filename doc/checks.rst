@@ -626,16 +626,21 @@ On the release layout of run REL3 the full load is 316.3 mW and the check passes
 ``rebuffer17126`` (100.3, 240.3 um), where the top alone drops 1.17% on VDD and 1.24% on VSS.
 Sign-off's IR check of the same layout reads 1.23% on VDD and 1.13% on VSS at its load of 314.7 mW.
 
+On the release layout of run REL6 the full load is 315.4 mW and the check passes at 1.25 times it:
+8.49 mV (1.21%) on VDD at slice 0 and 8.98 mV (1.28%) on VSS in the top's own cells at
+``load_slew49769`` (252.2, 239.8 um), where the top alone drops 1.01% on VDD and 1.28% on VSS.
+Sign-off's IR check of the same layout reads 1.24% on VDD and 1.13% on VSS at its load of 314.0 mW.
+
 .. figure:: images/ir_map_VDD.png
    :width: 360
 
-   VDD drop of the top and slices added, at 1.25 times full load (run REL3), drawn by ``make ir-map``
+   VDD drop of the top and slices added, at 1.25 times full load (run REL6), drawn by ``make ir-map``
    and made small by ``make pictures``
 
 .. figure:: images/ir_map_VSS.png
    :width: 360
 
-   VSS drop at the same load (run REL3)
+   VSS drop at the same load (run REL6)
 
 Sign-off's IR check of the top (T18) reads 9.66 mV (1.38%) at slice 6 at its load of 314.4 mW,
 more than the top's drop at any slice here at 1.25 times a larger load (6.10 mV). That difference
@@ -731,7 +736,8 @@ enters. A via is taken as a square of twice the layer's width around its point. 
 orientation than N, or a pin, blockage or route line that it cannot read, fails it. In run REL1 it
 passes: 496.8 x 492.48 um, 2,487 pins, obstructions on 13 layers, the notch from (261.792, 0) to
 (496.8, 237.6) um, and 582 channels against 686,175 routed shapes on M4 and M5. In run REL2 it passes with the
-same outline, pins and channels, against 683,407 routed shapes, and in run REL3 against 708,746.
+same outline, pins and channels, against 683,407 routed shapes, in run REL3 against 708,746, and in
+run REL6 against 730,627.
 
 ``make top-lef-check-broken`` moves the first pin shape of a copy of the LEF by two tracks and passes
 only when the check then fails. ``make top-lef-check-channels-broken`` runs the check with a copy of the
@@ -769,6 +775,8 @@ and 7.5 ps less hold at ``dmd_addr[293]``, both at the slow corner, and ``hint_v
 flat timing (0.0 ps against its listed 21 ps). In run REL3 it promises at most 5.0 ps: less hold at
 ``hint_flit[483]`` (5.0 ps at the fast corner) and 1.4 ps less setup at ``snp_valid[7]`` (typical
 corner), with ``hint_valid[1]`` again at 0.0 ps.
+In run REL6 it promises at most 3.3 ps: less hold at ``hint_flit[27]`` (fast corner) and 3.2 ps
+less setup at ``hint_valid[4]`` (slow corner), with ``hint_valid[1]`` at 0.0 ps.
 ``make view-timing-broken`` times the slow view as the fast one, the trap of views written with several
 corners loaded, and passes only when the check then fails. On T19's views it fails with 143.4 ps of
 setup, 45.2 ps of hold and 409.8 ps of earliest arrival promised beyond flat timing.

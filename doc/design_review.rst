@@ -15,8 +15,8 @@ The fixes are part of :doc:`specification` and :doc:`interface`. A test is named
 testbench run (``+test=NAME``), as the protocol models (``make model``, see
 :doc:`protocol_model`), as the four-state check (``make xcheck``, see :doc:`checks`) or
 as a layout run recorded in ``runs/`` (S for the slice, T for the top).
-All twelve runs of the testbench's list (thirteen with ``regreset``, which ``mrst`` runs) pass in the
-simulator and in Verilator. Every named test passes
+All twelve runs of the testbench's list pass in the simulator and in Verilator, as do ``regreset``,
+which ``mrst`` runs, and ``poweron``, which the power-on sweep runs. Every named test passes
 unless its row says "listed miss", which gives what still fails or has not run.
 
 .. list-table::

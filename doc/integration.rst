@@ -7,7 +7,7 @@ with the channel's memory controller in its notch. This page gives what you need
 place, connect and time it on the die. Its ports and their behaviour are specified in
 :doc:`interface`, and the derivation of its sizes in :doc:`specification`.
 
-The figures on this page come from run REL3, ``make signoff`` on a clean clone of the
+The figures on this page come from run REL6, ``make signoff`` on a clean clone of the
 release commit (:doc:`release`), unless another run is named.
 
 Views
@@ -16,7 +16,7 @@ Views
 ``make views`` builds the views of both levels from their routed databases. ``make
 slice-final slice-views`` builds the slice's, and ``make top-final top-views`` the top's,
 which is built on the slice's. Both levels pass sign-off with the release bars (run
-REL3). The files are in ``build/phe_slice/final`` and ``build/phe_top/final``.
+REL6). The files are in ``build/phe_slice/final`` and ``build/phe_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Views read back
 ``make top-lef-check`` reads the top's LEF back against the routed DEF. Every pin has the
 DEF's shapes, the outline is the die, no obstruction lies over the notch or on M8 and M9,
 and each notch pin's channel is free of obstructions and of the block's other wires. In
-REL3 it read 2,487 pins and 582 channels against 708,746 routed shapes on M4 and M5.
+REL6 it read 2,487 pins and 582 channels against 730,627 routed shapes on M4 and M5.
 
 ``make view-timing`` times the routed top at each corner three ways, flat with both
 netlists and every slice's parasitics, with the slice's Liberty view, and as its own
@@ -73,7 +73,7 @@ Liberty view in a wrapper of the same ports. Each port budget is replaced by a z
 at the clock port, so the figures are the setup and hold that each input asks for and the
 latest and earliest arrival at each output.
 
-.. list-table:: Top's Liberty view against flat timing (view less flat, ps, run REL3)
+.. list-table:: Top's Liberty view against flat timing (view less flat, ps, run REL6)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -83,29 +83,30 @@ latest and earliest arrival at each output.
      - Output latest
      - Output earliest
    * - slow
-     - -0.7 to +0.8
-     - -2.3 to +0.7
-     - -0.3 to +2.4
-     - -2.4 to +0.4
+     - -3.2 to +0.7
+     - -3.2 to +0.7
+     - -1.4 to +2.4
+     - -3.1 to +0.3
    * - typical
-     - -1.4 to +0.5
-     - -4.5 to +0.6
-     - -1.6 to +1.5
-     - -2.4 to +0.3
+     - -2.3 to +0.6
+     - -2.8 to +0.6
+     - -2.2 to +1.8
+     - -3.0 to +0.2
    * - fast
-     - -1.3 to +0.5
-     - -5.0 to +0.5
-     - -2.1 to +1.1
-     - -2.2 to +0.0
+     - -0.5 to +0.5
+     - -3.3 to +0.6
+     - -2.7 to +1.2
+     - -2.5 to +0.1
 
-Of 2,455 timed ports, the view promises at most 5.0 ps beyond flat timing, within the
-check's 10 ps bound: it asks less hold than the flat worst path at ``hint_flit[483]`` (2.3 ps
-at the slow corner, 4.5 ps at the typical one, 5.0 ps at the fast one), and less setup at
-``snp_valid[7]`` (1.4 ps at the typical corner, 1.3 ps at the fast one), whose path runs
-through a full adder's carry output into its own sum output. The cause inside the view
-writer was not traced. ``hint_valid[1]``, which the check lists as a known difference of up
-to 21 ps, agrees with flat timing in this layout. The Liberty views as written (view less
-flat) agree within 2.7 ps everywhere. Twenty-four ports (``reg_wdata[31:8]``) reach no
+Of 2,455 timed ports, the view promises at most 3.3 ps beyond flat timing, within the
+check's 10 ps bound: less hold than the flat worst path at ``hint_flit[27]`` (3.3 ps at the
+fast corner, 2.8 ps at the typical one) and ``hint_flit[168]`` (3.2 ps at the slow corner),
+less setup at ``hint_valid[4]`` (3.2 ps at the slow corner) and ``hint_valid[6]`` (2.3 ps at
+the typical one), and an earlier latest arrival at ``scan_out[30]`` (2.7 ps at the fast
+corner). The cause inside the view writer was not traced. ``hint_valid[1]``, which the check
+lists as a known difference of up to 21 ps, agrees with flat timing in this layout. The
+Liberty views as written (view less flat) agree within 3.1 ps everywhere. Twenty-four ports
+(``reg_wdata[31:8]``) reach no
 register and are untimed in every session.
 
 Outline and pins
@@ -126,7 +127,11 @@ layers up to M9.
 .. include:: top_pins.inc
 
 The span is the pins' centres along their edge, counted from the die's west edge on the
-north and notch north edges and from its south edge on the others.
+north and notch north edges and from its south edge on the others. The flow places the
+pins of the east and west edges with the layout, so they move when the top is laid out
+anew: against release 1.2 the east edge's ``dmd_*`` and ``ret_*`` pins moved by up to 22 um
+and the west edge's register port by up to 60 um (``reg_wdata``); the north and notch pins
+stayed.
 
 Port budgets
 ------------
@@ -135,7 +140,7 @@ The block is closed with the input and output delays below in ``func``. Each cou
 the mean clock arrival at the block's own port registers, not from the clock port, so
 your side of each path ends where the budget starts. What is left inside the block is the
 period less the budget and the 33 ps setup uncertainty. In ``shift`` every port has
-4 ns of its 10 ns.
+4 ns of its 10 ns; ``rrst_n``, which must be held high there, is timed only into ``rclk``.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +180,7 @@ period less the budget and the 33 ps setup uncertainty. In ``shift`` every port 
      - none
      - 0 at the clock port
      - none
-     - 1,111 ps from the port to the synchronizer, no hold check
+     - 1,111 ps from the port to the synchronizers, no hold check
 
 The mean clock arrival that the budgets count from is given under clocks below. The
 ``ret_*`` fields other than ``ret_valid`` leave through two mux levels after their
@@ -190,7 +195,7 @@ Clocks and resets
 its clock ports, and your clock tree must allow for the latency below, which the
 Liberty views give as their clock tree paths (rising edge, no slew at the port).
 
-.. list-table:: Clock latency at the ports (ps, Liberty views of run REL3)
+.. list-table:: Clock latency at the ports (ps, Liberty views of run REL6)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -201,29 +206,29 @@ Liberty views give as their clock tree paths (rising edge, no slew at the port).
      - ``rclk`` max
      - ``mclk`` minimum period
    * - slow
-     - 399.5
-     - 590.9
-     - 52.6
-     - 55.6
-     - 1,079.7
+     - 453.8
+     - 619.6
+     - 51.0
+     - 54.5
+     - 1,072.3
    * - typical
-     - 300.2
-     - 443.0
-     - 39.2
-     - 41.5
-     - 786.1
+     - 341.1
+     - 463.1
+     - 38.2
+     - 40.9
+     - 782.5
    * - fast
-     - 243.2
-     - 360.2
-     - 31.6
-     - 33.5
-     - 628.2
+     - 276.1
+     - 376.4
+     - 30.9
+     - 33.1
+     - 617.8
 
 The latency spread covers the slices' and the top's registers. The budgets count from the
-mean arrival at the top's own port registers, which sign-off's timing check of REL3 reads
+mean arrival at the top's own port registers, which sign-off's timing check of REL6 reads
 as follows.
 
-.. list-table:: Mean clock arrival at the port registers (ps, sign-off of run REL3)
+.. list-table:: Mean clock arrival at the port registers (ps, sign-off of run REL6)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -232,13 +237,13 @@ as follows.
      - typical
      - fast
    * - ``mclk``
-     - 589.8
-     - 436.0
-     - 348.9
+     - 639.8
+     - 472.2
+     - 376.9
    * - ``rclk``
-     - 62.0
-     - 45.4
-     - 36.0
+     - 62.2
+     - 45.5
+     - 36.2
 
 ``mrst_n`` and ``rrst_n`` are asynchronous inputs, synchronized inside in assertion and
 release. Each must be held low for at least 4 cycles of its clock while the clock runs,
@@ -246,7 +251,9 @@ because the registers reset synchronously. The channel's memory controller must 
 by the same ``mrst_n``. The readies fall up to four ``mclk`` cycles after ``mrst_n`` is
 first sampled low, and ``reg_ack`` up to four ``rclk`` cycles after ``rrst_n`` is. The
 home agent and the mesh must treat ``mrst_n`` as cancelling every request they sent
-before the readies fell, and every demand still waiting for its response.
+before the readies fell, and every demand still waiting for its response. The two resets
+may be released in either order: a register access held across both is served once after
+both have ended.
 
 Scan
 ----
@@ -279,7 +286,7 @@ are held at 1 and both resets high. ``scan_en`` is the test enable of the clock 
 and ``scan_mode`` bypasses the reset synchronizers. No chain mixes clocks, and none has
 a lockup latch. A chain can invert its data, because ASAP7's scan flop has only an
 inverted output. All 41 chains shift in the scan shift simulation of the routed top with
-the routed slices inside (``make top-scan-check``, run REL3).
+the routed slices inside (``make top-scan-check``, run REL6).
 
 Supply
 ------
@@ -293,12 +300,12 @@ and VSS alternating in a checkerboard. Each bump is taken as feed points on its 
 straps under a 20 um pad, which gives about 75 bump sites.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The IR map of run
-REL3 (``make ir-map``) loads the mesh with 1.25 times a full load of 316.3 mW, the top's and
-every slice's own drop added, and reads 1.21% on VDD and 1.24% on VSS. Sign-off's own IR
-check reads 1.23% on VDD and 1.13% on VSS at full load for the top, against its 1.8% share,
+REL6 (``make ir-map``) loads the mesh with 1.25 times a full load of 315.4 mW, the top's and
+every slice's own drop added, and reads 1.21% on VDD and 1.28% on VSS. Sign-off's own IR
+check reads 1.24% on VDD and 1.13% on VSS at full load for the top, against its 1.8% share,
 and 0.267% on VDD and 0.244% on VSS for a slice, against 0.6%. Any drop in the die's bumps and package comes on top.
 
-.. list-table:: IR maps at 1.25 times full load (run REL3)
+.. list-table:: IR maps at 1.25 times full load (run REL6)
    :header-rows: 0
 
    * - .. image:: images/ir_map_VDD.png
@@ -309,7 +316,7 @@ and 0.267% on VDD and 0.244% on VSS for a slice, against 0.6%. Any drop in the d
 Power
 -----
 
-.. list-table:: Power of the standard cells of the routed block (mW, TT, run REL3, ``make power-ratios``)
+.. list-table:: Power of the standard cells of the routed block (mW, TT, run REL6, ``make power-ratios``)
    :header-rows: 1
    :widths: 34 14 14 14 24
 
@@ -320,23 +327,23 @@ Power
      - Against full load
    * - Full (8 hints, demands and snoops a cycle)
      - 47.9
-     - 63.1
-     - 111.0
+     - 62.3
+     - 110.1
      - 100%
    * - Quarter (2 a cycle, two slices busy)
      - 12.9
-     - 22.3
-     - 35.3
-     - 31.8% (limit 35%)
+     - 22.2
+     - 35.1
+     - 31.9% (limit 35%)
    * - Idle (no request)
      - 0.8
-     - 4.6
-     - 5.4
-     - 4.9% (limit 15%)
+     - 4.7
+     - 5.5
+     - 5.0% (limit 15%)
 
 With the SRAM macros at their Liberty power (101.3 mW at full load) and the estimate below
-(104.0 mW) added, full load is 316.3 mW, which the IR map takes. Sign-off's power of the top is
-314.7 mW, and its leakage at TT 0.22 mW. No SRAM enable is asserted in an idle slice (40 enables
+(104.0 mW) added, full load is 315.4 mW, which the IR map takes. Sign-off's power of the top is
+314.0 mW, and its leakage at TT 0.23 mW. No SRAM enable is asserted in an idle slice (40 enables
 over at least 2,992 idle cycles each in the idle run, 30 over 1,835 in the quarter run).
 
 Obligations of the neighbours

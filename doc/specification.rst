@@ -923,7 +923,7 @@ the other corners) or on the SRAM power figures above (drop).
    * - Slice cells routed, taps and fill apart
      -
      - 26,784
-     - REL3
+     - REL6
    * - Slice outline and utilization
      - 112 x 110 um, 52%
      - 114.97 x 112.86 um, 52% at the floorplan
@@ -931,32 +931,32 @@ the other corners) or on the SRAM power figures above (drop).
    * - Slice setup and hold (sign-off, SS and FF)
      - closed
      - setup +31.7 ps, hold +8.4 ps (estimate)
-     - sign-off of REL3
+     - sign-off of REL6
    * - Static drop inside a slice, full load
      - at most 0.6%
      - 0.267% (estimate)
-     - sign-off of REL3
+     - sign-off of REL6
    * - Top instances after synthesis
      - 35,777, the synthesized count (first estimate 16,000)
-     - 35,599, of which 8,626 flops and the eight slices
-     - REL3
+     - 35,757, of which 8,627 flops and the eight slices
+     - REL6
    * - Top cells routed, taps and fill apart
      -
-     - 80,977, of which 8,626 flops
-     - REL3
+     - 69,348, of which 8,627 flops
+     - REL6
    * - Instances in all, taps and fill apart
      - 204,000
-     - 295,249 (eight routed slices and the routed top)
-     - REL3
+     - 283,620 (eight routed slices and the routed top)
+     - REL6
    * - Top setup and hold after extraction, SS and FF
      - closed
-     - setup +17.6 ps, hold +10.2 ps (the flow's own extraction); sign-off setup +9.4 ps, hold
-       +9.9 ps in func and in shift
-     - REL3
+     - setup +11.6 ps, hold +9.9 ps (the flow's own extraction); sign-off setup +17.8 ps, hold
+       +9.7 ps in func and in shift
+     - REL6
    * - Setup and hold across both levels, flat, SS and FF, both modes
      - closed
-     - setup +2.1 ps, hold +10.0 ps
-     - ``make flat-timing`` on REL3
+     - setup +16.3 ps, hold +9.9 ps
+     - ``make flat-timing`` on REL6
    * - Spine height
      - 80 um
      - 140 um
@@ -967,8 +967,8 @@ the other corners) or on the SRAM power figures above (drop).
      - T15
    * - SLVT share
      - at most 28%
-     - slice 11.8%, top 16.7%, block 13.2%
-     - ``make slvt-check`` on REL3
+     - slice 11.8%, top 17.8%, block 13.3%
+     - ``make slvt-check`` on REL6
    * - Scan chains
      -
      - slice 4 of 1,139 flops, each inverting; top 41 (32 through the slices, 8 of 1,071 or 1,072
@@ -984,14 +984,14 @@ the other corners) or on the SRAM power figures above (drop).
      - ``+test=workload``
    * - Idle and quarter-load power ratios
      - at most 15% and 35%
-     - 4.9% and 31.8% of 111.0 mW (standard cells, slices and top)
-     - ``make power-ratios`` on REL3
+     - 5.0% and 31.9% of 110.1 mW (standard cells, slices and top)
+     - ``make power-ratios`` on REL6
    * - Static drop at 1.25 times full load, top and slice added
      - at most 3% per rail
-     - VDD 1.21%, VSS 1.24% at 395.4 mW, 1.25 times the full load of 316.3 mW (estimate, 20 um
+     - VDD 1.21%, VSS 1.28% at 394.3 mW, 1.25 times the full load of 315.4 mW (estimate, 20 um
        bumps)
-     - ``make ir-map`` on REL3
+     - ``make ir-map`` on REL6
    * - Static drop in the top, full load
      - at most 1.8%
-     - VDD 1.23%, VSS 1.13% (estimate)
-     - sign-off of REL3
+     - VDD 1.24%, VSS 1.13% (estimate)
+     - sign-off of REL6

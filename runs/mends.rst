@@ -184,3 +184,77 @@ is named.
        endpoints. The project's checks on the same build (``make top-views checks power-ratios``)
        passed; flat timing read setup +2.1 ps at SS on ``dmd_addr[43]`` into lane 0's demand queue
        head (the views read +17.6 ps there) and hold +10.0 ps at FF.
+
+The power-on mend in either order (T29a, T29b)
+----------------------------------------------
+
+Release 1.2's clear of the register port's acknowledge level acted only while the ``mclk`` domain's
+reset and the front end's reset, taken from the ``rclk`` synchronizer's output and passed through two
+more ``mclk`` flops, were low together. With ``mrst_n`` released first, a legal ``mrst_n`` of 4 to about
+15 ``mclk`` cycles ended in ``phe_regs`` before the front end's reset arrived, the two never overlapped,
+and a request held across both resets was acknowledged without being served. The mend (commit
+``06517bb``) takes the front end's reset from the ``rrst_n`` port through its own two ``mclk`` flops, and
+after a reset of both domains holds off every access (``front_wait``) until that reset has ended, since at
+power-on the request level holds no sample of ``reg_req`` before the first ``rclk`` edge, which can come
+after a short ``mrst_n``. Only the top's RTL changed; the top was laid out again on the slice's views.
+Figures are the flow's unless sign-off or a check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - What it showed
+   * - T29a
+     - The bench first (commit ``06517bb``). The power-on case is now set per run: ``mrst`` and ``rrst``
+       keep 1.2's order, ``regs`` and ``random`` start from power-on with ``mrst_n`` released first, and
+       run ``poweron`` holds the case alone. In the four-state simulator 1.2's RTL failed ``regs``
+       (``reg_rdata`` xxxxxxxx) and ``random`` (CONTROL read 1 after the write of 0); the register port
+       with only the port-fed synchronizer (no ``front_wait``) failed ``regs``; the mend passed both.
+       ``make power-on-sweep`` (1,200 power-ups from random start states, four orders of 300): the
+       mend passed all; 1.2's RTL failed 32, 68 and 4 in ``mrst_first``, ``mrst_short`` and ``random``
+       (none in ``rrst_first``); the port-fed synchronizer alone failed 1 and 20 in ``mrst_first`` and
+       ``mrst_short`` (with ``mrst_n`` of 4 cycles and the first ``rclk`` edge at 9.9 ns, 32 of 60
+       power-ups). Sign-off ``--only lock,design,bench,coverage`` (bench 16 of 16, coverage 3 of 3)
+       and ``--only mutants`` (93.3% and 90.0% by the own bench, as in 1.2) passed.
+       Layout: synthesis 35,765 cells by the flow's count (158 more than 1.2), placement +56.7 ps,
+       after the tree and repair +36.5 ps, global route -17.9 ps, the repair on the routed layout
+       -31.6 ps (dmd_valid[6] into lane 6's demand queue head behind four hold buffers, and the snoop
+       address from lane 7's steering register into slice 7), ``eco_ports`` +0.1 ps (five long branches
+       moved ahead of their ports' hold buffers, eight hold chains moved to the gate inputs that need
+       them, one buffer pair taken out), final -0.7 ps, hold +9.9 ps
+       at FF. Sign-off ``--only slack,electrical``: slack 36 of 36 (setup +17.8 ps on ``dmd_addr[108]``
+       into lane 2's demand queue head, hold +9.7 ps), electrical 13 of 13. ``--only crossings`` failed
+       8 of 9: the scheme-other entry of ``rrst_n`` to ``reg_ack`` and ``reg_rdata`` matched nothing,
+       since synthesis again builds the ``rclk`` reset synchronizer's bypass as a plain mux once that
+       synchronizer no longer feeds ``mclk``; without the entry (commit ``f9fb986``) it passed 8 of 8.
+       The project's checks: scan shift at both levels, four-state reset, power-on sweep and SLVT
+       passed; flat timing failed at -0.5 ps at SS on that snoop address path, the ``snp_addr[27]``
+       pin of slice 7, behind twelve buffers that three repair rounds had left winding along the
+       spine's south edge.
+   * - T29b
+     - ``eco_ports`` rebuilds such chains (commit ``c73e8e0``): on a path under 25 ps that ends at a
+       slice pin behind three or more single-load buffers, the chain is replaced by two BUFx12f, one
+       at the legal row nearest the pin (here (244.6, 112.9) um, in the arm at the mouth of the channel
+       between slices 5 and 7) and one beside the chain's driver. Run from T29a's ``12_eco.odb``: the
+       stage ended at +12.1 ps (0.0 before the rebuilt chain), final +11.6 ps, hold +9.9 ps at FF, no
+       slew miss. Sign-off ``--only slack,electrical``: slack 36 of 36 (setup +17.8 ps, hold +9.7 ps, the
+       same worst paths as T29a), electrical 13 of 13. Flat timing passed (setup +16.3 ps at SS, hold
+       +9.9 ps at FF), as did the views' read-back, the top LEF check, the top's scan shift and SLVT
+       (slice 11.8%, top 17.8%, whole block 13.3%).
+   * - T29b, record run
+     - A whole sign-off of T29b without drc, lvs and mutants, writing the top's rows of
+       ``runs/signoff.csv`` (``signoff run signoff/phe_top.toml --record --only ...``, 63 min): 24
+       checks passed, among them slack, electrical, crossings (8 of 8), gatesim (24 of 24), ir,
+       routing, sdc and exceptions. ``constrained`` failed in shift: rclk to mclk had no bound on the
+       paths into ``u_regs.u_front_reset_sync.stage1``'s data input. That synchronizer now takes the
+       ``rrst_n`` port, the port is the only start of those paths, and the shift false path from
+       ``rrst_n`` into ``mclk`` left them unbounded (in 1.2 the synchronizer took the ``rclk`` reset
+       synchronizer's output, whose paths kept the general bound). ``levels`` failed, as in T26b,
+       because that build had no slice sign-off, and for the same reason its power (57.1 mW) left out
+       the slices, so the record it wrote was not kept. A bound of one shift period in place of the
+       false path (commit ``ed61d74``) passed ``constrained`` in CI's early sign-off but broke the
+       specification's limit on ``set_max_delay`` (at most 1.111 ns in every mode) in ``sdc``. Commit
+       ``4b5036d`` holds that flop's data input at 1 by case analysis in shift instead, where
+       ``scan_en`` holds the flop on its scan input and ``rrst_n`` is held high; the early sign-off then
+       passed exceptions, constrained and sdc, and synthesis gave the same netlist.
