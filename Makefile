@@ -70,7 +70,7 @@ pictures:
 
 # Pin table of the integration notes, from the top's hand-off LEF of the run named
 .PHONY: pin-table
-PIN_TABLE_RUN ?= REL4
+PIN_TABLE_RUN ?= REL6
 pin-table:
 	python3 scripts/top_pin_table.py --lef $(BUILD)/phe_top/final/phe_top.lef --out doc/top_pins.inc --run $(PIN_TABLE_RUN)
 
