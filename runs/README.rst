@@ -594,4 +594,30 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - 0
      - 10,248
      - :doc:`release`
-
+   * - T29a
+     - top on S16 from the mend of the register port's power-on clear in either order: final -0.7 ps in the flow; sign-off setup +17.8, hold +9.7; flat timing -0.5 ps on slice 7's ``snp_addr[27]`` behind a winding buffer chain; crossings failed on a stale scheme-other entry
+     - -0.7
+     - 0.00
+     - +9.9 fast
+     - -
+     - 0
+     - 9,851
+     - :doc:`mends`
+   * - T29b
+     - T29a's routed layout with ``eco_ports`` rebuilding that chain as two buffers: flat timing +16.3 ps, sign-off setup +17.8, hold +9.7; its record run found ``constrained`` failing in shift on ``rrst_n`` into the new synchronizer, mended by case analysis (commit ``4b5036d``), which leaves the layout unchanged
+     - +11.6
+     - 0
+     - +9.9 fast
+     - -
+     - 0
+     - 9,850
+     - :doc:`mends`
+   * - REL6
+     - release 1.3: ``make views`` from a clean clone of ``4b5036d`` (the slice of S16 and the top of T29b, byte for byte), the slice's sign-off with the release bars, the top's record written by a plain sign-off run, then the top's sign-off with the release bars at ``2fe8fe6``: slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); own checks, power ratios and IR map pass
+     - +17.8 (sign-off)
+     - 0
+     - +9.7 fast (sign-off)
+     - -
+     - 0
+     - 9,624
+     - :doc:`release`

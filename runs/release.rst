@@ -1,9 +1,9 @@
-Release runs (REL1, REL2, REL3)
-===============================
+Release runs (REL1 to REL6)
+==========================
 
 Release 1.0 is built and signed off by one ``make signoff`` from a clean clone (run REL1),
-release 1.1 by another (run REL2), and release 1.2 by the steps of a third (run REL3, at the
-end of this page).
+release 1.1 by another (run REL2), release 1.2 by the steps of a third (run REL3), and release
+1.3 by those of run REL6, at the end of this page.
 Before it ran, the top's views were read back against the routed layout of T19, which the
 views of run S14's slice and T19's top describe, and the top's LEF was corrected where
 that read showed it could not be integrated.
@@ -234,3 +234,81 @@ The project's IR map reads 1.21% and 1.24% at 1.25 times a full load of 316.3 mW
 ratios are 4.9% idle and 31.8% quarter of 111.0 mW. Flat timing reads +2.1 ps of setup at SS,
 on ``dmd_addr[43]`` into lane 0's demand queue head.
 
+Runs REL4, REL5 and REL6
+------------------------
+
+Release 1.3 took three clean clones. REL4 cloned ``c73e8e0`` at 23:51 and built both levels with
+their views; its slice sign-off with the release bars passed, and its top sign-off was stopped when
+the record run of T29b (``runs/mends.rst``) found ``constrained`` failing in shift. REL5 cloned
+``ed61d74`` with the bound of one shift period and built both levels, the top's DEF and netlist equal
+to T29b's; it was stopped when CI's early sign-off of that commit found the bound over the
+specification's 1.111 ns limit on ``set_max_delay``.
+
+REL6 cloned commit ``4b5036d`` (the case analysis in shift) into an empty folder, linked an empty
+build folder and, in a shell with an empty home folder, ran the steps of ``make signoff``'s recipe
+one by one, each with nothing else left to build: ``make views`` from 01:26, the slice's sign-off
+with the release bars, and ``make checks power-ratios``. The top's record then had to be renewed,
+since the new layout's cell area (9,624 against 10,248 um2) and excepted endpoints (2,466 against
+2,535) lie outside the tolerance of 1.2's record and a run with the release bars may not write it:
+a plain sign-off of the top in the same clone, without drc, lvs and mutants, wrote it (26 checks
+passed, levels included, 53 minutes), and commit ``2fe8fe6`` holds it. The clone was fast-forwarded
+to that commit, which changes no build input, and ran the top's sign-off with the release bars from
+02:58, then ``make ir-map``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Time
+     - Result
+   * - Both levels to GDS and their views
+     - 15 min
+     - slice DEF and netlist as in 1.2; top DEF, netlist and SPEF equal to T29b's
+   * - Slice sign-off, ``--release``
+     - 13 min
+     - SIGNOFF PASS, 29 checks, record 30 of 30
+   * - ``make checks power-ratios``
+     - 4 min
+     - PASS, all eight and the power ratios
+   * - Top sign-off writing the record (plain bars, no drc, lvs, mutants)
+     - 53 min
+     - 26 checks passed
+   * - Top sign-off, ``--release``
+     - 54 min
+     - SIGNOFF PASS, 30 checks, record 33 of 33
+   * - ``make ir-map``
+     - under 1 min
+     - PASS
+
+From its logs::
+
+  SIGNOFF PASS phe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  crossings    8 of 8 items passed, 140 s
+  PASS  electrical   13 of 13 items passed, 362 s
+  PASS  slack        36 of 36 items passed, 366 s
+  PASS  lvs          7 of 7 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 2378 s
+  PASS  sdc          23 of 23 items passed, 3248 s
+  PASS  record       33 of 33 items passed, 0 s
+  SIGNOFF PASS phe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  POWER-ON SWEEP PASS
+  SLVT CHECK PASS
+  FLAT TIMING PASS
+  channels from pins to the notch: 582, against 730627 routed shapes on M4, M5
+  TOP LEF CHECK PASS
+    known difference: setup at hint_valid[1], optimism 0.0 ps (listed up to 21.0)
+  VIEW TIMING PASS
+  POWER RATIOS PASS (eight slices and top)
+  IR MAP PASS
+
+The worst slew at the top (``timing/func/SS/max_slew.rpt`` of the top's sign-off)::
+
+  Pin                                        Limit        Slew       Slack
+  rebuffer8780/A                          0.320000    0.301062    0.018938 (MET)
+
+Sign-off reads setup +31.7 ps at the slice and +17.8 ps at the top (SS), hold +8.4 and +9.7 ps
+(FF), top power 314.0 mW, IR 1.24% on VDD and 1.13% on VSS at the top and 0.267% in a slice.
+The project's IR map reads 1.21% and 1.28% at 1.25 times a full load of 315.4 mW, and the power
+ratios are 5.0% idle and 31.9% quarter of 110.1 mW. Flat timing reads +16.3 ps of setup at SS,
+on ``hint_flit[205]`` into lane 3's hint queue head, and +9.9 ps of hold at FF.
