@@ -46,7 +46,7 @@ lie outside the tolerance of 1.2's record, and a run with the release bars may n
 plain sign-off run of the top in the same clone, without drc, lvs and mutants, wrote it
 (53 minutes), and commit ``2fe8fe6`` holds it. The clone was fast-forwarded to that
 commit, which changes no build input, and the top's sign-off with the release bars ran
-(54 min), then ``make ir-map``.
+(54 minutes), then ``make ir-map``.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ sign-off figures equal REL3's. The top's final DEF, netlist and SPEF equal T29b'
 (``runs/mends.rst``), because each stage runs on a fixed thread count; the constraint commits
 after T29b changed no layout. Flat timing's worst setup path is ``hint_flit[205]`` into lane 3's
 hint queue head (+16.3 ps at SS); sign-off, with the slice's views, reads +17.8 ps on
-``dmd_addr[108]`` into lane 2's demand queue head. CI (``make ci``) passed on a clean clone of
-``4b5036d`` with an empty home folder in 10 minutes; the top's mutants stood at 93.3% and 90.0%
+``dmd_addr[108]`` into lane 2's demand queue head. CI (``make ci``) passed on clean clones of
+``4b5036d`` and of ``b9ea42a``, the release documents, with an empty home folder in 10 and 9 minutes; the top's mutants stood at 93.3% and 90.0%
 by the own bench, as in 1.2. Two earlier release clones were stopped when the faults of the
 T29b record run and of CI were found: REL4 at ``c73e8e0`` (its slice sign-off passed) and REL5
 at ``ed61d74``.

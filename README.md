@@ -24,7 +24,7 @@ routed-layout repair also rebuilds a winding buffer chain into a slice pin, and 
 the register port's new `mclk` synchronizer of `rrst_n` is held by case analysis. The slice is unchanged.
 Every layout figure below is what `4b5036d` builds; later commits change only the record, the documents,
 the pin table and the pictures. The figures come from REL6 unless another run is named, and the records are
-in [runs/](runs/README.rst). CI (`make ci`) passed on a clean clone of `4b5036d` in 10 minutes. How to
+in [runs/](runs/README.rst). CI (`make ci`) passed on clean clones of `4b5036d` and of `b9ea42a`, the release documents, in 10 and 9 minutes. How to
 place, connect and time the block is in [doc/integration.rst](doc/integration.rst). No ECO script or metal
 patch lies outside the flow: the top's repair on the routed layout is part of `make top-final`.
 
