@@ -56,8 +56,11 @@ unless its row says "listed miss", which gives what still fails or has not run.
      - Steering keeps port order between demands and snoops for each slice, a pair
        accepted in one cycle is matched snoop first, and both paths have equal stage
        counts.
-     - ``+test=order`` (three snoops to one slice and a demand a cycle later),
-       ``+test=collide``, ``make model`` (``protocol_demand_passes_snoop``)
+     - ``+test=order`` (three snoops to one slice and a demand a cycle later; demands
+       held by 1 to 8 snoops of their own cycle, and one behind sixteen snoops that must
+       miss, each with its exact response cycle), ``make steer-faults`` (two faults in the
+       ordering tables, each caught), ``+test=collide``, ``make model``
+       (``protocol_demand_passes_snoop``)
    * - R4
      - A snoop on a DEMANDED entry drops a line whose hit response has gone out. The
        line never comes.

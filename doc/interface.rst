@@ -412,7 +412,10 @@ is valid while ``reg_ack`` is high. The master must hold address and data stable
 Latency and throughput
 ----------------------
 
-A demand that is not held in steering gets its response in cycle 5. A hit on a filled
+A demand that is not held in steering gets its response in cycle 5. One held only by snoops
+for its slice, which wait for no demand and are not held behind other requests on their lanes,
+is steered with the last of them: accepted in one cycle with k snoops for its slice, one a lane,
+into a slice with nothing else queued, it gets its response in cycle 4 + k. A hit on a filled
 line is uncontended when the return port is free and no fill takes the macro port from
 the line read in its slice. ``ret_valid`` with beat 0 then comes in cycle 7, the limit,
 and beat 1 in cycle 8. One fill waiting at the line read does not delay the hit. The

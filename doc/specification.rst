@@ -286,7 +286,12 @@ Steering keeps the order between demands and snoops for each slice. A demand is 
 steered before a snoop for the same slice that was accepted in the same or an earlier
 cycle, and a snoop is never steered before a demand for the same slice that was accepted
 in an earlier cycle. A demand and a snoop steered to one slice in the same cycle are
-matched snoop first. Hints are not ordered against demands or snoops. That is safe
+matched snoop first. Snoops for one slice that wait for no demand, and that no other request
+holds at a lane, are steered one a cycle, and a demand held only by such snoops, with no other
+demand for its slice queued, is steered in the same cycle as the last of them. A demand
+accepted in one cycle with k snoops for its slice, one a lane, into a slice with nothing
+else queued, therefore gets its response in cycle 4 + k.
+Hints are not ordered against demands or snoops. That is safe
 because of the home-agent rule in :doc:`interface`. The port cycle registers only the
 request and its home slice. A request is new for one cycle after that, and its row of
 the ordering tables is written from the queue registers, so no port reaches the ordering

@@ -204,6 +204,11 @@ module phe_top_tb;
   longint demand_accept_cycle [logic [LINE_ADDR_W-1:0]];
   longint beat0_cycle [logic [LINE_ADDR_W-1:0]];
 
+  // exact response cycle of a demand held in steering only by snoops (run order)
+  longint expected_rsp_lag [logic [LINE_ADDR_W-1:0]];
+  bit check_held_cycle;
+  int held_cycle_arg;
+
   // return fairness (run fairness)
   bit fair_on;
   int fair_most;
@@ -949,6 +954,10 @@ module phe_top_tb;
         if (!(dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W] == DMD_ID_W'(demand.id))) fail($sformatf("response on lane %0d has id %0d, expected %0d", lane, dmd_rsp_id[lane * DMD_ID_W +: DMD_ID_W], demand.id));
         if (!(cycle - demand.accept_cycle >= RSP_LAG)) fail($sformatf("response on lane %0d after %0d cycles", lane, cycle - demand.accept_cycle));
         if (exact_latency && !(cycle - demand.accept_cycle == RSP_LAG)) fail($sformatf("uncontended response on lane %0d after %0d cycles, expected %0d", lane, cycle - demand.accept_cycle, RSP_LAG));
+        if (expected_rsp_lag.exists(demand.line)) begin
+          if (check_held_cycle && !(cycle - demand.accept_cycle == expected_rsp_lag[demand.line])) fail($sformatf("demand lane %0d id %0d line %h held by snoops: response after %0d cycles, expected %0d", lane, demand.id, demand.line, cycle - demand.accept_cycle, expected_rsp_lag[demand.line]));
+          expected_rsp_lag.delete(demand.line);
+        end
         model_demand(demand, dmd_rsp_hit[lane]);
       end
       else begin
@@ -2482,6 +2491,69 @@ module phe_top_tb;
     check_counters(1'b1);
   endtask
 
+  // Snoops for one slice that wait for no demand are steered one a cycle, and a demand that waits only for
+  // them is steered in the cycle of the last one, matched right after it (doc/specification.rst, Pipeline).
+  // First k snoops for one slice and a demand for a filled line of it, all in one cycle, into a quiet slice:
+  // the snoops go in cycles 1 to k, the demand with the last, so its hit response comes in cycle 4 + k.
+  task automatic snoops_then_demand_timing();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] target;
+    int slice;
+    longint accept;
+    $display("cycle %0d: demands held by 1 to %0d snoops accepted in their cycle, exact response cycle", cycle, LANES);
+    for (int count = 1; count <= LANES; count++) begin
+      slice = (count + 1) % SLICES;
+      target = fresh_line(slice, 59 + count);
+      lines = {target};
+      fill_lines(lines);
+      drain(200);
+      for (int lane = 0; lane < count; lane++) begin
+        push_snoop(lane, miss_line(slice), 1'(lane % 2));
+      end
+      push_demand(count % LANES, target);
+      expected_rsp_lag[target] = RSP_LAG + longint'(count) - 1;
+      accept = cycle + 1;
+      step();
+      check(demand_accept_cycle.exists(target) && demand_accept_cycle[target] == accept, "held demand not accepted in the planned cycle");
+      check(snoops_out[slice].size() == count && snoops_out[slice][count - 1].accept_cycle == accept, "snoops not accepted in the demand's cycle");
+      drain(200);
+      check(!expected_rsp_lag.exists(target), "held demand got no response");
+    end
+  endtask
+
+  // Then eight snoops for one slice in one cycle, eight snoops for a filled line of it in the next cycle with a
+  // demand for that line: the demand waits for all sixteen, so it misses, and goes with the last snoop in
+  // cycle 16 of the first, 19 cycles after its own acceptance.
+  task automatic snoop_waves_then_demand();
+    logic [LINE_ADDR_W-1:0] lines [$];
+    logic [LINE_ADDR_W-1:0] target;
+    int slice;
+    longint accept;
+    slice = 4;
+    $display("cycle %0d: two waves of eight snoops to slice %0d, a demand with the second", cycle, slice);
+    target = fresh_line(slice, 69);
+    lines = {target};
+    fill_lines(lines);
+    drain(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_snoop(lane, miss_line(slice), 1'(lane % 2));
+    end
+    accept = cycle + 1;
+    step();
+    check(snoops_out[slice].size() == LANES && snoops_out[slice][LANES - 1].accept_cycle == accept, "first wave not accepted in one cycle");
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_snoop(lane, target, 1'(lane % 2));
+    end
+    push_demand(3, target);
+    expected_rsp_lag[target] = RSP_LAG + 2 * LANES - 2;
+    step();
+    check(demand_accept_cycle.exists(target) && demand_accept_cycle[target] == accept + 1, "demand not accepted with the second wave");
+    check(snoops_out[slice].size() == 2 * LANES && snoops_out[slice][2 * LANES - 1].accept_cycle == accept + 1, "second wave not accepted in the next cycle");
+    drain(200);
+    check(!expected_rsp_lag.exists(target), "held demand got no response");
+    check(line_entry(target) == null, "snooped line still held");
+  endtask
+
   task automatic run_order();
     logic [LINE_ADDR_W-1:0] lines [$];
     logic [LINE_ADDR_W-1:0] x_line;
@@ -2521,6 +2593,10 @@ module phe_top_tb;
     step();
     push_demand(2, lines[2]);
     drain(200);
+
+    // demands held in steering only by snoops: exact response cycle and order
+    snoops_then_demand_timing();
+    snoop_waves_then_demand();
 
     // snoop and demand to one line in one cycle on different lanes
     $display("cycle %0d: snoop, writeback and demands to one line", cycle);
@@ -4298,6 +4374,12 @@ module phe_top_tb;
       test_name = "workload";
     end
     trace = $test$plusargs("trace");
+    // +held_cycle=0 leaves the exact response cycle of held demands unchecked, so that make steer-faults can
+    // show the order check of the same sequence failing on its own
+    check_held_cycle = 1'b1;
+    if ($value$plusargs("held_cycle=%d", held_cycle_arg)) begin
+      check_held_cycle = held_cycle_arg != 0;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
