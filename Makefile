@@ -7,12 +7,12 @@ export BUILD
 all: help
 
 help:
-	@echo "make ci            what CI runs (lock, design, bench, coverage and mutants sign-off, the power-on sweep, the slice to placement, equivalence, early sign-off)"
+	@echo "make ci            what CI runs (lock, design, bench, coverage and mutants sign-off, the power-on sweep, the steering faults, the slice to placement, equivalence, early sign-off)"
 	@echo "make model         protocol models"
 	@echo "make slice-final   the slice to GDS; make slice-views for its LEF and Liberty"
 	@echo "make top-final     the top to GDS"
 	@echo "make views         the hand-off views of both levels"
-	@echo "make checks        scan shift at both levels, four-state, the power-on sweep, SLVT, flat timing and the top views' read-back"
+	@echo "make checks        scan shift at both levels, four-state, the power-on sweep, the steering faults, SLVT, flat timing and the top views' read-back"
 	@echo "make power-ratios  idle and quarter-load power against full load; make ir-map after it"
 	@echo "make pictures      the README pictures; make pin-table for the integration notes' pin table"
 	@echo "make signoff       every level to GDS, then the sign-off command and the project's own checks"
@@ -28,9 +28,10 @@ MUTANT_JOBS ?= 12
 mutants-signoff:
 	$(SIGNOFF_RUN) signoff/phe_top.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/phe_top.mutants
 
-# What CI runs: RTL and bench, the register port's power-on sweep, the slice through global placement
-# with its checks, equivalence of that netlist, and early sign-off of both levels
-ci: bench-signoff power-on-sweep mutants-signoff slice-place slice-check slice-equivalence slice-early top-early
+# What CI runs: RTL and bench, the register port's power-on sweep, the steering faults that the bench must
+# catch, the slice through global placement with its checks, equivalence of that netlist, and early sign-off
+# of both levels
+ci: bench-signoff power-on-sweep steer-faults steer-faults-broken mutants-signoff slice-place slice-check slice-equivalence slice-early top-early
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 # The top is made in a second make call, since the slice views that it is built on are chosen when make

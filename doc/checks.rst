@@ -2,12 +2,12 @@ Project checks
 ==============
 
 Sign-off does not trace scan chains, run a four-state simulation, power the register port up
-from many random states, count threshold-voltage flavours, time the two levels flat, or measure
+from many random states, show the bench catching given faults in the steering, count threshold-voltage flavours, time the two levels flat, or measure
 power ratios and IR drop at the specification's load, so short checks of the project cover
 these. Each is a make target, prints its progress,
 and ends with a line that says PASS or FAIL. A check that cannot run (a missing netlist, a
 failed build) fails. Generated files go to ``build/checks/`` and ``build/power/``. ``make
-checks`` runs the first six, the LEF check and the views' timing; ``make signoff`` runs them all after
+checks`` runs the first seven, the LEF check and the views' timing; ``make signoff`` runs them all after
 the layouts.
 
 .. list-table::
@@ -29,6 +29,9 @@ the layouts.
    * - ``make power-on-sweep``
      - RTL of ``design.json``, the testbench, macro and clock-gate models of ``sim/``
      - About 8 s with the bench already built, at 8 jobs (commit ``06517bb``)
+   * - ``make steer-faults``
+     - RTL of ``design.json``, the testbench, macro and clock-gate models of ``sim/``
+     - About 8 s from clean, three bench builds and five runs (run M4)
    * - ``make slvt-check``
      - Newest netlist or DEF of each level
      - A few seconds
@@ -249,6 +252,35 @@ case's plusargs and verdict are in ``build/checks/power_on/sweep.log``.
 synchronizer's output, and no wait for it) and runs 100 cases of ``mrst_first`` and
 ``mrst_short`` on it. It passes only if the sweep fails; 36 of the 200 cases failed there when it
 was written (commit ``06517bb``).
+
+Faults in the steering
+----------------------
+
+``make steer-faults`` shows that the top-level bench catches two one-line faults in the ordering
+tables of ``phe_steer``, each by the check that was written for it. ``tests/cases/steer_faults.py``
+copies the RTL with one fault:
+
+* ``kept_leaves``: the term that sees the snoop which a demand head waits for leaving in the
+  same cycle is left out, so a demand held by snoops is steered one or two cycles after the
+  last of them instead of with it;
+* ``stays_and``: a snoop slot counts as staying only when it is both kept and shifted, which
+  never happens, so every row of the ordering tables clears one cycle after it is written and
+  a demand held by four or more snoops overtakes them.
+
+The bench is built on the design's RTL and on each copy, and the ``order`` run is judged by
+``scripts/bench_verdict.py``, which wants ``BENCH PASS`` on the design (with and without
+``+held_cycle=0``), and ``BENCH FAIL`` on each copy with the first error from the check
+written for the fault: the exact response cycle of a demand held by snoops (``held by snoops:
+response after``) for both faults, and, with that cycle left unchecked by ``+held_cycle=0``,
+the model's expected miss of the demand behind sixteen snoops (``response hit, expected
+miss``) for ``stays_and``. A run that crashes, times out, prints no verdict or both, or fails on
+another check fails the judgement. The runs and the sequences are described with the ``order``
+run in ``tb/README.rst``; the logs are in ``build/checks/steer_faults/``.
+
+``make steer-faults-broken`` runs the check with a copy of the bench whose ``order`` run leaves
+out the two sequences of held demands (``tests/cases/order_without_held_demands.py``), the bench
+of commit ``e86658c`` in effect, and passes only if the check fails. Run M4 saw the check fail
+there: the ``order`` run passed on both faults.
 
 SLVT share
 ----------

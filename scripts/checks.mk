@@ -3,9 +3,10 @@
 CHECKS_BUILD = $(BUILD)/checks
 
 .PHONY: checks scan-check top-scan-check top-scan-check-broken xcheck slvt-check top-lef-check top-lef-check-broken \
-  top-lef-check-channels-broken power-on-sweep power-on-sweep-broken
+  top-lef-check-channels-broken power-on-sweep power-on-sweep-broken steer-faults \
+  steer-faults-broken
 
-checks: scan-check top-scan-check xcheck power-on-sweep slvt-check flat-timing top-lef-check view-timing
+checks: scan-check top-scan-check xcheck power-on-sweep steer-faults slvt-check flat-timing top-lef-check view-timing
 
 # Scan shift simulation of the slice netlist
 # The routed netlist is taken when present, else the placed one. It is copied
@@ -144,6 +145,49 @@ power-on-sweep-broken:
 	  POWER_ON_BUILD=$(CHECKS_BUILD)/power_on_broken POWER_ON_CASES=100 POWER_ON_ORDERS=mrst_first,mrst_short; then \
 	  echo "POWER-ON BROKEN CASE FAIL: the sweep passed release 1.2's power-on clear"; exit 1; fi
 	@echo "POWER-ON BROKEN CASE PASS: the sweep fails on release 1.2's power-on clear"
+
+# One-line faults in the steering's ordering tables (tests/cases/steer_faults.py) that the order run of the
+# top-level bench must catch, each by the check written for it: kept_leaves by the exact response cycle of a
+# demand held by snoops, stays_and by that cycle and, with +held_cycle=0, by the demand's miss. The run on the
+# design's own RTL must pass, with and without +held_cycle=0.
+STEER_BUILD ?= $(CHECKS_BUILD)/steer_faults
+STEER_TB ?= tb/phe_top_tb.sv
+STEER_BENCH_FILES = $(wildcard sim/macros/*.sv) $(SCAN_CLOCK_GATE) tb/phe_tb_pkg.sv $(STEER_TB)
+STEER_HELD_CYCLE = held by snoops: response after
+STEER_ORDER = response +hit, expected miss
+
+steer-faults:
+	@mkdir -p $(STEER_BUILD)
+	@for case in design kept_leaves stays_and; do \
+	  mkdir -p $(STEER_BUILD)/$$case; root=.; \
+	  if [ $$case != design ]; then \
+	    root=$(STEER_BUILD)/$$case/rtl; \
+	    python3 tests/cases/steer_faults.py --fault $$case --out $$root > /dev/null || exit 1; \
+	  fi; \
+	  python3 scripts/design_files.py --root $$root --more $(STEER_BENCH_FILES) > $(STEER_BUILD)/$$case/files.f || exit 1; \
+	  echo "Building the bench on the RTL of $$case"; \
+	  $(call SHIFT_SIM_BUILD,phe_top_tb,$(STEER_BUILD)/$$case/obj,-f $(STEER_BUILD)/$$case/files.f) \
+	    > $(STEER_BUILD)/$$case/build.log 2>&1 && test -x $(STEER_BUILD)/$$case/obj/Vphe_top_tb || \
+	    { tail -20 $(STEER_BUILD)/$$case/build.log; echo "STEER FAULTS FAIL: the bench did not build on $$case"; exit 1; }; \
+	done
+	@status=0; \
+	run() { python3 scripts/bench_verdict.py --binary $(STEER_BUILD)/$$1/obj/Vphe_top_tb --name "$$2" \
+	  --plusargs "+test=order $$3" --log $(STEER_BUILD)/$$1/$$4.log --expect $$5 --message "$$6" || status=1; }; \
+	run design "order on the design" "" order pass ""; \
+	run design "order on the design, +held_cycle=0" "+held_cycle=0" order_no_cycle pass ""; \
+	run kept_leaves "order on kept_leaves" "" order fail "$(STEER_HELD_CYCLE)"; \
+	run stays_and "order on stays_and" "" order fail "$(STEER_HELD_CYCLE)"; \
+	run stays_and "order on stays_and, +held_cycle=0" "+held_cycle=0" order_no_cycle fail "$(STEER_ORDER)"; \
+	if [ $$status -ne 0 ]; then echo "STEER FAULTS FAIL"; exit 1; fi; \
+	echo "STEER FAULTS PASS: the order run passes on the design and catches both faults"
+
+# The check on a bench whose order run leaves out the held demands must fail
+steer-faults-broken:
+	@python3 tests/cases/order_without_held_demands.py --out $(CHECKS_BUILD)/cases/order_without_held/phe_top_tb.sv
+	@if $(MAKE) --no-print-directory steer-faults STEER_TB=$(CHECKS_BUILD)/cases/order_without_held/phe_top_tb.sv \
+	  STEER_BUILD=$(CHECKS_BUILD)/steer_faults_broken; then \
+	  echo "STEER FAULTS BROKEN CASE FAIL: the check passed a bench without the held demands"; exit 1; fi
+	@echo "STEER FAULTS BROKEN CASE PASS: the check fails on a bench without the held demands"
 
 # SLVT share of the newest netlist or DEF of each level, against the specification's limit
 SLVT_LIMIT_PCT = 28
