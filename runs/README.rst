@@ -294,6 +294,15 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - -
      - -
      - :doc:`bench_mutants`
+   * - M4, M5
+     - the order run's held demands against two steering faults, bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_mutants`
    * - R2
      - top T15d, the sign-off checks that no whole run had reported (stopped before any reported)
      - -

@@ -52,3 +52,54 @@ Commit ``d8d8cab`` answers them with better tests, and changes no RTL:
 
 At a release only the design's own bench counts, and there four mutants of each level still survive;
 the bars (26 of 30 and 14 of 20) are met either way.
+
+Faults in the steering's ordering tables (M4, M5)
+=================================================
+
+Two one-line faults in ``rtl/top/phe_steer.sv`` passed every test of CI at commit ``e86658c``, both
+seen at the ports of ``phe_top``:
+
+- ``kept_leaves``: the term ``kept_leaves = kept_leaves | (dmd_row[2*lane][2*other] & snp_pop[other])``
+  left out. A demand head then never sees the snoop that it waits for leaving in the same cycle, so it
+  is taken as neither clear nor single one cycle too long, and a demand held by snoops is steered one
+  or two cycles after the last of them instead of with it. Only the response cycle shows it; no check
+  timed a held demand.
+- ``stays_and``: ``snp_stays = snp_slot_kept[snoop] & snp_slot_shifted[snoop]``. A slot is never both
+  kept and shifted, so every row of the ordering tables clears one cycle after it is written. A new
+  demand's flags come from its fresh row, and in its first old cycle from the flags registered then,
+  so a held demand can be steered from the third cycle after its acceptance on, whatever it waits for:
+  one whose last snoop goes later overtakes it, and a snoop for its line still queued is matched after
+  it. In the ``order`` run's contended case the three snoops, accepted one cycle before the demand,
+  had all gone by then.
+
+Commit ``c2a0e1c`` adds to the ``order`` run demands held in steering only by snoops, each with its
+exact response cycle, and changes no RTL: for k from 1 to 8, k snoops and a demand into a quiet
+slice in one cycle (response in cycle 4 + k), and a demand for a filled line behind sixteen snoops of
+its slice, eight of them for that line in its own cycle (it must miss, response 19 cycles after its
+acceptance). Commit ``0af0d99`` adds ``make steer-faults`` (``doc/checks.rst``), which builds the bench
+on each faulty copy and wants each fault caught by that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Command
+     - Result
+   * - M4
+     - top RTL, ``0af0d99``
+     - ``make steer-faults steer-faults-broken``; the ``order`` run with seeds 1 to 10 on the design and
+       on each fault
+     - the design passes (with and without ``+held_cycle=0``); ``kept_leaves`` fails with a demand held
+       by two snoops answering after 8 cycles, expected 6; ``stays_and`` fails with a demand held by four
+       snoops answering after 7 cycles, expected 8, and, with the cycle unchecked, with the demand behind
+       sixteen snoops hitting where a miss is expected. The same at seeds 1 to 10. The check fails on the
+       bench without the new sequences, which passes both faults (``steer-faults-broken``). About 8 s each.
+   * - M5
+     - top, ``0af0d99``
+     - ``make bench-signoff mutants-signoff``
+     - bench 16 of 16, coverage 3 of 3 (100% of lines and branches by the design's own bench), mutants 2
+       of 2 with 93.3% and 90.0% by the design's own bench, as in M1: the 30 and 20 mutants that sign-off
+       draws include neither fault, so the figure does not change
+
+Neither fault is among sign-off's drawn mutants, so the survivors of M1 stay as listed above.
