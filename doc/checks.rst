@@ -278,9 +278,9 @@ another check fails the judgement. The runs and the sequences are described with
 run in ``tb/README.rst``; the logs are in ``build/checks/steer_faults/``.
 
 ``make steer-faults-broken`` runs the check with a copy of the bench whose ``order`` run leaves
-out the two sequences of held demands (``tests/cases/order_without_held_demands.py``), the bench
-of commit ``e86658c`` in effect, and passes only if the check fails. Run M4 saw the check fail
-there: the ``order`` run passed on both faults.
+out the two sequences of held demands (``tests/cases/order_without_held_demands.py``), and passes
+only if the check fails. In run M4 it failed there, since that ``order`` run passes on both
+faults.
 
 SLVT share
 ----------

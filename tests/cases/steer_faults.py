@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """RTL copies with one-line faults in the steering's ordering tables"""
 
-# Each fault passed the project's CI at commit e86658c. The order run must fail on
-# every copy (make steer-faults):
+# The order run of the top-level bench must fail on every copy (make steer-faults):
 #   kept_leaves  the snoop that a demand head waits for is not seen leaving, so a
 #                demand held by snoops goes one or two cycles after the last of them
 #   stays_and    a snoop slot is taken as staying only when it is both kept and
