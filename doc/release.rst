@@ -34,6 +34,14 @@ four-state simulator; ``make power-on-sweep`` powers the port up 1,200 times fro
 states in four orders of the two resets, and fails on 1.2's port. The slice's RTL, layout and
 views are those of 1.2.
 
+Later commits on 1.3 change no RTL and no layout input. The interface and specification state
+when a demand held in steering only by snoops is steered (with the last of them, so that one
+accepted with k snoops for its slice, one a lane, into a slice with nothing else queued answers
+in cycle 4 + k), which the design of 1.3 already did; the bench's ``order`` run checks that
+cycle and the miss of a demand behind sixteen snoops, one of them for its line, and
+``make steer-faults`` shows the run catching two faults in the steering's ordering tables
+(runs M4 to M6 in ``runs/bench_mutants.rst``).
+
 Release run
 -----------
 

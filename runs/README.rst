@@ -294,8 +294,8 @@ area in um2 (without macros, taps and fill) and, for a slice, the utilization ov
      - -
      - -
      - :doc:`bench_mutants`
-   * - M4, M5
-     - the order run's held demands against two steering faults, bench, coverage and mutants
+   * - M4, M5, M6
+     - the order run's held demands against two steering faults, bench, coverage, mutants and gate-level runs
      - -
      - -
      - -

@@ -53,8 +53,8 @@ Commit ``d8d8cab`` answers them with better tests, and changes no RTL:
 At a release only the design's own bench counts, and there four mutants of each level still survive;
 the bars (26 of 30 and 14 of 20) are met either way.
 
-Faults in the steering's ordering tables (M4, M5)
-=================================================
+Faults in the steering's ordering tables (M4 to M6)
+==================================================
 
 Two one-line faults in ``rtl/top/phe_steer.sv`` passed every test of CI at commit ``e86658c``, both
 seen at the ports of ``phe_top``:
@@ -101,5 +101,9 @@ on each faulty copy and wants each fault caught by that check.
      - bench 16 of 16, coverage 3 of 3 (100% of lines and branches by the design's own bench), mutants 2
        of 2 with 93.3% and 90.0% by the design's own bench, as in M1: the 30 and 20 mutants that sign-off
        draws include neither fault, so the figure does not change
+   * - M6
+     - top, ``7e07bf5``, after ``make views`` (top DEF and netlist byte-identical to REL6's)
+     - ``signoff run signoff/phe_top.toml --only gatesim -j 12``
+     - gatesim 24 of 24, the new ``order`` run on the synthesized and the routed netlist included
 
 Neither fault is among sign-off's drawn mutants, so the survivors of M1 stay as listed above.

@@ -23,7 +23,9 @@ power-on and holds across both resets is served once after them in either order 
 routed-layout repair also rebuilds a winding buffer chain into a slice pin, and in `shift` the data input of
 the register port's new `mclk` synchronizer of `rrst_n` is held by case analysis. The slice is unchanged.
 Every layout figure below is what `4b5036d` builds; later commits change only the record, the documents,
-the pin table and the pictures. The figures come from REL6 unless another run is named, and the records are
+the pin table and the pictures, and the bench's `order` run with its check `make steer-faults` (run M4),
+which change no RTL and no layout input: bench, coverage and mutants stand as in REL6 (run M5), and the
+gate-level runs pass with the new `order` run on the same netlists (run M6). The figures come from REL6 unless another run is named, and the records are
 in [runs/](runs/README.rst). CI (`make ci`) passed on clean clones of `4b5036d` and of `b9ea42a`, the release documents, in 10 and 9 minutes. How to
 place, connect and time the block is in [doc/integration.rst](doc/integration.rst). No ECO script or metal
 patch lies outside the flow: the top's repair on the routed layout is part of `make top-final`.
@@ -70,8 +72,12 @@ Closed:
   clock-gate and macro checks; `fairness` and `regreset` fail on the RTL of 1.0, `mrst` and `rrst` (each from
   power-on with a register access held across both resets, `rrst_n` released first) fail on the register port
   of 1.1, `regs` and `random` (the same with `mrst_n` released first) fail on that of 1.2 in the four-state
-  simulator, and `collide` catches the round robin's mutants on its wrap, two or more entries ready at once
-  included; `make power-on-sweep` powers the port up 1,200 times from random start states in four orders of
+  simulator, `collide` catches the round robin's mutants on its wrap, two or more entries ready at once
+  included, and `order` checks the exact response cycle of demands held in steering only by snoops (up to
+  sixteen) and the miss of one behind a snoop for its line, which catches two one-line faults in the steering's
+  ordering tables that passed every earlier test (`make steer-faults`, which fails on a bench without those
+  sequences: `make steer-faults-broken`; run M4, [runs/bench_mutants.rst](runs/bench_mutants.rst));
+  `make power-on-sweep` powers the port up 1,200 times from random start states in four orders of
   the two resets and fails on the port of 1.2 (`make power-on-sweep-broken`)
 - release 1.3: both levels from synthesis to GDS, the top on the slice's views, signed off with the release
   bars from one clean checkout (REL6, [runs/release.rst](runs/release.rst)); the layout is that of S16 and
@@ -131,12 +137,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need Debian's `rumur`
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: lock, design, bench and coverage sign-off with mutants; the register port's power-on sweep; the slice through global placement with its floorplan check and equivalence; early sign-off of both levels |
+| `make ci` | what CI runs: lock, design, bench and coverage sign-off with mutants; the register port's power-on sweep; the steering faults that the bench must catch; the slice through global placement with its floorplan check and equivalence; early sign-off of both levels |
 | `make model` | the protocol models (outside CI) |
 | `make slice-final slice-views` | the slice to GDS and its hand-off views |
 | `make top-final top-views` | the top to GDS, on the slice's views, and its hand-off views (LEF with the L outline, Liberty per corner, shift constraints) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make checks` | scan shift at both levels, four-state, the power-on sweep, SLVT, flat timing, the top LEF's read-back and the top's Liberty views against flat timing |
+| `make checks` | scan shift at both levels, four-state, the power-on sweep, the steering faults, SLVT, flat timing, the top LEF's read-back and the top's Liberty views against flat timing |
 | `make top-size` | the top's cells by unit and its growth by kind, for the specification's tables |
 | `make power-ratios` | idle and quarter-load power against full load on the routed slices and top |
 | `make ir-map` | the IR map at 1.25 times full load, after `make power-ratios` |
