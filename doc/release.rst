@@ -38,7 +38,7 @@ Later commits on 1.3 change no RTL and no layout input. The interface and specif
 when a demand held in steering only by snoops is steered (with the last of them, so that one
 accepted with k snoops for its slice, one a lane, into a slice with nothing else queued answers
 in cycle 4 + k), which the design of 1.3 already did; the bench's ``order`` run checks that
-cycle and the miss of a demand behind sixteen snoops, one of them for its line, and
+cycle and the miss of a demand behind sixteen snoops, eight of them for its line, and
 ``make steer-faults`` shows the run catching two faults in the steering's ordering tables
 (runs M4 to M6 in ``runs/bench_mutants.rst``).
 

@@ -74,7 +74,7 @@ Closed:
   of 1.1, `regs` and `random` (the same with `mrst_n` released first) fail on that of 1.2 in the four-state
   simulator, `collide` catches the round robin's mutants on its wrap, two or more entries ready at once
   included, and `order` checks the exact response cycle of demands held in steering only by snoops (up to
-  sixteen) and the miss of one behind a snoop for its line, which catches two one-line faults in the steering's
+  sixteen) and the miss of one behind snoops for its line, which catches two one-line faults in the steering's
   ordering tables that passed every earlier test (`make steer-faults`, which fails on a bench without those
   sequences: `make steer-faults-broken`; run M4, [runs/bench_mutants.rst](runs/bench_mutants.rst));
   `make power-on-sweep` powers the port up 1,200 times from random start states in four orders of
