@@ -26,7 +26,7 @@ Every layout figure below is what `4b5036d` builds; later commits change only th
 the pin table and the pictures, and the bench's `order` run with its check `make steer-faults` (run M4),
 which change no RTL and no layout input: bench, coverage and mutants stand as in REL6 (run M5), and the
 gate-level runs pass with the new `order` run on the same netlists (run M6). The figures come from REL6 unless another run is named, and the records are
-in [runs/](runs/README.rst). CI (`make ci`) passed on clean clones of `4b5036d` and of `b9ea42a`, the release documents, in 10 and 9 minutes. How to
+in [runs/](runs/README.rst). CI (`make ci`) passed on clean clones of `4b5036d` and of `b9ea42a`, the release documents, in 10 and 9 minutes, and on one of `dc2033c`, which adds the held demands and `make steer-faults`, in 9 minutes. How to
 place, connect and time the block is in [doc/integration.rst](doc/integration.rst). No ECO script or metal
 patch lies outside the flow: the top's repair on the routed layout is part of `make top-final`.
 
