@@ -99,6 +99,9 @@ Closed:
   read-back, the power ratios with the SRAM enables of idle slices, and the IR map at 1.25 times full load
 
 Open ([signoff/pending](signoff/pending) holds no row):
+- the steering cycle of a held demand is checked exactly only where the specification states it: snoops for
+  its slice one a lane with nothing else queued (`order`, up to sixteen snoops); a demand held behind a lane's
+  other requests or by other demands for its slice is checked for order and outcome but not for its cycle
 - by the design's own bench alone some drawn mutants survive at each level, above the bars (top
   93.3% and 90.0% on the RTL of 1.3; slice 90.0% and 95.0%): a clock gate held open, a history row
   renumbered the same way for read and write, stray read data that a later fill overwrites and the like,
